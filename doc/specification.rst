@@ -1,0 +1,408 @@
+Barramundi-CDE specification
+============================
+
+Barramundi-CDE equalizes chromatic dispersion in the frequency domain by
+overlap-save, for one of the eight equalizer blocks of a 200G coherent-lite
+receiver DSP. It is built in ASAP7 and runs on a 1.0 GHz core clock. Eight
+identical hardened lanes (``cde_lane``) each take one 64-sample block every
+40 core cycles from their own source-synchronous link, transform it, multiply
+every bin by the all-pass of the selected dispersion table, transform it back
+and drop the 16 overlap samples. The top (``cde_top``) stores the coefficient
+tables, broadcasts them to the lanes, merges the lane outputs onto one bus per
+polarization and holds the AHB-Lite register port.
+
+Lanes 0 to 3 carry polarization X and lanes 4 to 7 polarization Y. Each block
+yields 48 new samples, so the eight lanes give 8 x 48 / 40 = 9.6 samples per
+core cycle, 4.8 per polarization.
+
+The ports and registers are listed in the interface description, which also
+gives the outcome wherever two requests meet on one address or resource.
+
+Sizes
+-----
+
+W is the width of the real and of the imaginary part of every internal value.
+It is a parameter of ``cde_lane`` (8 to 10 allowed) and is set once, after the
+first synthesis, to the value that brings the whole design nearest 226,000
+cells. The value chosen and both cell counts are recorded in the run records.
+
+=====================================  =========================================
+item                                   size
+=====================================  =========================================
+lane partition                         about 27,000 cells, eight 32x46 banks
+top level                              about 10,000 cells, two 64x256 banks
+whole design                           about 226,000 cells, 66 banks
+input sample                           8-bit I and 8-bit Q, two's complement
+internal value                         W-bit I and W-bit Q
+coefficient table entry                8-bit I and 8-bit Q, scale 1/128
+twiddle factor                         10-bit I and 10-bit Q, scale 1/256
+=====================================  =========================================
+
+Clocks, resets and modes
+------------------------
+
+=============  ========  ==========  =================================================
+clock          period    uncertainty domain
+=============  ========  ==========  =================================================
+``core_clk``   1.000 ns  30 / 10 ps  datapath, sequencer, coefficient banks, merge
+``lnkN_clk``   2.500 ns  75 / 10 ps  link capture and input bank writes of lane N
+``hclk``       2.000 ns  60 / 10 ps  AHB-Lite port and registers
+``scan_clk``   10.0 ns   300 / 10 ps every domain in the ``shift`` mode
+=============  ========  ==========  =================================================
+
+The uncertainty is given as setup / hold. The forwarded clocks are locked to
+``core_clk`` at 2:5 with unknown phase, so every link domain is asynchronous
+to the core and to the other links. Their duty cycle lies between 45 and 55%,
+so paths from one edge to the other are timed over the short half, 1.125 ns.
+
+The two modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
+``scan_en`` are 1, and the clock muxes of the top (one for ``core_clk``, one
+for ``hclk`` and one for each link clock) put every domain on ``scan_clk``.
+A lane therefore sees only its ``core_clk`` and ``lnk_clk`` ports.
+
+Every domain has its own asynchronous active-low reset: ``core_rst_n``,
+``hresetn`` and ``lnk0_rst_n`` to ``lnk7_rst_n`` (``lnk_rst_n`` in the lane).
+Assertion is asynchronous and release is synchronized by a ``cde_reset_sync``
+in every domain that uses the reset, inside the level that uses it. With
+``test_mode`` at 1 the reset synchronizers pass the port value through.
+
+Resets
+~~~~~~
+
+Each reset may be asserted alone, at any time. The minimum assertion length
+covers the synchronizers and handshakes that the reset must clear.
+
+================  ==================  ==============================================
+reset             minimum length      effect
+================  ==================  ==============================================
+``core_rst_n``    16 core cycles      Clears the lane sequencers, datapath control,
+                                      output and merge logic and the broadcast
+                                      reader. Bank contents are kept. The
+                                      core-ready flag falls, and AHB commits,
+                                      table-select writes and status reads end
+                                      with an ERROR response until it has risen
+                                      again. Each lane realigns to the first
+                                      complete block after release.
+``hresetn``       8 hclk cycles       Clears the AHB port, the table select (to
+                                      table 0), the sticky status and the commit
+                                      and select handshakes. The staging registers
+                                      are not reset. A commit under way either
+                                      writes the whole staged word or nothing.
+``lnk_rst_n``     8 lnk_clk cycles    Clears the link receiver and its block
+                                      count. In the core domain of the lane it
+                                      also stops every block in flight, keeps
+                                      ``lo_valid`` low and holds the block
+                                      detector unaligned until the first complete
+                                      block after release.
+================  ==================  ==============================================
+
+Sixteen core cycles are eight hclk cycles, enough for the core-ready flag to
+pass its two-stage synchronizer into ``hclk`` and be seen by a transfer. Eight
+cycles of ``hclk`` cover the two-stage copy of ``hresetn`` in the core domain
+and the four phases of a handshake. Eight forwarded cycles (20 ns) cover the
+two-stage copy of ``lnk_rst_n`` in the core domain of the lane.
+
+The link reset reaches the core side of the lane through a ``cde_sync``, so
+that it is asserted there synchronously and used as a synchronous clear. An
+asynchronous clear of running core logic could make the merge's valid register
+go metastable. The block count crosses in three stages, one more than the
+reset, so that the clear always arrives first.
+
+Link
+----
+
+A link carries one block of 64 samples in 16 forwarded cycles, two samples on
+each edge, 32 edges in all. ``lnk_frame`` is 1 on the rising edge that carries
+the first two samples of a block, and 0 on every other edge. A block may
+follow the previous one directly or after any number of idle forwarded cycles
+with ``lnk_frame`` at 0.
+
+Edge e of a block (0 to 31) carries samples 2e and 2e + 1 (``lnk_data[15:0]``
+and ``lnk_data[31:16]``). A sample holds I in its low byte and Q in its high
+byte.
+
+The receiver aligns on the first frame after reset. A frame bit on a falling
+edge, or on a rising edge before the current block is complete, is a frame
+error. The partial block is discarded, the error is reported
+(``sts_frame_error``), and a frame on a rising edge starts a new block. A frame
+bit on a falling edge starts nothing. A complete block is never discarded.
+
+Input banks
+~~~~~~~~~~~
+
+Each lane writes its link into four two-clock 32x46 input banks, written on
+``lnk_clk`` and read on ``core_clk``. Every sample is stored in one half of a
+46-bit word (23 bits, written with ``wmask_in``, samples in bits 15:0 of the
+half and zero above). Sample n = 8a + b (a and b from 0 to 7) of the block in
+slot s (0 to 3) goes to bank (a + b) mod 4, address 8s + b, half a div 4.
+
+Forwarded cycle c (0 to 15) carries samples 4c to 4c + 3, that is one value of
+a and four consecutive values of b, which fall into four different banks. They
+are written on the rising edge that follows the cycle. The samples of the
+falling edge therefore reach the banks half a forwarded cycle after their
+capture. Successive complete blocks go to slots 0, 1, 2, 3, 0 and so on; a
+discarded block leaves its slot to the next.
+
+Block count
+~~~~~~~~~~~
+
+The receiver keeps a three-bit count of complete blocks in Gray code. It
+changes on the falling edge that captures the last two samples of a block.
+The core side of the lane samples it through three synchronizer stages. The
+path from the count register to the first stage is delay-matched, so that the
+stage decides at the core edge referred to the lane pins: the core clock's
+arrival at the first stage, less its setup time, equals the link clock's
+arrival at the count register plus clock-to-output and wire, within 30 ps at
+the slow and the fast corner.
+
+Lane datapath
+-------------
+
+Transform
+~~~~~~~~~
+
+The 64-point transform is done in two radix-8 passes over an 8 x 8 array, and
+its inverse in two more. With n = 8a + b and bin k = k1 + 8 k2:
+
+* Pass 1 reads column b (samples 8a + b, a = 0 to 7) from the input banks,
+  transforms over a and multiplies output k1 by the twiddle W^(b k1).
+* Pass 2 reads row k1 (b = 0 to 7), transforms over b and multiplies output
+  k2 by the table coefficient H(k1 + 8 k2).
+* Pass 3 reads the same row k1 (k2 = 0 to 7), inverse-transforms over k2 and
+  multiplies output q by the twiddle W^(-q k1).
+* Pass 4 reads column q (k1 = 0 to 7), inverse-transforms over k1 and gives
+  output samples y(8p + q) for p = 0 to 7.
+
+Here W = exp(-j 2 pi / 64). Pass 4 multiplies by 1 (coefficient 256), so that
+every pass uses the same multiplier.
+
+Butterfly
+~~~~~~~~~
+
+The radix-8 butterfly takes inputs x0 to x7, each complex with W-bit parts, and
+works in three radix-2 stages with exact integer arithmetic. The only rounding
+is the multiplication by 1/sqrt(2), written r(v) = (181 v + 128) >> 8, where
+>> is an arithmetic shift (rounding half up). For a complex value (a, b),
+that is a + jb:
+
+===================  ===================================  ===================================
+factor               forward passes (1, 2)                inverse passes (3, 4)
+===================  ===================================  ===================================
+W8 ^ 1, W8 ^ -1      (r(a + b), r(b - a))                 (r(a - b), r(a + b))
+W8 ^ 2, W8 ^ -2      (b, -a)                              (-b, a)
+W8 ^ 3, W8 ^ -3      (r(b - a), r(-(a + b)))              (r(-(a + b)), r(a - b))
+===================  ===================================  ===================================
+
+The sum inside r() is formed first, with its sign, and then rounded. The
+stages are, with t1, t2 and t3 the factors W8 ^ 1, W8 ^ 2 and W8 ^ 3 of the
+pass direction:
+
+1. u_i = x_i + x_(i+4) and v_i = x_i - x_(i+4), for i = 0 to 3.
+2. v1 = t1(v1), v2 = t2(v2), v3 = t3(v3).
+3. p0 = u0 + u2, p1 = u1 + u3, p2 = u0 - u2, p3 = t2(u1 - u3);
+   q0 = v0 + v2, q1 = v1 + v3, q2 = v0 - v2, q3 = t2(v1 - v3).
+4. X0 = p0 + p1, X4 = p0 - p1, X2 = p2 + p3, X6 = p2 - p3,
+   X1 = q0 + q1, X5 = q0 - q1, X3 = q2 + q3, X7 = q2 - q3.
+
+The outputs have W + 3 significant bits. Inside the unit every node is wide
+enough never to overflow (W + 4 bits serve).
+
+Multiplier and scaling
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each butterfly output X is multiplied by a coefficient c = (cr, ci) at scale
+256 and scaled back to W bits:
+
+* yr = sat((Xr cr - Xi ci + 2 ^ (7 + s)) >> (8 + s))
+* yi = sat((Xr ci + Xi cr + 2 ^ (7 + s)) >> (8 + s))
+
+sat() limits to the range -2 ^ (W - 1) to 2 ^ (W - 1) - 1. The products and
+sums are exact before the shift. The shift s is 1, 2, 1 and 2 in passes 1 to
+4, six bits in all, which is the gain of the forward and inverse transforms
+together, so that the lane has unit gain. Input samples enter pass 1 at their
+own scale (sign-extended from 8 to W bits). Output samples are pass-4 results
+limited to 8 bits by sat() with W = 8.
+
+Coefficients:
+
+* Twiddle factors come from a table of 64 entries, m = 0 to 63:
+  tc(m) = round(256 cos(2 pi m / 64)) and ts(m) = round(256 sin(2 pi m / 64)),
+  rounded to the nearest integer. Pass 1 uses (tc(m), -ts(m)) with
+  m = b k1 mod 64; pass 3 uses (tc(m), ts(m)) with m = q k1 mod 64.
+* Pass 2 uses c = (2 hr, 2 hi), where hr and hi are the 8-bit parts of table
+  bin k = k1 + 8 k2.
+* Pass 4 uses c = (256, 0).
+
+Coefficient tables
+~~~~~~~~~~~~~~~~~~
+
+A table holds 64 bins of 16 bits, I in the low byte and Q in the high byte,
+1024 bits in four 256-bit words. Word w holds bins 16 w to 16 w + 15, bin k at
+bits 16 (k mod 16) + 15 to 16 (k mod 16).
+
+Table t (0 to 31) equalizes an accumulated dispersion of D = 22 t ps/nm at
+1550 nm and 38.4 GS/s. For bin k, with frequency f = k' x 38.4 GHz / 64, where
+k' = k for k < 32 and k - 64 otherwise, the bin holds
+
+  H(k) = exp(-j pi lambda^2 D f^2 / c) x exp(-j 2 pi 8 k / 64)
+
+rounded to 8-bit I and Q at scale 128 (nearest integer, limited to -128 to
+127). The second factor delays the impulse response by eight samples. The
+quadratic-phase all-pass alone has its response centred on sample 0, so that
+about half of it wraps to the end of the block and would be kept after the
+overlap is dropped. With the delay the response falls inside the 16 dropped
+samples. The reference model generates the tables.
+
+Working banks and transposes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four working banks (32x46, both ports on ``core_clk``) hold the results
+between passes, one complex value in each 23-bit half (I in the low W bits, Q
+in the next W bits). Each result set has its own eight-address region:
+addresses 0 to 7 for pass 1 results, 8 to 15 for pass 2 and 16 to 23 for
+pass 3. Every bank sees at most one read and one write in a cycle.
+
+* Pass 1 to pass 2 (transpose): the outputs of the butterflies of columns
+  2m and 2m + 1 are paired. Word (r, m) holds the result of row r in column 2m
+  (half 0) and 2m + 1 (half 1), and goes to bank (r + m) mod 4 at address r.
+  Words r = 0 to 3 are written in the cycle after column 2m + 1 leaves the
+  multiplier, words 4 to 7 in the next.
+* Pass 2 to pass 3 (straight): output k2 of row r goes to bank k2 mod 4,
+  half k2 div 4, at address 8 + r.
+* Pass 3 to pass 4 (transpose): as pass 1 to 2, with rows and columns
+  exchanged. Word (q, m) holds output q of rows 2m (half 0) and 2m + 1
+  (half 1), in bank (q + m) mod 4 at address 16 + q.
+
+A read of one address from all four banks therefore gives the eight inputs of
+one butterfly, which a rotation puts in order.
+
+Pipeline and schedule
+~~~~~~~~~~~~~~~~~~~~~
+
+Every bank input and output is registered, so no path runs from one bank to
+another. A butterfly input set is issued when its bank read address is
+registered (cycle t). Its results are registered at the bank write port, or in
+the output reorder registers, in cycle t + D with D = 10:
+
+=========  ==============================================
+cycle      stage
+=========  ==============================================
+t          read address registered
+t + 1      bank read
+t + 2      bank output registered
+t + 3      rotation into the butterfly input registers
+t + 4      butterfly stage 1
+t + 5      products by t1, t2 and t3
+t + 6      p and q
+t + 7      butterfly outputs X
+t + 8      partial products
+t + 9      products summed and rounded
+t + 10     scaled, limited and registered at the bank
+=========  ==============================================
+
+The passes of one block start at cycles 0, 18, 29 and 48 after its first
+pass-1 issue, and each issues one butterfly a cycle for eight cycles. Pass 2
+row r needs word r of pair 3 of pass 1, written at cycle 17 or 18, and pass 4
+column q needs pair 3 of pass 3, written at cycles 46 and 47. Taken modulo 40,
+the issues occupy cycles 0 to 7, 18 to 25, 29 to 36 and 8 to 15, so the passes
+of two consecutive blocks never claim the butterfly together. Bank writes
+occupy cycles 11 to 18, 28 to 35 and 0 to 7, and bank reads 18 to 25, 29 to 36
+and 8 to 15, modulo 40, so the regions of consecutive blocks never meet.
+
+Pass 4 results enter the reorder registers at cycles 58 to 65. Samples 0 to
+15 of the block are dropped. The lane then sends six 128-bit beats on
+``lo_data`` with ``lo_valid`` at 1, in cycles 66 to 71: beat j holds samples
+16 + 8 j to 23 + 8 j, sample i of the beat at bits 16 i + 15 to 16 i, I in the
+low byte.
+
+Coefficient store
+~~~~~~~~~~~~~~~~~
+
+The broadcast bus carries word c mod 4 of the selected table on every core
+cycle c, with its word index. Each lane loads one whole group of four words,
+0 to 3 in order, into ``lane_coef_store`` in cycles 10 to 17 of a block's
+schedule, the eight cycles before its pass 2. Eight cycles always hold one
+whole group, so every block uses one table. The store is written through
+clock gates and is read by pass 2 only.
+
+Block alignment and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core side of the lane detects a block when the synchronized count
+changes. A free-running 40-cycle slot counter is aligned to the first block
+after a core reset or a link reset. Each later block must arrive in its slot,
+within one cycle either way, which absorbs the synchronizer's uncertainty of
+one cycle. Such a block starts pass 1 at the slot's own cycle, two cycles
+after the nominal arrival.
+
+A block that arrives more than one cycle from its slot, which can only follow
+a frame error or an idle gap, is dropped and reported (``sts_block_dropped``).
+Its arrival sets the new slot. Blocks already in flight finish on their own
+timing, since each block's passes are timed from its own start, and the next
+block starts on the new slot. The first block after a link reset always sets
+the slot, because a restarted forwarded clock may come back at another phase.
+
+The first beat of every block that is started is registered on ``lo_data``
+exactly 66 cycles after its pass-1 issue, whichever slot it uses.
+
+Latency is counted in core cycles from E0, the first ``core_clk`` edge at the
+block pins after the forwarded edge of the block's last beat at the lane pins,
+to the ``core_clk`` edge that launches the block's first beat from the east
+pins of the top.
+
+=============================================  ===========
+step                                           core cycles
+=============================================  ===========
+synchronizer stages (E0 to E2)                 2
+arrival registered                             1
+slot margin to the pass-1 issue                2
+pass 1 issue to the first beat on ``lo_data``  66
+merge input and output registers               2
+N                                              73
+=============================================  ===========
+
+N = 73 for every block of every lane, against the 90 allowed. Where the last
+beat's forwarded edge lies within 30 ps of a core edge at the pins, the first
+stage may decide at either edge. That lane then has latency N counted from one
+of the two edges, and keeps it until its next alignment. RTL simulation has
+no insertion delay and always gives N.
+
+Top
+---
+
+Coefficient banks and broadcast
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two single-port 64x256 banks hold the 32 tables. Bank 0 holds words 0 and 1
+of every table and bank 1 words 2 and 3, word w of table t at address
+2t + (w mod 2). The broadcast reader reads word c mod 4 of the selected table
+in cycle c, so each bank is read in two cycles out of four. An AHB commit is
+written into its bank in one of the other two.
+
+The selected table changes only when word 0 is next to be read. After a core
+reset ``cfb_valid`` is 0 until the first word read has reached the bus.
+
+A commit copies the staged 256-bit word and its table and word number into a
+core-side holding register through a four-phase request and acknowledge
+handshake. The staging registers and the commit address are frozen from the
+commit until the acknowledgement, so that the copy is never torn: a staging
+write, a COMMIT write or a CONTROL write that arrives meanwhile waits with
+``hreadyout`` low.
+
+Merge
+~~~~~
+
+Within a polarization the front end finishes blocks in lane order, one every
+ten core cycles, so the six beats of each lane fall in a slot of their own.
+``top_merge`` registers the four lanes' ``lo_valid`` and ``lo_data`` and
+forwards the beat that is valid. Two valid beats in one cycle are a collision:
+the lower lane wins and a sticky status bit is set.
+
+Reference model
+---------------
+
+The bit-exact reference model in ``model/`` implements this specification in
+Python. It generates the coefficient tables, the twiddle table, the lane's
+output for any block and table, and the test vectors of the testbench. Its
+model test equalizes a dispersed channel and compares the result with the
+linear convolution of the dispersed signal with the table's impulse response.
