@@ -204,8 +204,9 @@ pass direction:
 4. X0 = p0 + p1, X4 = p0 - p1, X2 = p2 + p3, X6 = p2 - p3,
    X1 = q0 + q1, X5 = q0 - q1, X3 = q2 + q3, X7 = q2 - q3.
 
-The outputs have W + 3 significant bits. Inside the unit every node is wide
-enough never to overflow (W + 4 bits serve).
+The real or imaginary part of an output can reach 8 sqrt(2) 2 ^ (W - 1), so
+the outputs and every node inside the unit carry W + 4 bits, which never
+overflow.
 
 Multiplier and scaling
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,126 @@
+Design review
+=============
+
+The plan was reviewed before design work, against the requirements alone,
+by working concrete cases through it. Each fault below came with a failing
+case. The specification holds every fix, and the last column names the
+testbench run or layout report that covers it. A second set of cases (S1 to
+S4) was raised against the plan after the first; they are handled the same
+way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The quadratic-phase all-pass has its impulse response centred on
+       sample 0, so about 45% of it wraps to the end of the block. Dropping
+       samples 0 to 15 keeps samples 60 to 63 mixed with the start of the
+       same block (0.7 dB SNR at sample 63 for 40 km).
+     - high
+     - Every table holds H(k) exp(-j 2 pi 8 k / 64), which moves the
+       response into the dropped samples.
+     - model test (SNR against linear convolution, with and without the
+       delay); every bench run uses model tables
+   * - R2
+     - At full AHB rate the next word's staging writes land while the core
+       copies the committed word, so the bank gets 2 to 4 bins of the next
+       word.
+     - medium
+     - A commit copies the staged word into a core-side holding register by
+       handshake, and a second commit waits until the first is written.
+     - bench run ``commit``
+   * - R3
+     - The first synchronizer stage decides about 215 ps after the
+       pin-referred core edge, so a lane whose last beat falls in that window
+       counts one cycle less; realigning after an error can move a lane by
+       one.
+     - high
+     - The count's path to the first stage is delay-matched to decide at the
+       pin-referred edge within 30 ps at both corners; the slot is kept across
+       frame errors within one cycle; N and the residual aperture are stated.
+     - bench runs ``workload`` and ``phase_sweep``; the decision offset in
+       the clock report of the layout (not yet run)
+   * - R4
+     - An asynchronous link reset clears the Gray count in no fixed bit
+       order, so the core can see false arrivals, start a block from a stale
+       slot or realign onto another lane's merge slot.
+     - high
+     - The link reset reaches the core through a synchronizer; the detector
+       is held unaligned, loads the first count and keeps ``lo_valid`` low
+       until the first whole block after release; the same for a core reset.
+     - bench runs ``link_reset`` and ``core_reset``
+   * - R5
+     - With the core in reset a commit completes with OKAY but is never
+       written; after release it lands or not by phase; ``hresetn`` during a
+       commit can write a mixed word.
+     - medium
+     - A core-ready flag synchronized into ``hclk``; commits, table-select
+       writes and core status reads end in ERROR while it is low; staging is
+       not reset, so a commit writes the whole word or nothing.
+     - bench runs ``core_reset`` and ``ahb_reset``
+   * - R6
+     - A block that starts on a falling edge would need two addresses of one
+       bank in one write on half of its writes.
+     - medium
+     - The first beat of a block is always on a rising edge; a frame bit on a
+       falling edge is a frame error.
+     - bench run ``frame``
+   * - R7
+     - In the ``shift`` mode a chain hop from a link flop to a core flop of a
+       southern lane fails hold by 0.25 to 0.3 ns, which neither level's own
+       timing sees.
+     - medium
+     - Chains stay inside one clock domain of one level (18 chains); the lane's
+       ``shift`` constraints carry the source-latency range of the eight lane
+       positions; flat timing covers ``shift``.
+     - scan shift simulation and flat timing (not yet run)
+   * - R8
+     - A stock RVT core clock tree reaches about 543 ps of the 600 ps
+       insertion limit.
+     - medium
+     - 250 ps budget in the top and 300 ps in the lane, with LVT or SLVT
+       clock buffers on the spine and the lane's upper levels.
+     - clock report of both levels and flat timing (not yet run)
+   * - R9
+     - A top port buffer, the clock mux and a lane port buffer take 106 ps of
+       the 200 ps link insertion before any tree.
+     - medium
+     - The clock port meets only its mux; 50 ps for the mux and 150 ps in the
+       lane; the lane's link tree is built by script.
+     - clock report of every lane (not yet run)
+   * - S1
+     - Only a second commit was stalled. A staging write right after a
+       commit changes one 32-bit piece of the word while the core copies it.
+     - medium
+     - Staging writes, a second commit and a table-select write wait with
+       ``hreadyout`` low until the pending handshake has copied the word.
+     - bench run ``commit``
+   * - S2
+     - A link reset asserted asynchronously in the core domain clears running
+       logic inside the setup window of registers that stay out of reset,
+       such as the merge's valid register.
+     - medium
+     - The link reset is synchronized into the core and used as a synchronous
+       clear; the block count has three stages, so the clear arrives first.
+     - bench run ``link_reset``; crossing check of the sign-off
+   * - S3
+     - Moving to a new slot after a frame error makes the next block's pass 1
+       collide with the previous block's pass 4, or delays that block.
+     - medium
+     - A block that needs a new slot is dropped; blocks in flight finish on
+       their own timers; the next block starts on the new slot.
+     - bench run ``frame``
+   * - S4
+     - The one-cycle slot tolerance keeps the old slot after a link reset
+       whose forwarded clock restarted one core cycle later, so that lane's
+       latency becomes N - 1.
+     - medium
+     - The first block after a link reset always sets the slot; the tolerance
+       applies only to blocks that follow in-slot blocks.
+     - bench run ``phase_sweep``
