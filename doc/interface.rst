@@ -99,7 +99,8 @@ frame on a falling edge                       frame error; any partial block is 
                                               nothing starts
 32 edges received                             the block is complete and counted
 ``lnk_rst_n`` low                             the partial block is discarded; nothing is
-                                              accepted until a frame after release
+                                              accepted until a frame on the third rising edge
+                                              after release or later
 ============================================  ==================================================
 
 Block acceptance in the lane core
@@ -150,8 +151,8 @@ The port is an AHB-Lite slave with zero wait states for reads and most
 writes. Only word transfers (``hsize`` = 2) to word-aligned addresses are
 accepted; any other size, an unmapped address or a transfer that the table
 below marks as refused ends with a two-cycle ERROR response. IDLE and BUSY
-transfers get a zero-wait OKAY. While ``hresetn`` is low ``hreadyout`` is 1 and
-no transfer is accepted.
+transfers get a zero-wait OKAY. While ``hresetn`` is low, and for two edges of
+``hclk`` after it rises, ``hreadyout`` is 1 and no transfer is accepted.
 
 Registers
 ~~~~~~~~~
@@ -198,6 +199,9 @@ core reset during a pending commit                    READY falls; the pending c
                                                       before; the staged word is never torn
 ``hresetn`` during a commit                           the handshake restarts from idle; the bank gets the
                                                       whole staged word or nothing
-first transfer after ``hresetn`` rises                accepted as usual
+first transfer after ``hresetn`` rises                accepted as usual if its address phase is sampled
+                                                      at the third rising edge of ``hclk`` after the
+                                                      release or later; the release synchronizer takes
+                                                      two edges, and earlier address phases are ignored
 first transfer after READY rises                      accepted as usual
 ====================================================  ====================================================
