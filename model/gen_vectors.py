@@ -81,7 +81,7 @@ def write_vectors(output, width):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="write the testbench vectors")
     parser.add_argument("--out", type=pathlib.Path, default=OUTPUT, help="output folder")
-    parser.add_argument("--width", type=int, default=9, choices=model.WIDTHS, help="lane parameter W")
+    parser.add_argument("--width", type=int, default=model.LANE_WIDTH, choices=model.WIDTHS, help="lane parameter W")
     args = parser.parse_args(argv)
     for path in write_vectors(args.out, args.width):
         print(path)

@@ -220,14 +220,14 @@ def test_equalization(capsys):
         response = np.fft.ifft(model.to_complex(bins) / 128)
         reference = np.convolve(received, response)[positions]
         sent = scale * symbols[positions - delay]
-        floating, fixed = equalize(samples, bins, 9)
+        floating, fixed = equalize(samples, bins, model.LANE_WIDTH)
         floating = floating[model.KEPT:]
         fixed = fixed[model.KEPT:]
         results[delay] = (snr_db(floating, reference), snr_db(fixed, reference),
                           snr_db(floating, sent), snr_db(fixed, sent))
 
     with capsys.disabled():
-        print(f"\ntable {table}, {dispersion / model.PS_PER_NM:.0f} ps/nm, W=9, kept samples")
+        print(f"\ntable {table}, {dispersion / model.PS_PER_NM:.0f} ps/nm, W={model.LANE_WIDTH}, kept samples")
         for delay, (floating, fixed, floating_sent, fixed_sent) in results.items():
             print(f"  delay {delay}: against convolution {floating:5.1f} dB float, {fixed:5.1f} dB bit-exact;"
                   f" against symbols {floating_sent:5.1f} dB float, {fixed_sent:5.1f} dB bit-exact")
@@ -248,12 +248,12 @@ def test_equalization(capsys):
 
 def read_hex(path):
     lines = path.read_text().splitlines()
-    assert lines[0] == gen_vectors.header(9).rstrip("\n")
+    assert lines[0] == gen_vectors.header(model.LANE_WIDTH).rstrip("\n")
     return lines[1:]
 
 
 def test_vectors_are_current(tmp_path):
-    written = gen_vectors.write_vectors(tmp_path, 9)
+    written = gen_vectors.write_vectors(tmp_path, model.LANE_WIDTH)
     assert len(written) == 2 + 3 * gen_vectors.LANES
     for path in written:
         committed = CASES / path.name
@@ -287,7 +287,7 @@ def test_vectors_decode():
             beats = read_hex(CASES / f"lane{lane}_table{table}.hex")
             assert len(beats) == blocks * 6 and all(len(line) == 32 for line in beats)
             for k in range(blocks):
-                kept, _ = model.lane_block(lanes[lane][k], model.table_words(table), 9)
+                kept, _ = model.lane_block(lanes[lane][k], model.table_words(table), model.LANE_WIDTH)
                 expected = [int(line, 16) for line in beats[6 * k:6 * k + 6]]
                 decoded = [(signed(beat >> (16 * i) & 0xFF), signed(beat >> (16 * i + 8) & 0xFF))
                            for beat in expected for i in range(8)]
@@ -308,7 +308,7 @@ def test_vectors_decode():
 def test_vectors_exercise_saturation_and_signs():
     svh = read_hex(CASES / "vectors.svh")
     assert "localparam int VECTOR_BLOCKS = 48;" in svh
-    assert "localparam int VECTOR_W = 9;" in svh
+    assert f"localparam int VECTOR_W = {model.LANE_WIDTH};" in svh
     assert "localparam int LATENCY_CYCLES = 73;" in svh
 
     rails = 0
