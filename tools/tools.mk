@@ -1,0 +1,22 @@
+# tools by step, and the words that start them
+SYNTHESIS   ?= gatesyn
+LAYOUT      ?= laypnr
+SIMULATOR   ?= poppy
+EQUIVALENCE ?= eqcheck
+VIEWER      ?= openroad
+SIGNOFF     ?= signoff
+
+THREADS ?= 8
+
+SYNTHESIZE = $(SYNTHESIS) $(TOOLS_DIR)/synth.tcl
+PNR        = $(LAYOUT) -threads $(THREADS) -no_init -no_splash -exit
+PICTURE    = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
+PNR_HOOKS  = $(TOOLS_DIR)/hooks
+
+# flops without a scan twin stay out, and so do the cells that the layout keeps to itself
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+# messages of a constraint that matches nothing, from synthesis and from the timer of the layout
+UNMATCHED_SDC = \[SDC-002\]|\[WARNING STA-0(3[3-6][0-9]|47[0-9])\]
+
+export THREADS PNR_HOOKS SYNTH_DONT_USE
