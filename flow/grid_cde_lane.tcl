@@ -1,0 +1,13 @@
+# rails, then straps on M5 and M6; the M6 straps are the block's supply pins
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# banks take their supply on M4, under the M5 straps
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo {2 2 2 2}
+add_pdn_connect -grid banks -layers {M4 M5}

@@ -1,0 +1,8 @@
+source flow/read.tcl
+
+# the block as a macro of the top: one timing view a session, and the abstract once
+estimate_parasitics -placement
+write_timing_model -library_name ${level}_$corner -cell_name $level $results/${level}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $results/$level.lef
+}
