@@ -399,6 +399,90 @@ ten core cycles, so the six beats of each lane fall in a slot of their own.
 forwards the beat that is valid. Two valid beats in one cycle are a collision:
 the lower lane wins and a sticky status bit is set.
 
+Floorplan
+---------
+
+The outline is a rectangle about twice as tall as it is wide. The eight lanes
+stack in one column along the west edge, lane 0 at the north, each with its
+link pins on the west edge of the block beside it. The east column holds,
+from north to south, the AHB port and registers, the merge of polarization X
+beside lanes 0 to 3, the two coefficient banks at mid-height, so that the
+broadcast bus runs at most half the block's height each way, and the merge of
+polarization Y beside lanes 4 to 7. The outputs leave on the east edge, the
+AHB port and the core, fabric and scan clocks enter on the north edge, and the
+scan ports lie on the south edge. The lanes route to M6 and the top to M7.
+
+Lane
+~~~~
+
+Data flows from west to east: the link capture strip at the west edge, the
+four input banks in two stacked pairs with their pins facing east (placed MY),
+the butterfly and the multipliers, the four working banks in two stacked pairs
+with their pins facing west (placed R0), and the output, coefficient store and
+boundary registers at the east edge. The bank pins lie on one vertical edge,
+so the banks are placed R0 or MY only.
+
+The core is sized for 53% utilization. With W = 10 the synthesized lane holds
+22,680 cells of 3,499 um2 and eight banks of 102.1 um2, 4,316 um2 in all, so
+the core needs 8,143 um2. At an aspect ratio of about 4:1 on the 0.27 um row
+pitch this gives a core of 179.28 x 45.36 um (53.1%) and, with a 1.08 um
+margin, a lane of 181.44 x 47.52 um (3.8:1). Placement repair and scan raise
+the filled share to about 60%.
+
+Top
+~~~
+
+The lane column starts 8.1 um from the west edge, which leaves a strip for the
+top's port buffers and link clock muxes. With 10.26 um channels (at most 12)
+the column is 8 x 47.52 + 7 x 10.26 = 451.98 um tall. The east column is
+44.28 um wide, enough for a 33.25 um coefficient bank and its channel. With
+4.32 um end margins and the 1.08 um core margin the block is 235.98 x
+462.78 um.
+
+Budgets between the lane and the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port of the lane on the core clock is registered on both sides. The
+1,000 ps period less 30 ps of uncertainty is split as below. The top's share
+of the broadcast bus covers a clock-to-output of 60 ps, about 210 um of
+repeated wire (230 ps) and 60 ps of skew. The top's share of a lane output
+covers at most 50 um of wire (60 ps), an input buffer (40 ps), setup (40 ps)
+and skew (60 ps).
+
+======================================  ============  ==================  ==================
+lane ports                              direction     delay outside lane  time inside lane
+======================================  ============  ==================  ==================
+``cfb_valid``, ``cfb_index``,           input         350 ps (min 20)     620 ps
+``cfb_data``
+``lo_valid``, ``lo_data``, ``sts_*``    output        200 ps (min 0)      770 ps
+``scan_in``, ``scan_out`` (func mode)   both          500 ps              470 ps
+======================================  ============  ==================  ==================
+
+The link ports of the lane take the block's link budget unchanged, since the
+top passes them on with only its clock mux in the forwarded clock's path.
+
+Clock trees
+-----------
+
+``core_clk`` enters on the north edge, passes its mux and runs down a spine in
+the east column with one tap for each lane's ``core_clk`` pin. Every lane has
+the same internal latency, so the spine taps and the top's own registers are
+balanced to it. Insertion must stay under 600 ps from the block pin and skew
+under 100 ps across both levels. The budget at the slow corner with derates is
+250 ps in the top (mux, spine and tap) and 300 ps inside the lane, which leaves
+50 ps. A tree of RVT buffers alone reaches about 540 ps, so the spine and the
+lane's upper levels use LVT or SLVT buffers, which count against the limit of
+25% SLVT cells. The east output registers are budgeted from the mean core
+arrival, because the abutting equalizer shares the balanced tree.
+
+Each ``lnk_clk`` tree is local to its lane's west end: at most 200 ps from the
+block pin to the 66 capture flops, 30 ps of skew among them and 80 ps across
+the domain. The budget is 50 ps for the top's mux and 150 ps in the lane. A
+clock port meets only its mux at the top and its tree's root buffer in the
+lane. The lane's link tree has one strong low-Vt buffer for the capture flops
+and a second branch for the four banks' write clocks (25 fF each) and the rest
+of the domain.
+
 Reference model
 ---------------
 
