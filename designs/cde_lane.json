@@ -43,6 +43,7 @@
   "bench": {
     "top": "cde_tb",
     "files": [
+      "tb/macros/fakeram7_64x256.sv",
       "rtl/top_ahb_regs.sv",
       "rtl/top_cfg_sync.sv",
       "rtl/top_coef_bcast.sv",
