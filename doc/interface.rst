@@ -185,6 +185,7 @@ case                                                  outcome
 COMMIT, CONTROL write or STATUS read while READY is 0  ERROR, nothing changes
 COMMIT while a commit is pending                      waits (``hreadyout`` 0) until the first has been
                                                       written, then is accepted
+COMMIT or CONTROL write waiting when READY falls      ERROR; the waiting write changes nothing
 STAGEn write while a commit is pending                waits until the commit has copied the staged word
 CONTROL write while a select is pending               waits until the core has taken the previous select
 commit against the broadcast reads of its bank        the write goes into a cycle in which the bank is
