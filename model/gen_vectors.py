@@ -6,7 +6,7 @@ import numpy as np
 import cde_model as model
 
 LANES = 8
-BLOCKS = 48
+STREAM_BLOCKS = 48
 MAIN_TABLE = 20
 ALT_TABLE = 9
 LATENCY_CYCLES = 73
@@ -23,27 +23,141 @@ def header(width):
 
 def polarization_blocks(seed):
     rng = np.random.default_rng(seed)
-    count = 4 * BLOCKS
+    count = 4 * STREAM_BLOCKS
     length = model.KEPT * count + model.OVERLAP
     signal = model.disperse(model.qam16(length, rng), model.table_dispersion(MAIN_TABLE))
     samples, _ = model.quantize(signal)
     return model.overlap_save_blocks(samples, count)
 
 
-def lane_blocks():
+def lane_blocks(width):
     polarizations = [polarization_blocks(seed) for seed in SIGNAL_SEEDS]
     rng = np.random.default_rng(NOISE_SEED)
+    bounds = bound_blocks(width)
     lanes = []
     for lane in range(LANES):
         blocks = []
-        for k in range(BLOCKS):
+        for k in range(STREAM_BLOCKS):
             if k % NOISE_PERIOD == NOISE_PHASE:
                 noise = rng.integers(-128, 128, (model.BLOCK, 2))
                 blocks.append([(int(real), int(imag)) for real, imag in noise])
             else:
                 blocks.append(polarizations[lane // 4][4 * k + lane % 4])
-        lanes.append(blocks)
+        lanes.append(blocks + bounds)
     return lanes
+
+
+# blocks at the limits of each multiplier
+# one plane wave puts a single pass-2 result of multiplier i at a chosen value for the
+# main table, one step inside or one step past the rails of both parts. the values on
+# the rails themselves look the same whether limited or not, so they show nothing
+
+def rails(width):
+    return -(1 << (width - 1)), (1 << (width - 1)) - 1
+
+
+def bound_targets(width):
+    low, high = rails(width)
+    return ((low + 1, high - 1), (high - 1, low + 1), (low - 1, high + 1), (high + 1, low - 1))
+
+
+def second_unlimited(block, words, width, row, index):
+    first = model.lane_passes(block, words, width)[0]
+    real, imag = model.unpack_table(words)[row + 8 * index]
+    out = model.butterfly(first[row])
+    return model.multiply(out[index], (2 * real, 2 * imag), 2, 4 * width)
+
+
+def kept_after_second(second, width):
+    third = [[None] * 8 for _ in range(8)]
+    for row in range(8):
+        out = model.butterfly(second[row], inverse=True)
+        for q in range(8):
+            m = q * row % 64
+            third[row][q] = model.multiply(out[q], model.TWIDDLES[m], 1, width)
+    fourth = [None] * model.BLOCK
+    for q in range(8):
+        out = model.butterfly([third[row][q] for row in range(8)], inverse=True)
+        for p in range(8):
+            fourth[8 * p + q] = model.multiply(out[p], (256, 0), 2, width)
+    return [(model.saturate(real, 8), model.saturate(imag, 8)) for real, imag in fourth][model.OVERLAP:]
+
+
+def misjudged(value, width):
+    # a value inside taken for one past the rail, and one past taken for inside
+    low, high = rails(width)
+    if low < value < high:
+        return low if value < 0 else high
+    return model.to_signed(value, width)
+
+
+def limit_is_visible(block, words, width, row, index, target):
+    second = [list(line) for line in model.lane_passes(block, words, width)[1]]
+    kept = kept_after_second(second, width)
+    if kept != model.lane_block(block, words, width)[0]:
+        raise AssertionError("passes 3 and 4 disagree with the model")
+    limited = second[row][index]
+    for part in (0, 1):
+        changed = list(limited)
+        changed[part] = misjudged(target[part], width)
+        second[row][index] = tuple(changed)
+        if kept_after_second(second, width) == kept:
+            return False
+    return True
+
+
+def sensitivity(words, width, row, index):
+    # pass-2 result of multiplier index in this row for a unit sample at each position
+    response = np.empty(model.BLOCK, dtype=complex)
+    for n in range(model.BLOCK):
+        impulse = np.zeros(model.BLOCK, dtype=complex)
+        impulse[n] = 1
+        first = np.empty((8, 8), dtype=complex)
+        for b in range(8):
+            first[:, b] = model.dft8(impulse[b::8]) * np.exp(-2j * np.pi * b * np.arange(8) / model.BLOCK) / 2
+        bins = model.to_complex(model.unpack_table(words))[row::8] / 128
+        response[n] = (model.dft8(first[row]) * bins / 4)[index]
+    return response
+
+
+def plane_wave_block(words, width, row, index, target):
+    response = sensitivity(words, width, row, index)
+    wave = np.exp(2j * np.pi * (row + 8 * index) * np.arange(model.BLOCK) / model.BLOCK)
+    wave *= complex(*target) / np.sum(response * wave)
+    block = [[int(np.clip(round(v.real), -128, 127)), int(np.clip(round(v.imag), -128, 127))] for v in wave]
+
+    # single steps of one sample part, each the one that best closes the gap
+    for _ in range(400):
+        value = second_unlimited([tuple(s) for s in block], words, width, row, index)
+        gap = complex(target[0] - value[0], target[1] - value[1])
+        if gap == 0:
+            return [tuple(s) for s in block]
+        best = None
+        for n in range(model.BLOCK):
+            for part, unit in ((0, 1), (1, 1j)):
+                for step in (1, -1):
+                    if -128 <= block[n][part] + step <= 127:
+                        score = abs(gap - response[n] * unit * step)
+                        if best is None or score < best[0]:
+                            best = (score, n, part, step)
+        _, n, part, step = best
+        block[n][part] += step
+    return None
+
+
+def bound_blocks(width):
+    words = model.table_words(MAIN_TABLE)
+    blocks = []
+    for index in range(8):
+        for target in bound_targets(width):
+            for row in range(8):
+                block = plane_wave_block(words, width, row, index, target)
+                if block is not None and limit_is_visible(block, words, width, row, index, target):
+                    blocks.append(block)
+                    break
+            else:
+                raise RuntimeError(f"no block takes multiplier {index} to {target}")
+    return blocks
 
 
 def hex_lines(values, digits):
@@ -62,14 +176,15 @@ def write_vectors(output, width):
     tables = [model.table_words(table) for table in range(model.TABLE_COUNT)]
     write("tables.hex", hex_lines([word for words in tables for word in words], 64))
 
-    for lane, blocks in enumerate(lane_blocks()):
+    for lane, blocks in enumerate(lane_blocks(width)):
         write(f"lane{lane}_link.hex", hex_lines([word for block in blocks for word in model.link_words(block)], 8))
         for table in (MAIN_TABLE, ALT_TABLE):
             beats = [beat for block in blocks for beat in model.lane_block(block, tables[table], width)[1]]
             write(f"lane{lane}_table{table}.hex", hex_lines(beats, 32))
 
     write("vectors.svh", "".join([
-        f"localparam int VECTOR_BLOCKS = {BLOCKS};\n",
+        f"localparam int VECTOR_BLOCKS = {STREAM_BLOCKS + 8 * len(bound_targets(width))};\n",
+        f"localparam int STREAM_BLOCKS = {STREAM_BLOCKS};\n",
         f"localparam int VECTOR_W = {width};\n",
         f"localparam int MAIN_TABLE = {MAIN_TABLE};\n",
         f"localparam int ALT_TABLE = {ALT_TABLE};\n",

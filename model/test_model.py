@@ -271,7 +271,7 @@ def test_vectors_decode():
     def signed(value):
         return value - 256 if value > 127 else value
 
-    blocks = gen_vectors.BLOCKS
+    blocks = gen_vectors.STREAM_BLOCKS + 8 * len(gen_vectors.bound_targets(model.LANE_WIDTH))
     lanes = []
     for lane in range(gen_vectors.LANES):
         link = read_hex(CASES / f"lane{lane}_link.hex")
@@ -294,20 +294,23 @@ def test_vectors_decode():
                 assert decoded == kept
 
     # overlap-save cut across the four lanes of a polarization
+    stream = gen_vectors.STREAM_BLOCKS
     for first in (0, 4):
-        for k in range(blocks):
+        for k in range(stream):
             if k % 8 == 5:
                 continue
             for lane in range(first, first + 3):
                 assert lanes[lane][k][model.KEPT:] == lanes[lane + 1][k][:model.OVERLAP]
-            if k + 1 < blocks and (k + 1) % 8 != 5:
+            if k + 1 < stream and (k + 1) % 8 != 5:
                 assert lanes[first + 3][k][model.KEPT:] == lanes[first][k + 1][:model.OVERLAP]
     assert lanes[0][1] != lanes[4][1]
+    assert all(lane[stream:] == lanes[0][stream:] for lane in lanes)
 
 
 def test_vectors_exercise_saturation_and_signs():
     svh = read_hex(CASES / "vectors.svh")
-    assert "localparam int VECTOR_BLOCKS = 48;" in svh
+    assert "localparam int VECTOR_BLOCKS = 80;" in svh
+    assert "localparam int STREAM_BLOCKS = 48;" in svh
     assert f"localparam int VECTOR_W = {model.LANE_WIDTH};" in svh
     assert "localparam int LATENCY_CYCLES = 73;" in svh
 
@@ -323,3 +326,40 @@ def test_vectors_exercise_saturation_and_signs():
                 signs.add((beat >> (16 * i + 7) & 1, beat >> (16 * i + 15) & 1))
     assert rails > 0
     assert signs == {(0, 0), (0, 1), (1, 0), (1, 1)}
+
+
+# limit blocks
+
+def test_bound_blocks_reach_every_rail():
+    width = model.LANE_WIDTH
+    low, high = gen_vectors.rails(width)
+    words = model.table_words(gen_vectors.MAIN_TABLE)
+    blocks = gen_vectors.bound_blocks(width)
+    assert len(blocks) == 8 * len(gen_vectors.bound_targets(width))
+    reached = set()
+    for block in blocks:
+        model.check_samples(block)
+        second = model.lane_passes(block, words, width)[1]
+        for row in range(8):
+            for index in range(8):
+                value = gen_vectors.second_unlimited(block, words, width, row, index)
+                for part in (0, 1):
+                    if value[part] in (low - 1, low + 1, high - 1, high + 1):
+                        assert second[row][index][part] == model.saturate(value[part], width)
+                        reached.add((index, part, value[part]))
+    assert reached >= {(index, part, value) for index in range(8) for part in (0, 1)
+                       for value in (low - 1, low + 1, high - 1, high + 1)}
+
+
+def test_bound_blocks_show_a_misplaced_limit():
+    # a limit one step tighter, or a value past the rail left to wrap, changes the kept samples
+    width = model.LANE_WIDTH
+    words = model.table_words(gen_vectors.MAIN_TABLE)
+    targets = gen_vectors.bound_targets(width)
+    blocks = gen_vectors.bound_blocks(width)
+    for number, block in enumerate(blocks):
+        index, target = divmod(number, len(targets))
+        rows = [row for row in range(8)
+                if gen_vectors.second_unlimited(block, words, width, row, index) == targets[target]]
+        assert rows
+        assert gen_vectors.limit_is_visible(block, words, width, rows[0], index, targets[target])

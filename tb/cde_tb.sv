@@ -456,7 +456,7 @@ module cde_tb;
       optional: optional,
       partial: 1'b0,
       loose: lane_loose[lane],
-      classify: classify_now
+      classify: classify_now && block < STREAM_BLOCKS
     };
     expect_queue[lane].push_back(record);
     if (verbose) begin
@@ -957,7 +957,8 @@ module cde_tb;
 
   // runs
   task automatic run_workload();
-    int periods = 40;
+    // long enough for every lane to send every vector block under the main table
+    int periods = VECTOR_BLOCKS;
     start_traffic(USE_MAIN);
     wait (first_beat_edge >= 0);
     window_start = first_beat_edge + 2 * BLOCK_PERIOD;
