@@ -20,3 +20,7 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 UNMATCHED_SDC = \[SDC-002\]|\[WARNING STA-0(3[3-6][0-9]|47[0-9])\]
 
 export THREADS PNR_HOOKS SYNTH_DONT_USE
+
+# the platform's GDS stream-out runs in KLayout, and its layer file is written by Python
+STREAM ?= klayout
+PYTHON ?= python3

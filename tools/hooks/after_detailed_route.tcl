@@ -1,0 +1,6 @@
+# repair on extracted wires, routed again round by round; a level may ask for every net in full
+if {![info exists ::routed_extraction]} {
+  set ::routed_extraction {}
+}
+repair_routed_timing -extract_args [concat -ext_model_file $::env(RCX_RULES) $::routed_extraction] \
+  -setup_margin $::setup_margin -hold_margin $::hold_margin
