@@ -47,10 +47,12 @@ set_input_delay {*}$core_outside -max 500 [get_ports {scan_in[0]}]
 set_input_delay {*}$core_outside -min 20 [get_ports {scan_in[0]}]
 set_output_delay {*}$core_outside -max 500 [get_ports {scan_out[0]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0]}]
-set_input_delay -clock lnk_clk -max 500 [get_ports {scan_in[1]}]
-set_input_delay -clock lnk_clk -min 20 [get_ports {scan_in[1]}]
-set_output_delay -clock lnk_clk -max 500 [get_ports {scan_out[1]}]
-set_output_delay -clock lnk_clk -min 0 [get_ports {scan_out[1]}]
+# the link chain counts from the mean arrival of its own tree, as every other budget of the block
+set link_outside [at_mean_arrival lnk_clk]
+set_input_delay {*}$link_outside -max 500 [get_ports {scan_in[1]}]
+set_input_delay {*}$link_outside -min 20 [get_ports {scan_in[1]}]
+set_output_delay {*}$link_outside -max 500 [get_ports {scan_out[1]}]
+set_output_delay {*}$link_outside -min 0 [get_ports {scan_out[1]}]
 
 # crossings into the core
 set first_stages [get_pins {*sync.stage[0]*/D}]

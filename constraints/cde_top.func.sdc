@@ -68,10 +68,13 @@ set_output_delay {*}$ahb_outside -min 0 $ahb_outputs
 
 # core-domain control and the core and AHB scan chains
 set core_chains [get_ports {scan_in[0] scan_in[2] scan_in[4] scan_in[6] scan_in[8] scan_in[10] scan_in[12] scan_in[14] scan_in[16]}]
-set_input_delay {*}$core_outside 0 [get_ports {core_rst_n test_mode scan_en}]
+# the resets count from the pin: their bound below ignores clock latency, and an arrival taken from the mean
+# register, which waits for the lanes' own trees, would spend half of it before the port
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay {*}$core_outside 0 [get_ports {test_mode scan_en}]
 set_input_delay {*}$core_outside -max 200 $core_chains
 set_input_delay {*}$core_outside -min 0 $core_chains
-set_input_delay {*}$ahb_outside 0 [get_ports hresetn]
+set_input_delay -clock hclk 0 [get_ports hresetn]
 set_input_delay {*}$ahb_outside -max 200 [get_ports {scan_in[17]}]
 set_input_delay {*}$ahb_outside -min 0 [get_ports {scan_in[17]}]
 set core_chain_outputs [get_ports {scan_out[0] scan_out[2] scan_out[4] scan_out[6] scan_out[8] scan_out[10] scan_out[12] scan_out[14] scan_out[16]}]
