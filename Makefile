@@ -19,8 +19,11 @@ TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS    := $(foreach vt,$(VTS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SET_RC_TCL   := $(PLATFORM_DIR)/setRC.tcl
 TRACKS_TCL   := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+RCX_RULES    := $(PLATFORM_DIR)/rcx_patterns.rules
 SIGNOFF_SDC_DIR := /opt/signoff
-export TECH_LEF CELL_LEFS SET_RC_TCL TRACKS_TCL SLOW_LIBS TYPICAL_LIBS FAST_LIBS SIGNOFF_SDC_DIR
+export TECH_LEF CELL_LEFS SET_RC_TCL TRACKS_TCL RCX_RULES SLOW_LIBS TYPICAL_LIBS FAST_LIBS SIGNOFF_SDC_DIR
+CELL_GDS     := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 REGFILE      := fakeregfile_32x46
 COEF_RAM     := fakeram7_64x256
@@ -29,11 +32,11 @@ LANE_RTL     ?= $(filter-out rtl/cde_top.sv rtl/top_%.sv,$(wildcard rtl/*.sv))
 TOP_RTL      ?= $(wildcard rtl/*.sv)
 LEVELS       := cde_lane cde_top
 
-.PHONY: all lane top pictures ci early clean FORCE
+.PHONY: all lane top pictures run_pictures count-offset ci early targets signoff-cde_lane signoff-cde_top clean FORCE
 all: lane top
-lane: $(BUILD)/cde_lane/placed.def $(BUILD)/cde_lane/cde_lane.lef \
+lane: $(BUILD)/cde_lane/final.def $(BUILD)/cde_lane/final.gds $(BUILD)/cde_lane/cde_lane.lef \
   $(foreach corner,slow typical fast,$(BUILD)/cde_lane/cde_lane_$(corner).lib)
-top: $(BUILD)/cde_top/placed.def
+top: $(BUILD)/cde_top/final.def $(BUILD)/cde_top/final.gds
 
 # A stage runs again only when the text of its inputs changed: each key holds the sums of its
 # inputs and of the key before it, and is rewritten only when those differ.
@@ -45,7 +48,7 @@ SYNTH_SETTINGS_cde_lane = $(LANE_RTL) $(W)
 SYNTH_INPUTS_cde_top    = $(TOP_RTL) constraints/cde_top.func.sdc $(BUILD)/cde_lane/cde_lane_slow.lib
 SYNTH_SETTINGS_cde_top  = $(TOP_RTL)
 
-$(BUILD)/cde_top/synth.key: $(BUILD)/cde_lane/cde_lane_slow.lib $(BUILD)/cde_lane/cde_lane.lef
+$(BUILD)/cde_top/synth.key: $(foreach corner,slow typical fast,$(BUILD)/cde_lane/cde_lane_$(corner).lib) $(BUILD)/cde_lane/cde_lane.lef
 $(BUILD)/%/synth.key: FORCE
 	@mkdir -p $(@D)
 	@{ cat $(SYNTH_INPUTS_$*) constraints/cde_common.sdc $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk; \
@@ -73,43 +76,99 @@ MACRO_LIBS_SLOW_cde_top     = $(LIB_DIR)/$(COEF_RAM).lib $(BUILD)/cde_lane/cde_l
 MACRO_LIBS_TYPICAL_cde_top  = $(LIB_DIR)/$(COEF_RAM).lib $(BUILD)/cde_lane/cde_lane_typical.lib
 MACRO_LIBS_FAST_cde_top     = $(LIB_DIR)/$(COEF_RAM).lib $(BUILD)/cde_lane/cde_lane_fast.lib
 
+MACRO_GDS_cde_lane          =
+MACRO_GDS_cde_top           = $(BUILD)/cde_lane/final.gds
+
 pnr_env = LEVEL=$(1) RESULTS=$(BUILD)/$(1) SDC=constraints/$(1).func.sdc MACRO_LEFS="$(MACRO_LEFS_$(1))" \
   MACRO_LIBS_SLOW="$(MACRO_LIBS_SLOW_$(1))" MACRO_LIBS_TYPICAL="$(MACRO_LIBS_TYPICAL_$(1))" \
   MACRO_LIBS_FAST="$(MACRO_LIBS_FAST_$(1))"
 level_inputs = flow/read.tcl flow/$(1).tcl $(wildcard $(PNR_HOOKS)/*.tcl) constraints/$(1).func.sdc constraints/cde_common.sdc
+
+# placement is timed at the slow corner; from the clock tree on, repair takes the slow and the fast one together
+REPAIR_CORNERS := slow fast
+TREE_STAGES    := 6_tree 7_repair 8_route 9_final
 
 # layout stages, each saved as .odb and .def: level, stage, stage before, its input, scripts
 define stage
 $(BUILD)/$(1)/$(2).key: $(BUILD)/$(1)/$(3).key $(5) $(call level_inputs,$(1))
 	@$$(key)
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key $(BUILD)/$(1)/$(4)
-	$(call pnr_env,$(1)) INPUT=$(BUILD)/$(1)/$(4) $(PNR) $(firstword $(5)) > $(BUILD)/$(1)/$(2).log 2>&1 \
-	  || { tail -40 $(BUILD)/$(1)/$(2).log; exit 1; }
+	$(call pnr_env,$(1)) $(if $(filter $(2),$(TREE_STAGES)),CORNERS="$(REPAIR_CORNERS)") INPUT=$(BUILD)/$(1)/$(4) \
+	  $(PNR) $(firstword $(5)) > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -40 $(BUILD)/$(1)/$(2).log; exit 1; }
 endef
 
 $(foreach level,$(LEVELS),\
   $(eval $(call stage,$(level),1_floorplan,synth,synth.v,flow/floorplan.tcl $(foreach part,outline macros pins,flow/$(part)_$(level).tcl))) \
   $(eval $(call stage,$(level),2_grid,1_floorplan,1_floorplan.odb,flow/grid.tcl flow/grid_$(level).tcl)) \
-  $(eval $(call stage,$(level),3_scan,2_grid,2_grid.odb,flow/scan.tcl)) \
+  $(eval $(call stage,$(level),3_scan,2_grid,2_grid.odb,flow/scan.tcl flow/reset_mux.tcl)) \
   $(eval $(call stage,$(level),4_global,3_scan,3_scan.odb,flow/global.tcl flow/stitch.tcl)) \
-  $(eval $(call stage,$(level),5_placed,4_global,4_global.odb,flow/detail.tcl)))
+  $(eval $(call stage,$(level),5_placed,4_global,4_global.odb,flow/detail.tcl)) \
+  $(eval $(call stage,$(level),6_tree,5_placed,5_placed.odb,flow/tree.tcl $(wildcard flow/clocks_$(level).tcl))) \
+  $(eval $(call stage,$(level),7_repair,6_tree,6_tree.odb,flow/repair.tcl flow/scan_hops.tcl flow/report.tcl)) \
+  $(eval $(call stage,$(level),8_route,7_repair,7_repair.odb,flow/route.tcl flow/scan_hops.tcl flow/report.tcl)) \
+  $(eval $(call stage,$(level),9_final,8_route,8_route.odb,flow/final.tcl flow/report.tcl $(wildcard flow/final_$(level).tcl))))
 
 $(BUILD)/%/placed.def: $(BUILD)/%/5_placed.odb
 	cp $(BUILD)/$*/5_placed.def $@
 
-# views of the placed lane for the top, one corner a session, from the SDC without port drivers
-$(BUILD)/cde_lane/cde_lane_%.lib: $(BUILD)/cde_lane/5_placed.odb flow/views.tcl
+# the routed and filled layout, copied only when it changed, since the GDS written from it carries the date;
+# 9_final also leaves final.v, final.sdc and final.spef
+$(BUILD)/%/final.def: $(BUILD)/%/9_final.odb
+	cmp -s $(BUILD)/$*/9_final.def $@ || cp $(BUILD)/$*/9_final.def $@
+$(BUILD)/%/final.v $(BUILD)/%/final.sdc $(BUILD)/%/final.spef: $(BUILD)/%/9_final.odb
+	@test -f $@
+
+# GDS by the platform's stream-out, whose layer file finds its LEFs from the DEF's folder;
+# the fake memories have no layout
+$(BUILD)/%/klayout.lyt: $(KLAYOUT_TECH)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$*) --reference-dir $(@D)
+$(BUILD)/cde_top/final.gds: $(MACRO_GDS_cde_top)
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def $(BUILD)/%/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' $(STREAM) -zz -rd design_name=$* -rd in_def=$(BUILD)/$*/final.def \
+	  -rd in_files="$(CELL_GDS) $(MACRO_GDS_$*)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/$*/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$*/gds.log 2>&1 || { tail -20 $(BUILD)/$*/gds.log; exit 1; }
+
+# views of the routed lane for the top, one corner a session, from the SDC without port drivers
+$(BUILD)/cde_lane/cde_lane_%.lib: $(BUILD)/cde_lane/9_final.odb flow/views.tcl
 	$(call pnr_env,cde_lane) CORNER=$* SDC_IDEAL_DRIVERS=1 INPUT=$< $(PNR) flow/views.tcl \
 	  > $(BUILD)/cde_lane/views_$*.log 2>&1 || { tail -40 $(BUILD)/cde_lane/views_$*.log; exit 1; }
 $(BUILD)/cde_lane/cde_lane.lef: $(BUILD)/cde_lane/cde_lane_slow.lib
 
-# pictures of the placed levels
-pictures: $(BUILD)/cde_lane/placed.png $(BUILD)/cde_top/placed.png
-$(BUILD)/cde_lane/placed.png: RESOLUTION = 0.1
-$(BUILD)/cde_top/placed.png: RESOLUTION = 0.25
+# pictures of the placed and the routed levels
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.png $(BUILD)/$(level)/final.png)
+$(BUILD)/cde_lane/%.png: RESOLUTION = 0.1
+$(BUILD)/cde_top/%.png: RESOLUTION = 0.25
+$(BUILD)/%/final.png: LAYERS = M1 M2 M3 M4 M5 M6 M7
+$(BUILD)/%/placed.png: LAYERS = M1 M6 M7 M9
+draw = MACRO_LEFS="$(MACRO_LEFS_$(1))" INPUT=$< PICTURE=$(abspath $@) RESOLUTION=$(RESOLUTION) LAYERS="$(LAYERS)" \
+  $(PICTURE) flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
 $(BUILD)/%/placed.png: $(BUILD)/%/placed.def flow/picture.tcl
-	MACRO_LEFS="$(MACRO_LEFS_$*)" INPUT=$< PICTURE=$(abspath $@) RESOLUTION=$(RESOLUTION) $(PICTURE) flow/picture.tcl \
-	  > $(BUILD)/$*/picture.log 2>&1 || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
+	$(call draw,$*)
+$(BUILD)/%/final.png: $(BUILD)/%/final.def flow/picture.tcl
+	$(call draw,$*)
+
+# small copies of the routed pictures for the run records
+run_pictures: $(foreach level,$(LEVELS),runs/$(level)_routed.png)
+runs/%_routed.png: $(BUILD)/%/final.png
+	convert $< -resize 1200x1200 -strip -colors 64 $@
+
+# how far the first stage of the block count synchronizer decides after the count arrives, at each corner
+count-offset: $(BUILD)/cde_lane/9_final.odb flow/count_offset.tcl
+	@for corner in slow fast; do $(call pnr_env,cde_lane) CORNER=$$corner INPUT=$< $(PNR) flow/count_offset.tcl \
+	  2>&1 | grep '^count offset' || exit 1; done
+
+# floorplan and scan targets of each placed level
+targets: $(foreach level,$(LEVELS),$(BUILD)/$(level)/targets.log)
+$(BUILD)/%/targets.log: $(BUILD)/%/placed.def $(BUILD)/%/synth.v flow/targets.tcl flow/%.tcl
+	LEVEL=$* INPUT=$< MACRO_LEFS="$(MACRO_LEFS_$*)" REQUIRE_CHAINS=1 $(PNR) flow/targets.tcl > $@.new 2>&1; \
+	  status=$$?; grep '^targets' $@.new; if [ $$status -ne 0 ]; then tail -5 $@.new; rm -f $@.new; exit 1; fi; mv $@.new $@
+
+# the whole sign-off of a level, one at a time
+signoff-cde_lane: lane
+signoff-cde_top: top
+signoff-%:
+	$(SIGNOFF) run signoff/$*.toml --out $(BUILD)/signoff/$*
 
 # what CI runs: the lane through global placement, then the checks of its constraints, macros and supplies
 ci: $(BUILD)/cde_lane/4_global.odb
@@ -127,3 +186,4 @@ clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 
 FORCE:
+.SECONDARY: $(foreach level,$(LEVELS),$(BUILD)/$(level)/klayout.lyt)

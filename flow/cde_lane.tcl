@@ -4,6 +4,7 @@ set aspect 0.25
 set least_core_height 38.88
 set core_space 1.08
 set row_halo 2.0
+set bank_halo 2.0
 set tap_distance 25
 
 # link pins west, all others east
@@ -29,7 +30,30 @@ set strap_pitch 5.4
 # scan chains: clock and chain, and the band height of the stitching order
 set scan_chains {core_clk 0 lnk_clk 1}
 set scan_band 5.4
+# buffer of each reset port ahead of its rebuilt bypass mux
+set reset_port_buffer BUFx4f_ASAP7_75t_R
 
 # placement and repair
 set place_density 0.62
 set setup_margin 0
+set hold_margin 5
+
+# clock trees: LVT buffers, the link's capture flops on one buffer of their own
+set bank_masters {fakeregfile_32x46}
+set bank_clock_pins {rclk wclk}
+set bank_tree core_clk
+set bank_clock_buffer BUFx12f_ASAP7_75t_L
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_skew 40
+set clock_slew 60
+set capture_flops {^u_link_rx\.(rise|fall)_(data|frame)}
+set link_capture_buffer BUFx16f_ASAP7_75t_L
+set link_capture_inverter INVx6_ASAP7_75t_L
+set link_branch_buffer BUFx12f_ASAP7_75t_L
+
+# routing and fill
+set routing_adjustment 0.2
+set global_route_repair {setup hold}
+# every threshold flavour has its own fillers, which keep its implant continuous
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}

@@ -5,6 +5,10 @@ set lane_channel 10.26
 set east_column 44.28
 set end_margin 4.32
 set row_halo 2.0
+# no rows in the channels between the lanes: cells there send their wires through the channel mouths
+# beside the lane pins, which the broadcast bus already fills
+set row_halo_y 5.2
+set bank_halo 2.0
 set tap_distance 25
 
 # pins
@@ -28,7 +32,31 @@ set upper_pitch 10.8
 # scan chains: clock and chain, and the band height of the stitching order
 set scan_chains {core_clk 16 hclk 17}
 set scan_band 5.4
+# buffer of each reset port ahead of its rebuilt bypass mux
+set reset_port_buffer BUFx4f_ASAP7_75t_R
 
 # placement and repair
 set place_density 0.55
 set setup_margin 0
+# test_mode runs to all eight lanes and the clock muxes, and its slew broke the lanes' pin limit
+set case_port_repair 1
+set hold_margin 5
+
+# clock trees: LVT buffers; the lanes are sinks with their own latency
+set bank_masters {fakeram7_64x256}
+set bank_clock_pins {clk}
+set bank_tree core_clk
+set bank_clock_buffer BUFx12f_ASAP7_75t_L
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_skew 40
+set clock_slew 60
+
+# routing and fill; hold is repaired on the routed wires alone, since the crowded global routes beside the
+# banks misjudge it
+set routing_adjustment 0.2
+set global_route_repair {setup}
+# every net extracted in full while repairing the routed top: the quick extraction misjudged hold into lane 4 by 30 ps
+set routed_extraction {-exact}
+# every threshold flavour has its own fillers, which keep its implant continuous
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}

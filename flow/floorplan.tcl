@@ -37,7 +37,7 @@ source flow/pins_$level.tcl
 # rows and taps
 tapcell -distance $tap_distance \
   -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x $row_halo -halo_width_y $row_halo
+  -halo_width_x $row_halo -halo_width_y [expr {[info exists row_halo_y] ? $row_halo_y : $row_halo}]
 run_hook after_floorplan
 
 report_design_area

@@ -42,3 +42,9 @@ foreach column [list $west_column $east_column] {
     incr index
   }
 }
+
+# keep-out around every bank, as wide as the rows cut beside it
+set halo [ord::microns_to_dbu $bank_halo]
+foreach bank [concat $input_banks $work_banks] {
+  odb::dbBox_create [[ord::get_db_block] findInst $bank] $halo $halo $halo $halo
+}

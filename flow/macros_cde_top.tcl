@@ -23,3 +23,10 @@ set bank_y [list [snap [expr {$middle + $bank_gap / 2}] $row_height] [snap [expr
 foreach bank $banks y $bank_y {
   place_macro -macro_name $bank -location [list $bank_x $y] -orientation $bank_orient
 }
+
+# keep-out around the coefficient banks, as wide as the rows cut beside them
+set halo [ord::microns_to_dbu $bank_halo]
+foreach bank $banks {
+  odb::dbBox_create [[ord::get_db_block] findInst $bank] $halo $halo $halo $halo
+}
+

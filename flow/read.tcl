@@ -13,11 +13,21 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
 
-# one corner a session; the slow one times placement
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set corner_name [string toupper $corner]
-foreach lib [concat $::env(${corner_name}_LIBS) $::env(MACRO_LIBS_${corner_name})] {
-  read_liberty $lib
+# one corner a session, the slow one for placement; repair after the tree takes the slow and the fast one together
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : [info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set corner [lindex $corners 0]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach name $corners {
+  set upper [string toupper $name]
+  foreach lib [concat $::env(${upper}_LIBS) $::env(MACRO_LIBS_${upper})] {
+    if {[llength $corners] > 1} {
+      read_liberty -corner $name $lib
+    } else {
+      read_liberty $lib
+    }
+  }
 }
 
 # the platform keeps its thin cells out for congestion, and flops without a scan twin stay out as in synthesis
@@ -30,7 +40,14 @@ if {[file extension $::env(INPUT)] eq ".odb"} {
   link_design $level
 }
 
+# port budgets follow the tree once it stands (at_mean_arrival of the sign-off's SDC procedures)
+if {![info exists clock_tree_built]} {
+  set clock_tree_built 0
+}
 read_sdc $::env(SDC)
+if {$clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(SET_RC_TCL)
 # the platform takes clock wires at 51 ohm/um; the tree will run on M5, which has 19
 set_wire_rc -clock -layer M5

@@ -29,6 +29,8 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "scan: $swapped flops swapped, $kept registers without a scan twin"
+
+source flow/reset_mux.tcl
 global_connect
 run_hook after_scan
 save_stage 3_scan

@@ -20,6 +20,14 @@ foreach inst [$block getInsts] {
 
 dict for {chain flops} $members {
   set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $flops]]] { lindex $entry 3 }]
+
+  # a chain that ended on a synchronizer's first stage would give that stage a second load, the port:
+  # the last flop that is no first stage moves to the end
+  set names [lmap inst $order { string map {\\ ""} [$inst getName] }]
+  set last [lindex [lsearch -all -regexp -not $names {sync\.stage\[0\]}] end]
+  if {$last ne "" && $last != [llength $order] - 1} {
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+  }
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
   foreach inst $order {
     [$inst findITerm SI] connect $previous

@@ -1,0 +1,26 @@
+set clock_tree_built 1
+source flow/read.tcl
+
+# last repairs that a level needs on its routed layout
+if {[file exists flow/final_$level.tcl]} {
+  source flow/final_$level.tcl
+}
+
+# every gap of the rows filled, taps kept
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+run_hook after_fill
+
+# the database and the DEF before extraction, which drops the router's patches
+save_stage 9_final
+write_verilog $results/final.v
+write_sdc $results/final.sdc
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/final.spef
+source flow/report.tcl
+run_hook after_final

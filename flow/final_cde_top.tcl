@@ -1,0 +1,8 @@
+# hold mended once more on a fresh extraction, routed incrementally: the routed repair passed paths into
+# lane 4 that a fresh session finds 27 ps short
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $results/final_eco_drc.rpt

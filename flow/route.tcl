@@ -1,0 +1,30 @@
+set clock_tree_built 1
+source flow/read.tcl
+source flow/scan_hops.tcl
+
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -congestion_report_file $results/congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# repair on the global routes, then route again where cells moved
+repair_design
+if {"setup" in $global_route_repair} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+if {"hold" in $global_route_repair} {
+  repair_timing -hold -hold_margin $hold_margin
+}
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $results/congestion.rpt
+estimate_parasitics -global_routing
+source flow/report.tcl
+run_hook after_global_route
+
+detailed_route -output_drc $results/route_drc.rpt -verbose 1
+run_hook after_detailed_route
+check_antennas
+source flow/report.tcl
+save_stage 8_route
