@@ -1,0 +1,33 @@
+name,figure,value
+cde_lane,bench_latency_cycles,73
+cde_lane,bench_latency_jitter_cycles,0
+cde_lane,bench_samples_per_cycle,9.6
+cde_lane,cell_area_um2,4357.71
+cde_lane,core_area_um2,8132.14
+cde_lane,die_area_um2,8622.03
+cde_lane,excepted_endpoints,37
+cde_lane,exceptions,11
+cde_lane,hold_slack_ns,0.01028
+cde_lane,max_delays_ns,1.2
+cde_lane,period_ns,1
+cde_lane,power_mw,62.8628
+cde_lane,setup_slack_ns,0.08469
+cde_lane,synth_cells,22672
+cde_lane,timed_endpoints,21630
+cde_lane,wire_length_um,182567
+cde_top,bench_latency_cycles,73
+cde_top,bench_latency_jitter_cycles,0
+cde_top,bench_samples_per_cycle,9.6
+cde_top,cell_area_um2,1850.51
+cde_top,core_area_um2,107702
+cde_top,die_area_um2,109207
+cde_top,excepted_endpoints,990
+cde_top,exceptions,15
+cde_top,hold_slack_ns,-0.031462
+cde_top,max_delays_ns,1
+cde_top,period_ns,1
+cde_top,power_mw,528.726
+cde_top,setup_slack_ns,-0.424358
+cde_top,synth_cells,5666
+cde_top,timed_endpoints,15785
+cde_top,wire_length_um,304775
