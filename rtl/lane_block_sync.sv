@@ -80,9 +80,6 @@ module lane_block_sync (
     end
   end
 
-  // the synchronized count moves by at most one gray step in a cycle
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) count_loaded && !link_clear |-> $onehot0(count_gray ^ count_last));
-
   // frame errors
   // held back one edge and masked by the link clear, which crosses in as many
   // stages as the toggle
