@@ -187,3 +187,8 @@ clean:
 
 FORCE:
 .SECONDARY: $(foreach level,$(LEVELS),$(BUILD)/$(level)/klayout.lyt)
+
+include $(TOOLS_DIR)/equiv.mk
+include $(TOOLS_DIR)/checks.mk
+include $(TOOLS_DIR)/xcheck.mk
+include test.mk
