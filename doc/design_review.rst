@@ -44,8 +44,8 @@ way.
      - The count's path to the first stage is delay-matched to decide at the
        pin-referred edge within 30 ps at both corners; the slot is kept across
        frame errors within one cycle; N and the residual aperture are stated.
-     - bench runs ``workload`` and ``phase_sweep``; the decision offset in
-       the clock report of the layout (not yet run)
+     - bench runs ``workload`` and ``phase_sweep``; the decision offset of
+       ``make flat-timing`` (+138 to +266 ps through the top, not met yet)
    * - R4
      - An asynchronous link reset clears the Gray count in no fixed bit
        order, so the core can see false arrivals, start a block from a stale
@@ -79,21 +79,23 @@ way.
      - Chains stay inside one clock domain of one level (18 chains); the lane's
        ``shift`` constraints carry the source-latency range of the eight lane
        positions; flat timing covers ``shift``.
-     - scan shift simulation and flat timing (not yet run)
+     - ``make scan-shift`` (all 18 chains pass) and the shift mode of
+       ``make flat-timing`` (fails, see the pending list)
    * - R8
      - A stock RVT core clock tree reaches about 543 ps of the 600 ps
        insertion limit.
      - medium
      - 250 ps budget in the top and 300 ps in the lane, with LVT or SLVT
        clock buffers on the spine and the lane's upper levels.
-     - clock report of both levels and flat timing (not yet run)
+     - ``make flat-timing``: 520 ps insertion and 57 ps skew at SS
    * - R9
      - A top port buffer, the clock mux and a lane port buffer take 106 ps of
        the 200 ps link insertion before any tree.
      - medium
      - The clock port meets only its mux; 50 ps for the mux and 150 ps in the
        lane; the lane's link tree is built by script.
-     - clock report of every lane (not yet run)
+     - ``make flat-timing``: 193 ps in lanes 0 to 6, 239 ps in lane 7 (not
+       met yet)
    * - S1
      - Only a second commit was stalled. A staging write right after a
        commit changes one 32-bit piece of the word while the core copies it.
@@ -121,6 +123,7 @@ way.
        whose forwarded clock restarted one core cycle later, so that lane's
        latency becomes N - 1.
      - medium
-     - The first block after a link reset always sets the slot; the tolerance
-       applies only to blocks that follow in-slot blocks.
+     - The first block after a link reset (or a core reset) always sets the
+       slot; the one-cycle tolerance applies only after a frame error or an
+       idle gap, when the forwarded clock has kept its phase.
      - bench run ``phase_sweep``
