@@ -24,8 +24,11 @@ set macro_orients {R0 MY}
 set signal_layers M2-M6
 set clock_layers M4-M6
 
-# power grid
+# power grid: M5 at twice the density of M6, since the thin rails of the row ends beside the banks otherwise
+# reach a strap only after 5 um
 set strap_pitch 5.4
+set rail_strap_pitch 2.7
+set bank_strap_pitch 0.768
 
 # scan chains: clock and chain, and the band height of the stitching order
 set scan_chains {core_clk 0 lnk_clk 1}

@@ -4,9 +4,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $upper_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch [expr {4 * $upper_pitch}] -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch [expr {4 * $upper_pitch}] -offset 2.0
+# each lane draws its current at the middle of every pin piece, so M7 meets each lane strap every 5.4 um
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $strap_pitch -offset 1.0
+# M8 and M9 carry no signals, so their straps take the widest rule and alternate between the nets every 5.4 um
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing [expr {$upper_pitch / 2 - 2.0}] -pitch $upper_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing [expr {$upper_pitch / 2 - 2.0}] -pitch $upper_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -16,14 +16,18 @@ top    A         route       -403      -157 ns  -95      232       2,285  not ex
 top    B         route       -2,083    stopped  stopped  1,069     --     stopped in detailed route
 top    C1        final       +95       0        -26.7    76        0      69 %
 top    C2        sign-off    +47       0        +5.1     110       0      13,203 cells, 69 %
+lane   L3        sign-off    +66       0        +1.9     1         0      4,373 um2, 65 %
+top    C3        final       +6.2      0        +5.5     168       0      13,247 cells, 69 %
 =====  ========  ==========  ========  =======  =======  ========  =====  ==========================
 
 L1 is the first whole lane run and L2 the one after the fixes of ``lane_route.rst``; A to C2 are in
-``top_route.rst``, C2 being C1 with its last hold repair and the fixes of its first sign-off run. The
-top's utilization counts the lanes and banks with the cells. The routed levels are pictured in
+``top_route.rst``, C2 being C1 with its last hold repair and the fixes of its first sign-off run. L3
+and C3 carry the power grids and the bump map of ``ir.rst``. The top's utilization counts the lanes and
+banks with the cells. The routed levels are pictured in
 ``cde_lane_routed.png`` and ``cde_top_routed.png`` (``make pictures run_pictures``).
 
 Records:
 
 * ``lane_route.rst``: clock trees, repair, routing and the sign-off of the lane.
 * ``top_route.rst``: the congestion beside the coefficient banks and the last hold repair of the top.
+* ``ir.rst``: the static drop of both levels, their power grids and the bump map.
