@@ -24,9 +24,14 @@ south           ``scan_in``, ``scan_out``
 ==============  ========================================================
 
 Pins are on M4. The block routes up to M7 and its power grid runs from
-M7 to M9. The chip's grid connects to the block's M9 straps. The block's
-share of the static IR drop is 2% in the top and 1% in each lane, so the
-chip's grid must hold its own drop to the remainder of the chip budget.
+M7 to M9, with 2 um M8 and M9 straps that alternate between VDD and VSS every
+5.4 um. The block is fed by micro-bumps on 16 um pads over M9 straps of their
+own net: each rail's bumps stand 43.2 um apart in x and y, the first VDD bump
+at (8.48, 8.48) um from the block's origin and the VSS bumps offset from them
+by 27.0 um in x and 21.6 um in y, 66 VDD and 50 VSS bumps in all. The static
+drop was judged with this map. The block's share of the static IR drop is 2%
+in the top and 1% in each lane, so the chip's grid must hold its own drop to
+the remainder of the chip budget.
 
 Clocks and resets
 -----------------
