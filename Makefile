@@ -164,11 +164,16 @@ $(BUILD)/%/targets.log: $(BUILD)/%/placed.def $(BUILD)/%/synth.v flow/targets.tc
 	LEVEL=$* INPUT=$< MACRO_LEFS="$(MACRO_LEFS_$*)" REQUIRE_CHAINS=1 $(PNR) flow/targets.tcl > $@.new 2>&1; \
 	  status=$$?; grep '^targets' $@.new; if [ $$status -ne 0 ]; then tail -5 $@.new; rm -f $@.new; exit 1; fi; mv $@.new $@
 
+# every level from RTL to GDS, the whole sign-off of each, one at a time, and the project's own checks
+.PHONY: signoff
+signoff: signoff-cde_lane signoff-cde_top targets vt-share scan-shift flat-timing
+
 # the whole sign-off of a level, one at a time
+# (explicit rules: make looks for no pattern rule for a phony target)
 signoff-cde_lane: lane
+	$(SIGNOFF) run signoff/cde_lane.toml --out $(BUILD)/signoff/cde_lane
 signoff-cde_top: top
-signoff-%:
-	$(SIGNOFF) run signoff/$*.toml --out $(BUILD)/signoff/$*
+	$(SIGNOFF) run signoff/cde_top.toml --out $(BUILD)/signoff/cde_top
 
 # what CI runs: the lane through global placement, then the checks of its constraints, macros and supplies
 ci: $(BUILD)/cde_lane/4_global.odb
