@@ -18,6 +18,7 @@ top    C1        final       +95       0        -26.7    76        0      69 %
 top    C2        sign-off    +47       0        +5.1     110       0      13,203 cells, 69 %
 lane   L3        sign-off    +66       0        +1.9     1         0      4,373 um2, 65 %
 top    C3        final       +6.2      0        +5.5     168       0      13,247 cells, 69 %
+top    C4        sign-off    +141      0        +10.0    168       0      13,283 cells, 69 %
 =====  ========  ==========  ========  =======  =======  ========  =====  ==========================
 
 L1 is the first whole lane run and L2 the one after the fixes of ``lane_route.rst``; A to C2 are in
@@ -26,8 +27,14 @@ and C3 carry the power grids and the bump map of ``ir.rst``. The top's utilizati
 banks with the cells. The routed levels are pictured in
 ``cde_lane_routed.png`` and ``cde_top_routed.png`` (``make pictures run_pictures``).
 
+C4 is C3 with one hold buffer for the shift mode (``final_signoff.rst``); L3 and C4 both pass their
+whole sign-off runs. The WNS and hold of C4 are sign-off's; the other rows give the flow's own.
+
 Records:
 
 * ``lane_route.rst``: clock trees, repair, routing and the sign-off of the lane.
 * ``top_route.rst``: the congestion beside the coefficient banks and the last hold repair of the top.
 * ``ir.rst``: the static drop of both levels, their power grids and the bump map.
+* ``sizing.rst``: the cell counts at each allowed W that set W = 10.
+* ``final_signoff.rst``: the last hold miss of the top and the passing whole runs.
+* ``checks.rst``: the project's own checks across the hierarchy on the routed levels.

@@ -18,16 +18,16 @@ cde_lane,wire_length_um,182567
 cde_top,bench_latency_cycles,73
 cde_top,bench_latency_jitter_cycles,0
 cde_top,bench_samples_per_cycle,9.6
-cde_top,cell_area_um2,1850.51
+cde_top,cell_area_um2,1811.55
 cde_top,core_area_um2,107702
 cde_top,die_area_um2,109207
-cde_top,excepted_endpoints,990
-cde_top,exceptions,15
-cde_top,hold_slack_ns,-0.031462
-cde_top,max_delays_ns,1
+cde_top,excepted_endpoints,991
+cde_top,exceptions,16
+cde_top,hold_slack_ns,0.010009
+cde_top,max_delays_ns,3
 cde_top,period_ns,1
-cde_top,power_mw,528.726
-cde_top,setup_slack_ns,-0.424358
+cde_top,power_mw,529.071
+cde_top,setup_slack_ns,0.140695
 cde_top,synth_cells,5666
 cde_top,timed_endpoints,15785
-cde_top,wire_length_um,304775
+cde_top,wire_length_um,321671
