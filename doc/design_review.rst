@@ -45,7 +45,7 @@ way.
        pin-referred edge within 30 ps at both corners; the slot is kept across
        frame errors within one cycle; N and the residual aperture are stated.
      - bench runs ``workload`` and ``phase_sweep``; the decision offset of
-       ``make flat-timing`` (+138 to +266 ps through the top, not met yet)
+       ``make flat-timing`` (+162 to +302 ps through the top, not met yet)
    * - R4
      - An asynchronous link reset clears the Gray count in no fixed bit
        order, so the core can see false arrivals, start a block from a stale
@@ -77,24 +77,25 @@ way.
        timing sees.
      - medium
      - Chains stay inside one clock domain of one level (18 chains); the lane's
-       ``shift`` constraints carry the source-latency range of the eight lane
-       positions; flat timing covers ``shift``.
+       ``shift`` constraints take the middle of the eight lane positions'
+       scan-clock arrival, since launch and capture of a hop share their lane;
+       flat timing covers ``shift`` with the real arrivals.
      - ``make scan-shift`` (all 18 chains pass) and the shift mode of
-       ``make flat-timing`` (fails, see the pending list)
+       ``make flat-timing`` (+4.9 ps hold at FF, +139.8 ps setup at SS)
    * - R8
      - A stock RVT core clock tree reaches about 543 ps of the 600 ps
        insertion limit.
      - medium
      - 250 ps budget in the top and 300 ps in the lane, with LVT or SLVT
        clock buffers on the spine and the lane's upper levels.
-     - ``make flat-timing``: 520 ps insertion and 57 ps skew at SS
+     - ``make flat-timing``: 551 ps insertion and 79 ps skew at SS
    * - R9
      - A top port buffer, the clock mux and a lane port buffer take 106 ps of
        the 200 ps link insertion before any tree.
      - medium
      - The clock port meets only its mux; 50 ps for the mux and 150 ps in the
        lane; the lane's link tree is built by script.
-     - ``make flat-timing``: 193 ps in lanes 0 to 6, 239 ps in lane 7 (not
+     - ``make flat-timing``: 190 ps in lanes 0 to 6, 221 ps in lane 7 (not
        met yet)
    * - S1
      - Only a second commit was stalled. A staging write right after a
