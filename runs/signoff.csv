@@ -2,19 +2,19 @@ name,figure,value
 cde_lane,bench_latency_cycles,73
 cde_lane,bench_latency_jitter_cycles,0
 cde_lane,bench_samples_per_cycle,9.6
-cde_lane,cell_area_um2,4357.71
+cde_lane,cell_area_um2,4372.61
 cde_lane,core_area_um2,8132.14
 cde_lane,die_area_um2,8622.03
 cde_lane,excepted_endpoints,37
 cde_lane,exceptions,11
-cde_lane,hold_slack_ns,0.01028
+cde_lane,hold_slack_ns,0.012065
 cde_lane,max_delays_ns,1.2
 cde_lane,period_ns,1
-cde_lane,power_mw,62.8628
-cde_lane,setup_slack_ns,0.08469
+cde_lane,power_mw,62.8826
+cde_lane,setup_slack_ns,0.068243
 cde_lane,synth_cells,22672
 cde_lane,timed_endpoints,21630
-cde_lane,wire_length_um,182567
+cde_lane,wire_length_um,183018
 cde_top,bench_latency_cycles,73
 cde_top,bench_latency_jitter_cycles,0
 cde_top,bench_samples_per_cycle,9.6
