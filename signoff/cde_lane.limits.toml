@@ -42,3 +42,10 @@ against = "pin"
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# the lane's outline at the specification's 53% utilization (synthesized cells and banks over the core):
+# about 8,320 um2 at W = 9 and 8,622 um2 at W = 10, with a 1.08 um core margin
+[[goal]]
+figure = "die_area_um2"
+min = 8100
+max = 8650
