@@ -1,0 +1,131 @@
+Hold exceptions inside one clock
+--------------------------------
+
+The constraints cut hold checks at the first synchronizer stages, at the
+reset ports and, in the top's ``shift`` mode, at the core-side holding
+register and table select. Most of the paths that these exceptions cover run
+between two clocks. Some start and end in one clock, because every domain is
+on ``scan_clk`` in ``shift`` and because the reset ports and reset
+synchronizers are timed against their own domain's clock in ``func``. Each such
+path has one of the four reasons below, and ``make exceptions`` confirms the
+reason on the routed netlist of both levels in both modes.
+
+Exceptions by mode
+~~~~~~~~~~~~~~~~~~
+
+Counts are from the routed layouts at W = 10. An endpoint counts under "same
+clock" when at least one of its hold paths is launched and captured by the
+same clock. The top's first stages include those of its reset synchronizers, whose
+data input is tied high, so 2 of its 34 have no timed path. The holding
+register and table select are ``u_coef_bcast.hold_data``, ``hold_word``,
+``hold_table`` and ``u_cfg_sync.core_table_select``.
+
+========  =====  ==================================  =========  ==========  ================
+level     mode   hold false path                     endpoints  same clock  reason
+========  =====  ==================================  =========  ==========  ================
+cde_lane  func   to the first synchronizer stages    5          0           none needed
+cde_lane  func   from ``core_rst_n``, ``lnk_rst_n``  5          4           reset release
+cde_lane  shift  to the first synchronizer stages    5          5           unscanned
+cde_top   func   to the first synchronizer stages    34         1           after reset
+cde_top   func   from ``hclk`` to ``core_clk``       272        0           none needed
+cde_top   func   from the ten reset ports            6          4           reset release
+cde_top   shift  to the first synchronizer stages    34         32          scan input (10),
+                                                                            unscanned (22)
+cde_top   shift  to the holding register and the     268        268         scan input
+                 table select
+========  =====  ==================================  =========  ==========  ================
+
+Reasons
+~~~~~~~
+
+Scan input
+  The endpoint is the D pin of a scan flop whose SE pin is driven from the
+  ``scan_en`` port through buffers and an even number of inverters only, and
+  the mode holds SE at 1. The flop then stores SI, so what arrives at D is
+  never captured. This covers the holding register and table select in
+  ``shift`` and the top's first stages that have no reset (``u_aligned_sync``,
+  ``u_core_ready_sync``, ``u_hreset_clear_sync``), which synthesis made into
+  scan flops.
+
+Unscanned
+  The endpoint is the D pin of a flop with no scan input, in a mode that holds
+  ``scan_en`` at 1, and the chains shift on their own. Every scan flop takes SI
+  from another scan flop, a ``scan_in`` port or a lane's ``scan_out`` pin
+  through buffers and inverters only, has SE held at 1 from ``scan_en`` and a
+  clock on its clock pin, every ``scan_out`` port is driven the same way, and
+  every cell on a clock path has its other inputs held by case analysis (a
+  clock gate, its test enable at 1). What such a flop samples while the chains
+  shift therefore reaches no chain. This covers the first stages with an
+  asynchronous reset, which have no scan twin.
+
+Reset release
+  The endpoint is the clear pin of either flop of a two-flop reset
+  synchronizer, and its only startpoint in the same clock is the reset port.
+  Both flops are cleared from that port through buffers alone and share their
+  clock, the first takes a constant unlike its cleared state and drives only
+  the second, and the second sees its own cleared state while the first is
+  cleared. A release close to the clock edge can delay the first stage by one
+  cycle or leave it metastable for that cycle, which the second stage absorbs.
+  On that edge the second stage samples its own cleared value, so a missed
+  removal check cannot change its output.
+
+After reset
+  The endpoint is the D pin of the first of two flops in one clock, whose
+  output reaches only the second flop's D (and, in ``func``, the SI of the next
+  scan flop, which takes D there). Every startpoint in the same clock is the
+  clock pin of the second stage of a reset synchronizer, proven as above. That
+  output falls asynchronously when its port is asserted, so the two flops
+  already sample it as an asynchronous signal. A hold race on its synchronous
+  rise moves the rise by at most one cycle, as the asynchronous release of the
+  port already does. This covers ``u_cfg_sync.u_hreset_clear_sync``, which
+  samples the core-side copy of ``hresetn``.
+
+Proof
+~~~~~
+
+The proof reads each level's routed netlist and extraction at the fast corner
+with the constraints of one mode. Every hold false path is recorded as the
+constraints are read and kept from the timer, so that the paths it would cut
+are timed. Its endpoints are every endpoint of a hold path that its ``-from``
+and ``-to`` select, and every pin that it lists. The startpoints of an endpoint
+are those of its fan-in that the exception selects, and a startpoint is in
+the same clock when a timed hold path from it is launched by the capturing
+clock. An exception between two clocks that have none in common holds no such
+path. Each endpoint with a startpoint in its own clock must match one of the
+reasons, and the hold slack that the exception hides is printed beside it.
+
+The check fails on an endpoint without a reason, on a hold false path that
+names no object or uses ``-through``, ``-rise_*`` or ``-fall_*``, on a
+multicycle path, on constraints without a hold false path, on a missing
+netlist, extraction or Liberty view, and on a session that ends with an error.
+
+Results
+~~~~~~~
+
+On the routed layouts at W = 10 every endpoint inside one clock has its
+reason. The worst hold slack that the exceptions hide is at the fast corner
+with the routed extraction.
+
+=========  =======  =============================================  =============
+level      mode     endpoints inside one clock                     worst hidden
+                                                                   hold slack
+=========  =======  =============================================  =============
+cde_lane   func     4 reset release                                -78.0 ps
+cde_lane   shift    5 unscanned (4,867 scan flops checked)         +170.9 ps
+cde_top    func     4 reset release, 1 after reset                 -254.2 ps
+cde_top    shift    278 scan input, 22 unscanned (2,159 scan       -50.0 ps
+                    flops checked)
+=========  =======  =============================================  =============
+
+The check was seen to fail on two inputs. A copy of the top's netlist with the
+SE pin of ``u_coef_bcast.hold_data[0]`` tied low failed in ``shift`` with 23
+endpoints without a reason: that flop, and the 22 unscanned first stages,
+since the chains no longer shift on their own. A copy of the lane's ``func``
+constraints with one more hold false path to ``u_output.lo_valid`` and
+``butterfly_imag[0][0]`` failed with both endpoints without a reason.
+
+The proof does not cover the lanes' own paths when the top is checked, since
+a lane is a macro there. Its exceptions are proven in the lane's own runs. The
+unscanned reason assumes that test generation takes the flops without a scan
+input as unknown after a shift, as it must for synchronizer stages anyway.
+The layouts at W = 9 have not been checked yet.
