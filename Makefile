@@ -82,29 +82,33 @@ MACRO_GDS_cde_top           = $(BUILD)/cde_lane/final.gds
 pnr_env = LEVEL=$(1) RESULTS=$(BUILD)/$(1) SDC=constraints/$(1).func.sdc MACRO_LEFS="$(MACRO_LEFS_$(1))" \
   MACRO_LIBS_SLOW="$(MACRO_LIBS_SLOW_$(1))" MACRO_LIBS_TYPICAL="$(MACRO_LIBS_TYPICAL_$(1))" \
   MACRO_LIBS_FAST="$(MACRO_LIBS_FAST_$(1))"
-level_inputs = flow/read.tcl flow/$(1).tcl $(wildcard $(PNR_HOOKS)/*.tcl) constraints/$(1).func.sdc constraints/cde_common.sdc
+level_inputs = flow/read.tcl flow/$(1).tcl $(wildcard $(PNR_HOOKS)/*.tcl) constraints/$(1).func.sdc constraints/$(1).shift.sdc \
+  constraints/cde_common.sdc
 
 # placement is timed at the slow corner; from the clock tree on, repair takes the slow and the fast one together
 REPAIR_CORNERS := slow fast
 TREE_STAGES    := 6_tree 7_repair 8_route 9_final
+# and repair after the tree times the shift mode beside the func mode
+BOTH_MODE_STAGES := 7_repair 8_route 9_final
 
 # layout stages, each saved as .odb and .def: level, stage, stage before, its input, scripts
 define stage
 $(BUILD)/$(1)/$(2).key: $(BUILD)/$(1)/$(3).key $(5) $(call level_inputs,$(1))
 	@$$(key)
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key $(BUILD)/$(1)/$(4)
-	$(call pnr_env,$(1)) $(if $(filter $(2),$(TREE_STAGES)),CORNERS="$(REPAIR_CORNERS)") INPUT=$(BUILD)/$(1)/$(4) \
+	$(call pnr_env,$(1)) $(if $(filter $(2),$(TREE_STAGES)),CORNERS="$(REPAIR_CORNERS)") \
+	  $(if $(filter $(2),$(BOTH_MODE_STAGES)),SHIFT_SDC=constraints/$(1).shift.sdc) INPUT=$(BUILD)/$(1)/$(4) \
 	  $(PNR) $(firstword $(5)) > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -40 $(BUILD)/$(1)/$(2).log; exit 1; }
 endef
 
 $(foreach level,$(LEVELS),\
   $(eval $(call stage,$(level),1_floorplan,synth,synth.v,flow/floorplan.tcl $(foreach part,outline macros pins,flow/$(part)_$(level).tcl))) \
   $(eval $(call stage,$(level),2_grid,1_floorplan,1_floorplan.odb,flow/grid.tcl flow/grid_$(level).tcl)) \
-  $(eval $(call stage,$(level),3_scan,2_grid,2_grid.odb,flow/scan.tcl flow/reset_mux.tcl)) \
+  $(eval $(call stage,$(level),3_scan,2_grid,2_grid.odb,flow/scan.tcl flow/reset_mux.tcl $(wildcard flow/fixed_$(level).tcl))) \
   $(eval $(call stage,$(level),4_global,3_scan,3_scan.odb,flow/global.tcl flow/stitch.tcl)) \
   $(eval $(call stage,$(level),5_placed,4_global,4_global.odb,flow/detail.tcl)) \
-  $(eval $(call stage,$(level),6_tree,5_placed,5_placed.odb,flow/tree.tcl $(wildcard flow/clocks_$(level).tcl))) \
-  $(eval $(call stage,$(level),7_repair,6_tree,6_tree.odb,flow/repair.tcl flow/scan_hops.tcl flow/report.tcl)) \
+  $(eval $(call stage,$(level),6_tree,5_placed,5_placed.odb,flow/tree.tcl $(wildcard flow/clocks_$(level).tcl flow/balance_$(level).tcl))) \
+  $(eval $(call stage,$(level),7_repair,6_tree,6_tree.odb,flow/repair.tcl flow/scan_hops.tcl flow/count_delay.tcl flow/report.tcl)) \
   $(eval $(call stage,$(level),8_route,7_repair,7_repair.odb,flow/route.tcl flow/scan_hops.tcl flow/report.tcl)) \
   $(eval $(call stage,$(level),9_final,8_route,8_route.odb,flow/final.tcl flow/report.tcl $(wildcard flow/final_$(level).tcl))))
 
@@ -166,7 +170,7 @@ $(BUILD)/%/targets.log: $(BUILD)/%/placed.def $(BUILD)/%/synth.v flow/targets.tc
 
 # every level from RTL to GDS, the whole sign-off of each, one at a time, and the project's own checks
 .PHONY: signoff
-signoff: signoff-cde_lane signoff-cde_top targets vt-share scan-shift flat-timing
+signoff: signoff-cde_lane signoff-cde_top targets vt-share scan-shift flat-timing exceptions
 
 # the whole sign-off of a level, one at a time
 # (explicit rules: make looks for no pattern rule for a phony target)
@@ -196,4 +200,7 @@ FORCE:
 include $(TOOLS_DIR)/equiv.mk
 include $(TOOLS_DIR)/checks.mk
 include $(TOOLS_DIR)/xcheck.mk
+include exceptions.mk
+include handoff.mk
+include latency.mk
 include test.mk

@@ -60,8 +60,9 @@ set first_stages [get_pins {*sync.stage[0]*/D}]
 set_max_delay 1000 -ignore_clock_latency -to $first_stages
 # and metastability, not hold, is its concern
 set_false_path -hold -to $first_stages
-# the Gray block count path is kept short, so that the clock tree can match it to the first stage
-set_max_delay 200 -ignore_clock_latency -to [get_pins {*count_sync.stage[0]*/D}]
+# the Gray block count path carries its matched delay of about 310 ps, and a count step must settle well
+# inside one core period
+set_max_delay 700 -ignore_clock_latency -to [get_pins {*count_sync.stage[0]*/D}]
 
 # asynchronous resets
 set resets [get_ports {core_rst_n lnk_rst_n}]

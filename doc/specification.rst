@@ -22,9 +22,14 @@ Sizes
 -----
 
 W is the width of the real and of the imaginary part of every internal value.
-It is a parameter of ``cde_lane`` (8 to 10 allowed) and is set once, after the
-first synthesis, to the value that brings the whole design nearest 226,000
-cells. The value chosen and both cell counts are recorded in the run records.
+It is a parameter of ``cde_lane`` (8 to 10 allowed) and is set to the value
+that brings the placed design nearest 226,000 cells, provided that the lane
+still serves its function. W = 9. Against the unquantized transform of the
+same blocks, the reference model's bit-exact output has an equalized
+signal-to-noise ratio of 35.0 dB at W = 9 (28.2 dB at W = 8 and 35.0 dB at
+W = 10), measured over 200 blocks of a 16-QAM signal after 40 km of fibre with
+table 31. The output samples are 8-bit, so a wider W gains nothing. The cell
+counts are recorded in the run records.
 
 =====================================  =========================================
 item                                   size
@@ -150,10 +155,22 @@ The receiver keeps a three-bit count of complete blocks in Gray code. It
 changes on the falling edge that captures the last two samples of a block.
 The core side of the lane samples it through three synchronizer stages. The
 path from the count register to the first stage is delay-matched, so that the
-stage decides at the core edge referred to the lane pins: the core clock's
-arrival at the first stage, less its setup time, equals the link clock's
-arrival at the count register plus clock-to-output and wire, within 30 ps at
-the slow and the fast corner.
+stage decides at the core edge referred to the pins of the top: the core
+clock's arrival at the first stage, less its setup time, equals the link
+clock's arrival at the count register plus clock-to-output, wire and matched
+delay, within 30 ps at the slow and the fast corner.
+
+The core clock reaches a lane's pin through the top's mux and spine, about
+370 ps at SS and 225 ps at FF, while the link clock passes only its mux in
+the top, about 20 ps. The difference is made up by a chain of 21 SLVT
+``BUFx12f`` buffers on each count bit, which the layout places beside the
+first stage and keeps from repair, and the count register is an LVT flop. A
+chain of strong SLVT buffers scales between the corners nearly as the spine's
+buffers and long wires do (1.64 against 1.6), which no chain of LVT or weak
+buffers does (1.8 to 1.95), so one chain serves both corners; an RVT count
+register alone would add 20 ps more at SS than at FF. The path carries about
+420 ps at SS and is bounded at 700 ps, well inside one core period.
+
 
 Lane datapath
 -------------
@@ -347,9 +364,9 @@ The first beat of every block that is started is registered on ``lo_data``
 exactly 66 cycles after its pass-1 issue, whichever slot it uses.
 
 Latency is counted in core cycles from E0, the first ``core_clk`` edge at the
-block pins after the forwarded edge of the block's last beat at the lane pins,
-to the ``core_clk`` edge that launches the block's first beat from the east
-pins of the top.
+top's pins after the forwarded edge of the block's last beat at the top's west
+pins, to the ``core_clk`` edge that launches the block's first beat from the
+east pins of the top.
 
 =============================================  ===========
 step                                           core cycles
@@ -362,11 +379,16 @@ merge input and output registers               2
 N                                              73
 =============================================  ===========
 
-N = 73 for every block of every lane, against the 90 allowed. Where the last
-beat's forwarded edge lies within 30 ps of a core edge at the pins, the first
-stage may decide at either edge. That lane then has latency N counted from one
-of the two edges, and keeps it until its next alignment. RTL simulation has
-no insertion delay and always gives N.
+N = 73 for every block of every lane, against the 90 allowed. The first
+stage decides within 30 ps of the pin-referred core edge (Block count), and
+this residual aperture is what flat timing reports for every lane, bit, data
+edge and corner. Where the last beat's forwarded edge falls between the
+decision point and the core edge, the stage takes the count one core edge
+earlier or later than E0 implies, so that lane has latency N - 1 or N + 1.
+The forwarded clock is locked to the core clock and a block spans exactly 40
+core cycles, so the phase repeats with every block and the lane keeps that
+latency for every block until its next alignment. RTL simulation has no
+insertion delay and always gives N.
 
 Top
 ---
@@ -422,22 +444,23 @@ with their pins facing west (placed R0), and the output, coefficient store and
 boundary registers at the east edge. The bank pins lie on one vertical edge,
 so the banks are placed R0 or MY only.
 
-The core is sized for 53% utilization. With W = 10 the synthesized lane holds
-22,680 cells of 3,499 um2 and eight banks of 102.1 um2, 4,316 um2 in all, so
-the core needs 8,143 um2. At an aspect ratio of about 4:1 on the 0.27 um row
-pitch this gives a core of 179.28 x 45.36 um (53.1%) and, with a 1.08 um
-margin, a lane of 181.44 x 47.52 um (3.8:1). Placement repair and scan raise
-the filled share to about 60%.
+The core is sized for 53% utilization. With W = 9 the synthesized lane holds
+21,141 cells of 3,304 um2 and eight banks of 102.1 um2, 4,121 um2 in all, so
+the core needs 7,776 um2. At an aspect ratio of about 4:1 on the 0.27 um row
+pitch this gives a core of 175.50 x 44.28 um (53.0%) and, with a 1.08 um
+margin, a lane of 177.66 x 46.44 um, 8,250 um2 (3.8:1). Placement repair,
+scan and the clock trees raise the filled share to about 60%.
 
 Top
 ~~~
 
 The lane column starts 8.1 um from the west edge, which leaves a strip for the
 top's port buffers and link clock muxes. With 10.26 um channels (at most 12)
-the column is 8 x 47.52 + 7 x 10.26 = 451.98 um tall. The east column is
-44.28 um wide, enough for a 33.25 um coefficient bank and its channel. With
-4.32 um end margins and the 1.08 um core margin the block is 235.98 x
-462.78 um.
+the column is 8 x 46.44 + 7 x 10.26 = 443.34 um tall. The east column is
+56.16 um wide: a 33.25 um coefficient bank and, beside its pins, room for the
+broadcast registers, the merge inputs and the core clock's spine. The two
+banks stand 21.6 um apart at mid-height. With 4.32 um end margins and the
+1.08 um core margin the block is 244.08 x 454.14 um (1.86:1).
 
 Budgets between the lane and the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -464,22 +487,33 @@ top passes them on with only its clock mux in the forwarded clock's path.
 Clock trees
 -----------
 
-``core_clk`` enters on the north edge, passes its mux and runs down a spine in
-the east column with one tap for each lane's ``core_clk`` pin. Every lane has
-the same internal latency, so the spine taps and the top's own registers are
-balanced to it. Insertion must stay under 600 ps from the block pin and skew
-under 100 ps across both levels. The budget at the slow corner with derates is
-250 ps in the top (mux, spine and tap) and 300 ps inside the lane, which leaves
-50 ps. A tree of RVT buffers alone reaches about 540 ps, so the spine and the
-lane's upper levels use LVT or SLVT buffers, which count against the limit of
-25% SLVT cells. The east output registers are budgeted from the mean core
-arrival, because the abutting equalizer shares the balanced tree.
+``core_clk`` enters on the north edge and passes its mux. A trunk of four
+LVT ``BUFx16f`` buffers, one lane pitch apart, carries it to the root at the
+height of the lane column's middle, in the channel east of the lanes. There it
+splits into a lane branch and a register tap. The lane branch is a binary tree
+of equal halves, quarters and pairs down the channel, with one buffer between
+the clock pins of each pair of lanes, so every lane sees the same top-level
+delay. Below the register tap the tree builder makes the top's own tree, and
+the two coefficient banks take their clocks beside its nearest leaves. The
+lanes' leaves lie their own insertion delay behind their pins, which the
+lane's timing view gives as the clock tree paths of ``core_clk``. Balance
+buffers ahead of the register tap make the mean arrival at the top's
+registers equal the mean arrival at the lanes' leaves at SS, so both levels
+form one tree. Insertion must stay under 600 ps from the block pin and skew
+under 100 ps across both levels. The east output registers are budgeted from
+the mean core arrival, because the abutting equalizer shares the balanced
+tree. The spine and the lanes' upper levels use LVT buffers, and the hold
+repair of every level sees the ``func`` and the ``shift`` mode at both
+corners.
 
 Each ``lnk_clk`` tree is local to its lane's west end: at most 200 ps from the
 block pin to the 66 capture flops, 30 ps of skew among them and 80 ps across
 the domain. The budget is 50 ps for the top's mux and 150 ps in the lane. A
 clock port meets only its mux at the top and its tree's root buffer in the
-lane. The lane's link tree has one strong low-Vt buffer for the capture flops
+lane. The top's link pins lie straight west of the lane's own pins, and each
+mux, an LVT ``AO22x2``, is placed by hand beside its lane's clock pin and kept
+from the tree builder and from repair, so every lane has the same top-level
+part. The lane's link tree has one strong low-Vt buffer for the capture flops
 and a second branch for the four banks' write clocks (25 fF each) and the rest
 of the domain.
 

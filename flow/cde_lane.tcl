@@ -55,6 +55,12 @@ set link_capture_buffer BUFx16f_ASAP7_75t_L
 set link_capture_inverter INVx6_ASAP7_75t_L
 set link_branch_buffer BUFx12f_ASAP7_75t_L
 
+# matched delay on the block count: the top's core spine less its link clock mux, about 310 ps at SS and 190 ps at
+# FF. The spine's long wires scale by 1.6 between the corners, and of the kit's buffers only the strong SLVT ones
+# come as close (1.64 for a chain of BUFx12f against 1.94 for BUFx4 in LVT)
+set count_delay_cell BUFx12f_ASAP7_75t_SL
+set count_delay_length 21
+
 # routing and fill
 set routing_adjustment 0.2
 set global_route_repair {setup hold}

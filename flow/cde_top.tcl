@@ -2,7 +2,9 @@
 set core_space 1.08
 set west_strip 8.1
 set lane_channel 10.26
-set east_column 44.28
+# wide enough for a coefficient bank and, beside it, the broadcast registers and the merge inputs: at 44.28 um
+# global routing overflowed at the banks' west edge
+set east_column 56.16
 set end_margin 4.32
 set row_halo 2.0
 # no rows in the channels between the lanes: cells there send their wires through the channel mouths
@@ -15,9 +17,13 @@ set tap_distance 25
 set pin_layer M4
 set north_pins {core_clk core_rst_n hclk hresetn h* scan_clk test_mode scan_en}
 set south_pins {scan_in* scan_out*}
+# a link clock mux stands this far west of the row keep-out beside its lane, clear of the row's end cap
+set link_mux_gap 1.0
 
 # coefficient banks at mid-height, pins facing the lanes
-set bank_gap 4.32
+# the banks' pin columns face the lanes; a gap between them spreads the crowd of wires at their meeting point,
+# where global routing overflowed with 4.32 um
+set bank_gap 21.6
 set bank_orient R0
 set macro_orients {R0}
 
@@ -51,10 +57,21 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_skew 40
 set clock_slew 60
+# core clock spine east of the lane column: trunk buffers one lane pitch apart, a binary tree to the lanes
+set spine_offset 4.0
+set spine_trunk_step 55.0
+set spine_trunk_buffer BUFx16f_ASAP7_75t_L
+set spine_buffer BUFx16f_ASAP7_75t_L
+set spine_pair_buffer BUFx12f_ASAP7_75t_L
+set balance_buffer BUFx4_ASAP7_75t_L
+set balance_step 25
 
 # routing and fill; hold is repaired on the routed wires alone, since the crowded global routes beside the
 # banks misjudge it
 set routing_adjustment 0.2
+# less reserve on the vertical layers: the lanes' east pins turn north and south beside the lane column, where the
+# global routes overflowed by one track at 37 gcell edges while detailed routing ended with no violation
+set routing_adjustment_layers {M5 0.1 M7 0.1}
 set global_route_repair {setup}
 # every net extracted in full while repairing the routed top: the quick extraction misjudged hold into lane 4 by 30 ps
 set routed_extraction {-exact}

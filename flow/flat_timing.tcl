@@ -18,6 +18,16 @@ read_verilog $::env(TOP_NETLIST)
 read_verilog $::env(LANE_NETLIST)
 link_design cde_top
 
+# both modes in the session; the port budgets follow the mean clock arrival once the top has its tree
+set modes {func shift}
+set clock_tree_built [expr {$::env(TOP_STAGE) ne "5_placed"}]
+foreach mode $modes {
+  set_mode $mode
+}
+foreach mode $modes {
+  define_scene $mode -mode $mode -liberty $libs
+}
+# parasitics once both scenes stand, so that each scene times with them
 read_spef $::env(TOP_SPEF)
 for {set lane 0} {$lane < $lanes} {incr lane} {
   read_spef -path u_lane$lane $::env(LANE_SPEF)
@@ -51,15 +61,6 @@ if {[llength $bare]} {
   lappend misses "[llength $bare] drivers of loads have no parasitics, such as [lrange $bare 0 4]"
 }
 
-# both modes in the session; the port budgets follow the mean clock arrival once the top has its tree
-set modes {func shift}
-set clock_tree_built [expr {$::env(TOP_STAGE) ne "5_placed"}]
-foreach mode $modes {
-  set_mode $mode
-}
-foreach mode $modes {
-  define_scene $mode -mode $mode -liberty $libs
-}
 foreach mode $modes {
   read_sdc -mode $mode constraints/cde_top.$mode.sdc
 }
@@ -80,13 +81,17 @@ foreach mode $modes {
   }
   set_max_delay 1000 -ignore_clock_latency -to $first_stages
   set_false_path -hold -to $first_stages
+  # in shift the reset ports keep the two periods that the top's constraints give them, into the lanes too
+  if {$mode eq "shift"} {
+    set_max_delay 2000 -ignore_clock_latency -from [get_ports {core_rst_n hresetn lnk*_rst_n}] -to $first_stages
+  }
 }
 set_mode func
 set count_stages [get_pins -quiet {u_lane*/*count_sync.stage[0]*/D}]
 if {[llength $count_stages] != 3 * $lanes} {
   lappend misses "found [llength $count_stages] first stages of the block count synchronizers, not [expr {3 * $lanes}]"
 } else {
-  set_max_delay 200 -ignore_clock_latency -to $count_stages
+  set_max_delay 700 -ignore_clock_latency -to $count_stages
 }
 
 # slack by mode

@@ -44,9 +44,25 @@ if {[file extension $::env(INPUT)] eq ".odb"} {
 if {![info exists clock_tree_built]} {
   set clock_tree_built 0
 }
-read_sdc $::env(SDC)
-if {$clock_tree_built} {
+if {[info exists ::env(SHIFT_SDC)]} {
+  # both modes once the tree stands, so that repair sees the shift mode's hold too; the shift mode gets a
+  # scene at each corner, and commands that name no scene go to the func mode
+  read_sdc -mode func $::env(SDC)
   set_propagated_clock [all_clocks]
+  # the scenes come first, since the port budgets of the shift mode follow its own clock arrivals
+  set_mode shift
+  foreach name $corners {
+    set upper [string toupper $name]
+    define_scene shift_$name -mode shift -liberty [concat $::env(${upper}_LIBS) $::env(MACRO_LIBS_${upper})]
+  }
+  read_sdc -mode shift $::env(SHIFT_SDC)
+  set_propagated_clock [all_clocks]
+  set_mode func
+} else {
+  read_sdc $::env(SDC)
+  if {$clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 source $::env(SET_RC_TCL)
 # the platform takes clock wires at 51 ohm/um; the tree will run on M5, which has 19

@@ -3,6 +3,9 @@ source flow/read.tcl
 run_hook before_repair
 
 source flow/scan_hops.tcl
+if {[info exists count_delay_length]} {
+  source flow/count_delay.tcl
+}
 
 estimate_parasitics -placement
 repair_design

@@ -3,6 +3,11 @@ source flow/read.tcl
 source flow/scan_hops.tcl
 
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+if {[info exists routing_adjustment_layers]} {
+  foreach {layer adjustment} $routing_adjustment_layers {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 global_route -congestion_report_file $results/congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -18,7 +23,8 @@ if {"hold" in $global_route_repair} {
 }
 detailed_placement
 check_placement -verbose
-global_route -congestion_report_file $results/congestion.rpt
+# more rounds than the default, so that the routes that repair moved end within the adjusted capacity
+global_route -congestion_report_file $results/congestion.rpt -congestion_iterations 100
 estimate_parasitics -global_routing
 source flow/report.tcl
 run_hook after_global_route

@@ -31,6 +31,11 @@ foreach inst [$block getInsts] {
 puts "scan: $swapped flops swapped, $kept registers without a scan twin"
 
 source flow/reset_mux.tcl
+
+# cells that the level places by hand, once the muxes stand in their final form
+if {[file exists flow/fixed_$level.tcl]} {
+  source flow/fixed_$level.tcl
+}
 global_connect
 run_hook after_scan
 save_stage 3_scan

@@ -23,7 +23,8 @@ if {[file exists flow/clocks_$level.tcl]} {
 }
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_skew -max_slew $clock_slew
+  -max_skew $clock_skew -max_slew $clock_slew \
+  {*}[expr {[info exists clock_tree_nets] ? [list -clk_nets $clock_tree_nets] : {}}]
 
 # each bank gets a buffer of its own beside the nearest register leaf, on the net that drives that leaf,
 # so that its clock pins arrive with the registers'
@@ -42,7 +43,9 @@ proc ungated {net {depth 0}} {
 }
 set leaves {}
 foreach pin [get_pins [all_registers -clock $bank_tree -clock_pins]] {
-  set net [[$block findITerm [get_full_name $pin]] getNet]
+  set term [$block findITerm [get_full_name $pin]]
+  if {[[[$term getInst] getMaster] isBlock]} continue
+  set net [$term getNet]
   if {[dict exists $leaves $net]} continue
   foreach term [$net getITerms] {
     if {![$term isOutputSignal]} continue
@@ -78,6 +81,11 @@ dict for {bank terms} $banks {
   insert_buffer -buffer_cell $bank_clock_buffer -load_pins $loads -buffer_name bank_clock -net_name bank_clock \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   puts [format "tree: %s takes its clock from %s, beside a leaf %.1f um away" $bank [$best getName] [ord::dbu_to_microns $nearest]]
+}
+
+# a level that builds part of its tree by hand balances the parts here
+if {[file exists flow/balance_$level.tcl]} {
+  source flow/balance_$level.tcl
 }
 
 detailed_placement

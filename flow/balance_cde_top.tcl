@@ -1,0 +1,79 @@
+# The lanes' leaves lie their own insertion delay behind their clock pins. The register tap or the lane branch
+# gets buffers until the mean arrival at the top's registers equals the mean arrival at the lanes' leaves,
+# which the lane's timing view gives as the clock tree paths of its core_clk pin.
+estimate_parasitics -placement
+
+proc mean_arrival {pin} {
+  with_output_to_variable text { report_arrival -scene $::corner -digits 2 $pin }
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "balance: no core_clk arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+
+# the lane's own insertion, the mean of its shortest and longest clock tree path at a 40 ps input slew
+set lane_view [lsearch -inline $::env(MACRO_LIBS_SLOW) *cde_lane*]
+set text [read [set file [open $lane_view]]]
+close $file
+set start [string first {pin("core_clk")} $text]
+set insertion {}
+foreach kind {min max} {
+  set at [string first "timing_type : ${kind}_clock_tree_path" $text $start]
+  if {$start < 0 || $at < 0} { error "balance: $lane_view has no $kind clock tree path on core_clk" }
+  set table [string range $text $at [string first "cell_fall" $text $at]]
+  if {![regexp {index_1\s*\("([^"]+)"\)} $table -> slews] || ![regexp {values\s*\("([^"]+)"\)} $table -> values]} {
+    set template [lindex [regexp -inline {cell_rise\((\w+)\)} $table] 1]
+    regexp "lu_table_template\\($template\\)\[^\}\]*index_1\\s*\\(\"(\[^\"\]+)\"\\)" $text -> slews
+    regexp {values\s*\("([^"]+)"\)} $table -> values
+  }
+  set slews [split [string map {" " ""} $slews] ,]
+  set values [split [string map {" " ""} $values] ,]
+  if {[llength $slews] != [llength $values] || [llength $slews] < 2} { error "balance: cannot read the $kind clock tree path of $lane_view" }
+  set found ""
+  for {set i 1} {$i < [llength $slews]} {incr i} {
+    set low [lindex $slews [expr {$i - 1}]]
+    set high [lindex $slews $i]
+    if {40.0 <= $high || $i == [llength $slews] - 1} {
+      set share [expr {(40.0 - $low) / ($high - $low)}]
+      set found [expr {[lindex $values [expr {$i - 1}]] + $share * ([lindex $values $i] - [lindex $values [expr {$i - 1}]])}]
+      break
+    }
+  }
+  lappend insertion $found
+}
+set lane_insertion [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2}]
+
+proc lane_mean {} {
+  set arrivals [lmap lane {0 1 2 3 4 5 6 7} { mean_arrival [get_pins u_lane$lane/core_clk] }]
+  expr {[tcl::mathop::+ {*}$arrivals] / 8 + $::lane_insertion}
+}
+proc register_mean {} {
+  set arrivals {}
+  foreach pin [get_pins [all_registers -clock core_clk -clock_pins]] {
+    set master [[[ord::get_db_block] findITerm [get_full_name $pin]] getInst]
+    if {[[$master getMaster] isBlock]} continue
+    lappend arrivals [mean_arrival $pin]
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+set added 0
+for {set round 0} {$round < 12} {incr round} {
+  set lanes [lane_mean]
+  set registers [register_mean]
+  set gap [expr {$lanes - $registers}]
+  puts [format "balance: lanes' leaves %.1f ps, top's registers %.1f ps, gap %.1f ps" $lanes $registers $gap]
+  if {abs($gap) < $balance_step / 2} break
+  set tap [expr {$gap > 0 ? "core_registers" : "core_lanes"}]
+  set name balance_[incr added]
+  set input_net [get_nets -of_objects [get_pins $tap/A]]
+  unset_dont_touch [concat $input_net [get_cells $tap]]
+  insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins $tap/A] -buffer_name $name -net_name ${name}_net \
+    -location [list [ord::dbu_to_microns [lindex [[[ord::get_db_block] findInst $tap] getLocation] 0]] \
+      [ord::dbu_to_microns [lindex [[[ord::get_db_block] findInst $tap] getLocation] 1]]]
+  set_dont_touch [get_cells ${name}*]
+  set_dont_touch [concat $input_net [get_nets -of_objects [get_pins $tap/A]]]
+  set_dont_touch [get_cells $tap]
+  estimate_parasitics -placement
+}
+puts "balance: $added buffers added"

@@ -1,0 +1,112 @@
+set block [ord::get_db_block]
+
+# the forwarded clocks meet only their muxes in the top: no tree on either side of a mux
+set link_nets {}
+for {set lane 0} {$lane < 8} {incr lane} {
+  set lane_pin [$block findITerm u_lane$lane/lnk_clk]
+  lappend link_nets lnk${lane}_clk [[$lane_pin getNet] getName]
+}
+set_cts_config -skip_nets $link_nets
+
+proc output_term {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} { return $term }
+  }
+  error "[$inst getName] has no output"
+}
+proc centre {term} {
+  set box [$term getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc spine_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  lappend ::spine_cells $name
+  return $net
+}
+set spine_cells {}
+
+# Core clock spine: the mux's net carries the lanes' clock pins and the top's registers. The lanes hang on a
+# balanced binary tree that runs down the channel east of the lane column, one tap for each pair of lanes, so
+# that every lane sees the same top-level delay; the registers get their own tap at the root.
+set lane_pins [lmap lane {0 1 2 3 4 5 6 7} { $block findITerm u_lane$lane/core_clk }]
+set source_net [[lindex $lane_pins 0] getNet]
+set drivers [lmap term [$source_net getITerms] { if {[$term isOutputSignal]} { set term } else continue }]
+if {[llength $drivers] != 1} { error "the core clock's net has [llength $drivers] drivers" }
+set mux [[lindex $drivers 0] getInst]
+set register_terms [lmap term [$source_net getITerms] {
+  if {[$term isOutputSignal] || $term in $lane_pins} continue
+  set term
+}]
+foreach pin $lane_pins {
+  if {[$pin getNet] ne $source_net} { error "[$pin getName] is not on the core clock mux's net" }
+}
+
+# spine column and the lane pins' heights
+lassign [centre [lindex $lane_pins 0]] pin_x -
+set spine_x [expr {$pin_x + [ord::microns_to_dbu $spine_offset]}]
+set pin_y [lmap pin $lane_pins { lindex [centre $pin] 1 }]
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
+set root_y [mean $pin_y]
+
+# trunk from the mux to the root, one buffer a step
+lassign [$mux getLocation] mux_x mux_y
+set distance [expr {abs($spine_x - $mux_x) + abs($root_y - $mux_y)}]
+set steps [expr {max(1, int(ceil(double($distance) / [ord::microns_to_dbu $spine_trunk_step])))}]
+foreach term [$source_net getITerms] {
+  if {![$term isOutputSignal]} { $term disconnect }
+}
+set net $source_net
+for {set step 1} {$step <= $steps} {incr step} {
+  set share [expr {double($step) / $steps}]
+  set along [expr {$share * $distance}]
+  set run_x [expr {abs($spine_x - $mux_x)}]
+  if {$along <= $run_x} {
+    set x [expr {$mux_x + ($spine_x > $mux_x ? 1 : -1) * $along}]
+    set y $mux_y
+  } else {
+    set x $spine_x
+    set y [expr {$mux_y + ($root_y > $mux_y ? 1 : -1) * ($along - $run_x)}]
+  }
+  set net [spine_buffer core_trunk_$step $spine_trunk_buffer $x $y $net]
+}
+set root_net $net
+
+# register tap and lane branch, side by side at the root
+set register_net [spine_buffer core_registers $spine_buffer [expr {$spine_x + [ord::microns_to_dbu 2.0]}] $root_y $root_net]
+foreach term $register_terms {
+  $term connect $register_net
+}
+set lane_net [spine_buffer core_lanes $spine_buffer $spine_x $root_y $root_net]
+
+# two levels of halves, then a buffer between each pair of lanes
+set level_2 {}
+foreach half {{0 1 2 3} {4 5 6 7}} name {upper lower} {
+  set y [mean [lmap lane $half { lindex $pin_y $lane }]]
+  lappend level_2 [spine_buffer core_${name}_lanes $spine_buffer $spine_x $y $lane_net]
+}
+foreach pair {{0 1} {2 3} {4 5} {6 7}} {
+  set y [mean [lmap lane $pair { lindex $pin_y $lane }]]
+  set net [spine_buffer core_lanes_[join $pair _] $spine_pair_buffer $spine_x $y [lindex $level_2 [expr {[lindex $pair 0] / 4}]]]
+  foreach lane $pair {
+    [lindex $lane_pins $lane] connect $net
+  }
+}
+global_connect
+
+set_dont_touch [get_cells $spine_cells]
+# the register tap's net is left free for the tree builder
+set_dont_touch [get_nets [lmap cell $spine_cells { if {$cell eq "core_registers"} continue; format %s_out $cell }]]
+puts "tree: core clock spine of [llength $spine_cells] buffers, trunk $steps steps from [$mux getName]"
+
+# the tree builder builds only below the register tap and the AHB clock's mux
+set hclk_loads [lmap term [[[$block findBTerm hclk] getNet] getITerms] { if {[$term isInputSignal]} { set term } else continue }]
+if {[llength $hclk_loads] != 1} { error "hclk reaches [llength $hclk_loads] pins, not its mux alone" }
+set hclk_mux [[lindex $hclk_loads 0] getInst]
+set clock_tree_nets [list [$register_net getName] [[[output_term $hclk_mux] getNet] getName]]
