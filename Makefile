@@ -152,10 +152,19 @@ $(BUILD)/%/placed.png: $(BUILD)/%/placed.def flow/picture.tcl
 $(BUILD)/%/final.png: $(BUILD)/%/final.def flow/picture.tcl
 	$(call draw,$*)
 
-# small copies of the routed pictures for the run records
-run_pictures: $(foreach level,$(LEVELS),runs/$(level)_routed.png)
+# small copies of the routed pictures for the run records, and the top's congestion map
+run_pictures: $(foreach level,$(LEVELS),runs/$(level)_routed.png) runs/cde_top_congestion.png
 runs/%_routed.png: $(BUILD)/%/final.png
 	convert $< -resize 1200x1200 -strip -colors 64 $@
+runs/cde_top_congestion.png: $(BUILD)/cde_top/8_route.odb $(BUILD)/cde_top/placed.def flow/congestion_map.py
+	$(PYTHON) flow/congestion_map.py $(BUILD)/cde_top/placed.def $(BUILD)/cde_top/congestion.rpt $(BUILD)/cde_top/congestion.ppm \
+	  --lef $(MACRO_LEFS_cde_top)
+	convert $(BUILD)/cde_top/congestion.ppm -strip $@
+
+# the lane's supply points for its drop analysis, where the top's M7 straps cross the lane's M6 straps
+.PHONY: power-sources
+power-sources: $(BUILD)/cde_lane/final.def $(BUILD)/cde_top/final.def flow/power_sources.py
+	$(PYTHON) flow/power_sources.py $(BUILD)/cde_lane/final.def $(BUILD)/cde_top/final.def signoff/cde_lane.toml
 
 # how far the first stage of the block count synchronizer decides after the count arrives, at each corner
 count-offset: $(BUILD)/cde_lane/9_final.odb flow/count_offset.tcl

@@ -56,9 +56,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
 # equalizer outputs on the east edge
 set beats [get_ports {outx_valid outx_data[*] outy_valid outy_data[*]}]
 set_output_delay {*}$core_outside -max 450 $beats
-# the abutting equalizer is budgeted 10 ps of hold: flat timing takes the mean register of both levels, which lies
-# up to 10 ps after the top's own at FF
-set_output_delay {*}$core_outside -min 10 $beats
+set_output_delay {*}$core_outside -min 0 $beats
 
 # AHB-Lite port on the north edge
 set ahb_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]

@@ -29,8 +29,7 @@ set_input_delay {*}$scan_outside -min 200 $scan_inputs
 set_input_delay {*}$scan_outside -max 500 [get_ports $reset_names]
 set_input_delay {*}$scan_outside -min 200 [get_ports $reset_names]
 set_output_delay {*}$scan_outside -max 2000 [all_outputs]
-# 10 ps of hold at every output, as in the func mode, for the mean of both levels
-set_output_delay {*}$scan_outside -min 10 [all_outputs]
+set_output_delay {*}$scan_outside -min 0 [all_outputs]
 
 # crossings between domains that share the scan clock here
 set first_stages [get_pins {*sync.stage[0]*/D}]

@@ -47,6 +47,8 @@ set setup_margin 0
 # test_mode runs to all eight lanes and the clock muxes, and its slew broke the lanes' pin limit
 set case_port_repair 1
 set hold_margin 5
+# hold that repair keeps at the outputs beyond the constraints' budget (flow/read.tcl)
+set output_hold_budget 10
 
 # clock trees: LVT buffers; the lanes are sinks with their own latency
 set bank_masters {fakeram7_64x256}

@@ -70,6 +70,24 @@ set_wire_rc -clock -layer M5
 if {[llength [[ord::get_db_block] getTrackGrids]]} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
+
+# The layout keeps the outputs a little hold beyond the constraints' budget: flat timing takes the
+# budget from the mean register of both levels, which lies up to 10 ps after a level's own mean at FF.
+if {[info exists output_hold_budget]} {
+  set output_modes [expr {[info exists ::env(SHIFT_SDC)] ? {func shift} : {}}]
+  foreach mode $output_modes {
+    set_mode $mode
+    set reference [expr {$mode eq "func" ? $core_outside : $scan_outside}]
+    set outputs [expr {$mode eq "func" ? $beats : [all_outputs]}]
+    set_output_delay {*}$reference -min $output_hold_budget $outputs
+  }
+  if {[llength $output_modes] == 0} {
+    set_output_delay {*}$core_outside -min $output_hold_budget $beats
+  }
+  if {[llength $output_modes]} {
+    set_mode func
+  }
+}
 run_hook after_read
 
 proc save_stage {name} {
