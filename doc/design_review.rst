@@ -6,7 +6,8 @@ by working concrete cases through it. Each fault below came with a failing
 case. The specification holds every fix, and the last column names the
 testbench run or layout report that covers it. A second set of cases (S1 to
 S4) was raised against the plan after the first; they are handled the same
-way.
+way. R10 to R12 came from the review of the changed clock plan (the core
+spine and the block count's matched delay).
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +46,8 @@ way.
        pin-referred edge within 30 ps at both corners; the slot is kept across
        frame errors within one cycle; N and the residual aperture are stated.
      - bench runs ``workload`` and ``phase_sweep``; the decision offset of
-       ``make flat-timing`` (+162 to +302 ps through the top, not met yet)
+       ``make flat-timing`` (-20 to +13 ps over all lanes at SS and FF, runs
+       L9 and D8); ``make latency-phases`` at gate level
    * - R4
      - An asynchronous link reset clears the Gray count in no fixed bit
        order, so the core can see false arrivals, start a block from a stale
@@ -81,22 +83,24 @@ way.
        scan-clock arrival, since launch and capture of a hop share their lane;
        flat timing covers ``shift`` with the real arrivals.
      - ``make scan-shift`` (all 18 chains pass) and the shift mode of
-       ``make flat-timing`` (+4.9 ps hold at FF, +139.8 ps setup at SS)
+       ``make flat-timing`` (+11.2 ps hold at FF, +404.7 ps setup at SS, runs
+       L9 and D8)
    * - R8
      - A stock RVT core clock tree reaches about 543 ps of the 600 ps
        insertion limit.
      - medium
      - 250 ps budget in the top and 300 ps in the lane, with LVT or SLVT
        clock buffers on the spine and the lane's upper levels.
-     - ``make flat-timing``: 551 ps insertion and 79 ps skew at SS
+     - ``make flat-timing``: 559 ps insertion and 42 ps skew at SS (runs L9
+       and D8)
    * - R9
      - A top port buffer, the clock mux and a lane port buffer take 106 ps of
        the 200 ps link insertion before any tree.
      - medium
      - The clock port meets only its mux; 50 ps for the mux and 150 ps in the
        lane; the lane's link tree is built by script.
-     - ``make flat-timing``: 190 ps in lanes 0 to 6, 221 ps in lane 7 (not
-       met yet)
+     - ``make flat-timing``: 149 ps in every lane at SS, 20 ps of it in the
+       top (runs L9 and D8)
    * - S1
      - Only a second commit was stalled. A staging write right after a
        commit changes one 32-bit piece of the word while the core copies it.
@@ -128,3 +132,39 @@ way.
        slot; the one-cycle tolerance applies only after a frame error or an
        idle gap, when the forwarded clock has kept its phase.
      - bench run ``phase_sweep``
+   * - R10
+     - The hand-built core spine and the matched delay on the block count
+       were reviewed again. The chain's rising and falling edges differ by
+       about 27 ps at SS, and the 5% on-chip variation between the core
+       clock, the link clock and the count path could widen the decision
+       window to about 68 ps, so that a lane whose phase falls inside it may
+       show latency N - 1 or N + 1.
+     - high
+     - The window is stated with both data edges and every bit, as flat
+       timing measures it with late delays on both paths; inside it the lane
+       keeps one latency for every block until its next alignment
+       (specification, Block alignment and latency). The spread that
+       on-chip variation adds between the two paths is not measured and is
+       listed as open.
+     - ``make flat-timing`` (-20 to +13 ps, L9 and D9); ``make
+       latency-phases`` (every block of every lane at 25 phases, SS and FF)
+   * - R11
+     - The matched delay lives in the hardened lane while the spine lives in
+       the top: a top laid out again with a longer or shorter spine moves the
+       decision point of every lane (6 um of spine offset moved it by 35 ps
+       in run D6).
+     - medium
+     - Flat timing with the decision-offset limit is part of ``make
+       signoff``, so a top that moves the point fails there; the spine is
+       built by script from fixed settings, so a rebuild repeats it.
+     - ``make flat-timing`` in ``make signoff``
+   * - R12
+     - The lane's port budgets do not say which edge they count from; with
+       the top's registers clocked with the lanes' leaves, a budget counted
+       from the lane's clock pin would be about 200 ps off.
+     - medium
+     - Every port budget counts from the mean clock arrival at the level's
+       registers, as the sign-off command times it; the specification says
+       so in its budget table. The east outputs count from the same mean,
+       which is why the abutting equalizer must share the balanced tree.
+     - sign-off ``sdc`` check of both levels; ``make flat-timing``

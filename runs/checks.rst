@@ -1,35 +1,9 @@
 Own checks on the routed levels
 ===============================
 
-The project's own checks ran on the routed lane (run L3, which passed its
-whole sign-off) and the routed top (run C3, before the one buffer of the
-last stage that ``final_signoff.rst`` describes), with extracted parasitics
-at both levels: ``make vt-share scan-shift flat-timing`` with three threads.
-
-SLVT share
-----------
-
-::
-
-  vt: cde_lane      SLVT   4952 of  28489 cells,  17.4% (limit 25%)
-  vt: cde_top       SLVT   2347 of  13282 cells,  17.7% (limit 25%)
-  vt: whole design  SLVT  41963 of 241194 cells,  17.4% (limit 25%)
-  vt: passed
-
-Scan shift
-----------
-
-Every chain of the lane alone and all 18 chains of the top, lanes inside, gave
-back a 127-bit pattern after their length; the lane's core chain holds 4,803
-flops and inverts, its link chain 64. The simulation has no delays, so it
-shows the stitching and not shift timing.
-
-::
-
-  scan: cde_lane passed, 2 chains
-  scan: cde_top chain 16 with 1878 flops, not inverting, 127 of 127 bits back after 1878 cycles
-  scan: cde_top chain 17 with 281 flops, inverting, 127 of 127 bits back after 281 cycles
-  scan: cde_top passed, 18 chains
+The project's own checks ran on the routed lane L9 and top D9, the layouts of
+the whole sign-off runs in ``final_signoff.rst``, with extracted parasitics at
+both levels: ``make flat-timing vt-share scan-shift exceptions targets``.
 
 Flat timing across the hierarchy
 --------------------------------
@@ -39,49 +13,65 @@ one corner a session.
 
 ::
 
-  flat: slow func setup wns 68.1 ps tns 0.0 ps, hold wns 27.7 ps tns 0.0 ps
-  flat: slow shift setup wns 139.8 ps tns 0.0 ps, hold wns 27.4 ps tns 0.0 ps
-  flat: slow core_clk insertion 551.4 ps (limit 600) ... skew 79.1 ps (limit 100) over 41629 sinks
-  flat: slow lane 0 lnk0_clk capture insertion 190.4 ps (limit 200), skew 20.5 ps (limit 30) ...
-  flat: slow lane 7 lnk7_clk capture insertion 221.4 ps (limit 200), skew 24.7 ps (limit 30) ...
-  flat: slow lane 0 decision offset 229.3 to 299.8 ps (limit +-30)
-  flat: fast func setup wns 139.9 ps tns 0.0 ps, hold wns -17.1 ps tns -2856.0 ps
-  flat: fast shift setup wns 301.8 ps tns 0.0 ps, hold wns 4.9 ps tns 0.0 ps
+  flat: slow func setup wns 50.6 ps tns 0.0 ps, hold wns 31.0 ps tns 0.0 ps
+  flat: slow shift setup wns 404.7 ps tns 0.0 ps, hold wns 31.0 ps tns 0.0 ps
+  flat: slow core_clk insertion 558.5 ps (limit 600) ..., skew 41.9 ps (limit 100) over 40157 sinks
+  flat: slow passed
+  flat: fast func setup wns 119.9 ps tns 0.0 ps, hold wns 4.5 ps tns 0.0 ps
+  flat: fast shift setup wns 715.3 ps tns 0.0 ps, hold wns 7.7 ps tns 0.0 ps
+  flat: fast core_clk insertion 345.5 ps (limit 600) ..., skew 43.1 ps (limit 100) over 40157 sinks
+  flat: fast passed
 
-=========================================  ===============  ===============  ==========
-figure                                     slow             fast             limit
-=========================================  ===============  ===============  ==========
-func setup / hold WNS                      +68.1 / +27.7    +139.9 / -17.1   0
-shift setup / hold WNS                     +139.8 / +27.4   +301.8 / +4.9    0
-core_clk insertion                         551.4 ps         374.3 ps         600 ps
-core_clk skew, both levels                 79.1 ps          78.8 ps          100 ps
-lnk_clk capture insertion, lanes 0 to 6    190 ps           104 ps           200 ps
-lnk_clk capture insertion, lane 7          221.4 ps         127.0 ps         200 ps
-capture and domain skew, worst lane        24.7 ps          10.2 ps          30 / 80 ps
-decision offset, all lanes                 +186 to +302 ps  +162 to +232 ps  +-30 ps
-=========================================  ===============  ===============  ==========
+Forwarded clocks and decision offset, every lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three misses remain, each in the pending list.
+Insertion from the top's pin to the 66 capture flops, skew among them, skew
+across the lane's link domain (103 sinks), and the block count's decision
+offset over its three bits and both data edges.
 
-* Fast-corner hold on the east outputs, 17.1 ps, for example from
-  ``u_merge_y.out_data[86]``. The output budget counts from the mean core
-  arrival, which flat timing takes over every register of both levels; the
-  top's merge registers sit 88 ps before the lanes' leaves, so their outputs
-  change early against that mean. The top's own sign-off, which takes the
-  mean over the top's registers, passes.
-* Lane 7's forwarded clock reaches its capture flops in 221 ps at SS, 31 ps
-  later than in the other lanes, whose lanes are the same layout; the extra
-  delay lies in the top's part of the path, which this session did not trace
-  further.
-* The block-count decision offset. The core clock reaches the first
-  synchronizer stage about 250 ps later than the top's pins, through the
-  top's spine, while the forwarded clock passes only the top's mux, so the
-  first stage decides 160 to 300 ps after the pin-referred edge. No delay has
-  been matched on the count path yet; the offset that the lane alone shows
-  (within 17 ps, ``make count-offset``) comes from its own trees and leaves
-  out the top's part.
+====  =================  =================  =================  ================  ================
+lane  insertion SS / FF  capture skew       domain skew        offset SS (ps)    offset FF (ps)
+====  =================  =================  =================  ================  ================
+0     148.5 / 84.3 ps    16.3 / 9.1 ps      16.3 / 9.1 ps      -20.0 to -10.7    -5.1 to +7.2
+1     147.7 / 83.9 ps    16.4 / 9.1 ps      16.4 / 9.1 ps      -17.7 to -8.5     -3.4 to +9.0
+2     148.1 / 84.1 ps    16.3 / 9.1 ps      16.3 / 9.1 ps      -19.3 to -10.0    -4.0 to +8.3
+3     148.1 / 84.2 ps    16.4 / 9.1 ps      16.4 / 9.1 ps      -19.2 to -9.9     -4.0 to +8.3
+4     148.5 / 84.3 ps    16.3 / 9.1 ps      16.3 / 9.1 ps      -12.2 to -2.9     +0.2 to +12.6
+5     148.0 / 84.0 ps    16.4 / 9.1 ps      16.4 / 9.1 ps      -11.2 to -1.9     +1.0 to +13.3
+6     147.9 / 83.9 ps    16.4 / 9.1 ps      16.4 / 9.1 ps      -14.7 to -5.5     -1.5 to +10.9
+7     148.3 / 84.2 ps    16.4 / 9.1 ps      16.4 / 9.1 ps      -12.7 to -3.4     +0.4 to +12.8
+====  =================  =================  =================  ================  ================
+
+The limits are 200 ps of insertion, 30 ps of capture skew, 80 ps of domain
+skew and 30 ps either way of offset. ``link_clocks.rst`` gives each lane's
+rise against fall insertion and the capture window's slack.
+
+SLVT share, scan shift, exceptions and targets
+----------------------------------------------
+
+::
+
+  vt: cde_lane      SLVT   5476 of  26672 cells,  20.5% (limit 25%)
+  vt: cde_top       SLVT    789 of  11781 cells,   6.7% (limit 25%)
+  vt: whole design  SLVT  44597 of 225157 cells,  19.8% (limit 25%)
+  scan: cde_lane passed, 2 chains
+  scan: cde_top passed, 18 chains
+  exceptions: cde_lane func passed
+  exceptions: cde_lane shift passed
+  exceptions: cde_top func passed
+  exceptions: cde_top shift passed
+  targets: cde_lane meets its floorplan and scan targets
+  targets: cde_top meets its floorplan and scan targets
+
+Every chain of the lane alone and all 18 chains of the top, lanes inside, gave
+back a 127-bit pattern after their length: 4,619 flops in a lane's core chain
+(inverting), 64 in its link chain, 1,878 in the top's core chain and 281 in
+its hclk chain. The simulation has no delays, so it shows the stitching and
+not shift timing; shift timing is in the ``shift`` mode of flat timing and
+sign-off. The lane places at 59.9% utilization from 53.0% at its floorplan.
 
 Each check was seen to fail on a damaged input when it was written: a
 truncated SPEF and an empty build folder (flat timing), a netlist with its
-RVT cells made SLVT (SLVT share), and a flop with its scan enable tied low
-(scan shift).
+RVT cells made SLVT (SLVT share), a flop with its scan enable tied low (scan
+shift, exceptions) and constraints with an extra hold cut onto an ordinary
+register (exceptions).
