@@ -112,7 +112,9 @@ def read_violations(path, run):
         for start, step_phase in starts:
             if time >= start:
                 phase = step_phase
-        kind = "first" if re.search(r"sync\.stage\[0\]", instance) else "other"
+        # a first synchronizer stage, or a reset synchronizer's stage at the release of its reset
+        first = re.search(r"sync\.stage\[0\]", instance) or re.search(r"_reset(_sync)?\.stage\[[01]\]", instance)
+        kind = "first" if first else "other"
         events.setdefault(phase, {"first": set(), "other": set()})[kind].add(f"{instance} ({check})")
     return events
 
@@ -244,8 +246,10 @@ def phases_record(args):
         "\nTiming checks\n",
         "-------------\n\n",
         "Timing checks are reported and never make a register unknown. Those at the first stages of the "
-        "synchronizers are the decisions that the specification leaves open; any other after the resets "
-        "is a miss. Checks before the resets are released, while the clocks start, are not counted.\n\n",
+        "synchronizers, and at the stages of the reset synchronizers when a reset is released, are the "
+        "decisions that the specification leaves to the synchronizers (counted as first stages); any other "
+        "after the resets is a miss. Checks before the resets are released, while the clocks start, are not "
+        "counted.\n\n",
     ]
     if event_rows:
         text.append(table(["corner", "phase (ps)", "first stages", "others", "other instances"], event_rows))
