@@ -162,9 +162,10 @@ delay, within 30 ps at the slow and the fast corner.
 
 The core clock reaches a lane's pin through the top's mux and spine, about
 370 ps at SS and 225 ps at FF, while the link clock passes only its mux in
-the top, about 20 ps. The difference is made up by a chain of 21 SLVT
-``BUFx12f`` buffers on each count bit, which the layout places beside the
-first stage and keeps from repair, and the count register is an LVT flop. A
+the top, about 38 ps at SS and 20 ps at FF. The difference is made up by a
+chain of 21 SLVT ``BUFx12f`` buffers on each count bit, which the layout
+places beside the first stage and keeps from repair, and the count register
+is an LVT flop. A
 chain of strong SLVT buffers scales between the corners nearly as the spine's
 buffers and long wires do (1.64 against 1.6), which no chain of LVT or weak
 buffers does (1.8 to 1.95), so one chain serves both corners; an RVT count
@@ -466,7 +467,9 @@ Budgets between the lane and the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every port of the lane on the core clock is registered on both sides. The
-1,000 ps period less 30 ps of uncertainty is split as below. The top's share
+1,000 ps period less 30 ps of uncertainty is split as below. Every delay
+outside a level counts from the mean clock arrival at that level's
+registers, as the sign-off times port budgets. The top's share
 of the broadcast bus covers a clock-to-output of 60 ps, about 210 um of
 repeated wire (230 ps) and 60 ps of skew. The top's share of a lane output
 covers at most 50 um of wire (60 ps), an input buffer (40 ps), setup (40 ps)

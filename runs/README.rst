@@ -19,6 +19,21 @@ top    C2        sign-off    +47       0        +5.1     110       0      13,203
 lane   L3        sign-off    +66       0        +1.9     1         0      4,373 um2, 65 %
 top    C3        final       +6.2      0        +5.5     168       0      13,247 cells, 69 %
 top    C4        sign-off    +141      0        +10.0    168       0      13,283 cells, 69 %
+lane   L4        final       --        --       --       --        --     W = 9, 8,250 um2 outline
+top    D1        final       -40       -9.0 ns  --       483       --     flat: insertion 646 ps
+top    D2        final       -99       -24 ns   --       --        --     flat: offset +292 to +331
+lane   L5        final       +97       0        +5.8     --        --     count chain 10 LVT BUFx4
+top    D3        final       +7        0        +5.2     16        --     flat: offset to +61 at FF
+lane   L6        final       --        --       --       --        --     count chain 20 SLVT
+top    D4        final       +3        0        -4.0     217       --     flat: hold -5.9 at FF
+lane   L7        final       +103      0        +7.4     --        --     LVT count register
+top    D5        final       +2        0        +6.9     37        0      flat passes
+lane   L8        final       --        --       --       --        --     count chain 21 SLVT
+top    D6        final       --        --       --       52        --     flat: offset -59 at SS
+top    D7        final       -8.9      -8.9 ps  +5.8     13        0      flat passes
+lane   L9        sign-off    see csv   0        see csv  16        0      26,672 cells, 65 %
+top    D8        final       +0.7      0        +5.2     13        0      flat passes
+top    D9        sign-off    see csv   0        see csv  13        0      11,781 cells, 65 %
 =====  ========  ==========  ========  =======  =======  ========  =====  ==========================
 
 L1 is the first whole lane run and L2 the one after the fixes of ``lane_route.rst``; A to C2 are in
@@ -30,11 +45,22 @@ banks with the cells. The routed levels are pictured in
 C4 is C3 with one hold buffer for the shift mode (``final_signoff.rst``); L3 and C4 both pass their
 whole sign-off runs. The WNS and hold of C4 are sign-off's; the other rows give the flow's own.
 
+L4 to L9 and D1 to D9 rebuild both levels at W = 9 and take the misses of flat timing across the
+hierarchy one cause at a time (``closure.rst``). From D1 on, overflow counts the gcell edges over the
+adjusted capacity at the global route before detailed routing (the router reports free tracks on all
+of them from D3 on); the lane's rows give it only for L9. A dash marks a figure that was not kept. L9 and D9 are the layouts of the whole
+sign-off runs in ``final_signoff.rst``; their sign-off figures are in ``signoff.csv``.
+
 Records:
 
 * ``lane_route.rst``: clock trees, repair, routing and the sign-off of the lane.
 * ``top_route.rst``: the congestion beside the coefficient banks and the last hold repair of the top.
 * ``ir.rst``: the static drop of both levels, their power grids and the bump map.
-* ``sizing.rst``: the cell counts at each allowed W that set W = 10.
-* ``final_signoff.rst``: the last hold miss of the top and the passing whole runs.
+* ``sizing.rst``: the cell counts that set W = 9, synthesized and placed.
+* ``closure.rst``: flat timing across the hierarchy at W = 9: forwarded clocks, the core spine, the
+  block count's matched delay, hold and congestion.
+* ``latency_phases.rst``: the gate-level latency of every block across forwarded-clock phases.
+* ``link_clocks.rst``: each lane's forwarded clock at SS and FF.
+* ``cde_top_congestion.png``: the top's gcells over the adjusted capacity in run D9.
+* ``final_signoff.rst``: the whole sign-off runs of L9 and D9, and those of L3 and C4 before them.
 * ``checks.rst``: the project's own checks across the hierarchy on the routed levels.
