@@ -3,7 +3,10 @@ CI_JOBS ?= 6
 CI_OUT   = $(BUILD)/signoff
 
 .PHONY: test model-test function early-lane early-top lane-targets
-test: model-test function ci equiv early-lane early-top lane-targets xcheck
+include $(TOOLS_DIR)/reset_random.mk
+include $(TOOLS_DIR)/mutant_equiv.mk
+
+test: model-test function ci equiv early-lane early-top lane-targets xcheck reset-random
 	@echo "test: every check passed"
 
 model-test:

@@ -174,7 +174,9 @@ offset   name          access  fields
 =======  ============  ======  ==============================================================
 
 Bits not listed read as 0 and ignore writes. The sticky bits are 0 after
-``hresetn``; the staging registers are not reset.
+``hresetn``; the staging registers are not reset. A collision's sticky bit
+is first read in the data phase that starts at the third rising ``hclk`` edge
+after the core edge that follows the first colliding beat.
 
 When requests meet
 ~~~~~~~~~~~~~~~~~~

@@ -15,6 +15,7 @@ module cde_tb;
   localparam int TABLE_WORDS = 4;
   localparam int MATCH_WINDOW = 5;
   localparam int MAX_REPORTS = 20;
+  localparam int STATUS_HCLK_EDGES = 3;
 
   localparam logic [11:0] REG_CONTROL = 12'h000;
   localparam logic [11:0] REG_COMMIT = 12'h004;
@@ -163,6 +164,7 @@ module cde_tb;
   logic    hclk_on = 1'b1;
   int      error_count = 0;
   longint  core_edge;
+  longint  hclk_edge;
 
   // link stimulus
   realtime    link_phase [LANES];
@@ -189,6 +191,13 @@ module cde_tb;
   logic       classify_now = 1'b0;
   logic [25:8] sticky_expect = '0;
   expect_t    expect_queue [LANES][$];
+
+  // collisions foreseen from the launches, and the hclk edge that first samples each one's event
+  longint     lane_last_launch [LANES];
+  longint     collision_due [2][$];
+  longint     collision_hclk [2][$];
+  int         collision_phase [2];
+  logic [1:0] collision_phases = 2'b00;
 
   // output checkers
   logic       checking = 1'b0;
@@ -222,6 +231,7 @@ module cde_tb;
   logic [31:0] ahb_last_rdata = '0;
   logic        ahb_last_resp = 1'b0;
   int          ahb_last_waits = 0;
+  longint      ahb_last_data_hclk = 0;
   int          commit_waits = 0;
 
   // reports
@@ -278,6 +288,24 @@ module cde_tb;
 
   always @(posedge hclk) begin
     hclk_rise <= $realtime;
+    hclk_edge <= hclk_edge + 1;
+  end
+
+  // the merge flags a collision with the first colliding beat at edge E, and its event toggles at E + 1
+  always @(posedge core_clk) begin
+    for (int pol = 0; pol < 2; pol++) begin
+      while (collision_due[pol].size() > 0 && collision_due[pol][0] < core_edge) begin
+        void'(collision_due[pol].pop_front());
+      end
+      if (collision_due[pol].size() > 0 && collision_due[pol][0] == core_edge) begin
+        void'(collision_due[pol].pop_front());
+        if (collision_hclk[pol].size() == 0) begin
+          collision_phase[pol] = $realtime - hclk_rise < core_period ? 1 : 0;
+          collision_phases[collision_phase[pol]] = 1'b1;
+        end
+        collision_hclk[pol].push_back(hclk_edge + 1);
+      end
+    end
   end
 
   // link edge times, counted from time zero
@@ -459,10 +487,23 @@ module cde_tb;
       classify: classify_now && block < STREAM_BLOCKS
     };
     expect_queue[lane].push_back(record);
+    foresee_collision(lane, record.launch);
     if (verbose) begin
       $display("[%0.1f ns] lane %0d block %0d arrives at core edge %0d, due at %0d",
                $realtime, lane, block, e0, record.launch);
     end
+  endfunction
+
+  // two lanes of one polarization whose six beats overlap collide from the later first beat on
+  function automatic void foresee_collision(input int lane, input longint launch);
+    int pol = lane / 4;
+    for (int other = 4 * pol; other < 4 * pol + 4; other++) begin
+      longint distance = launch - lane_last_launch[other];
+      if (other != lane && distance < longint'(BEATS) && distance > -longint'(BEATS)) begin
+        collision_due[pol].push_back(distance > 0 ? launch : lane_last_launch[other]);
+      end
+    end
+    lane_last_launch[lane] = launch;
   endfunction
 
   // blocks near a reset may be cut short or missing; later ones are abandoned
@@ -672,6 +713,7 @@ module cde_tb;
     end
     ahb_last_resp = resp;
     ahb_last_waits = waits;
+    ahb_last_data_hclk = hclk_edge - 1 - longint'(waits);
   endtask
 
   task automatic ahb_issue(input logic select, input logic [11:0] address, input logic write,
@@ -885,6 +927,66 @@ module cde_tb;
     if (rdata[0] !== 1'b1) begin
       fail("READY never rose after the core reset");
     end
+  endtask
+
+  // A run that tests one reset brings that domain up last, by its own reset alone at its minimum
+  // length, so that the domain runs from its start state beside the others until then. Events that
+  // it raised meanwhile are cleared before the run.
+  task automatic power_up();
+    string       alone = test_name;
+    logic [31:0] status;
+    if (alone != "link_reset" && alone != "core_reset" && alone != "ahb_reset") begin
+      all_resets(1);
+      return;
+    end
+
+    // the other domains, together
+    if (alone != "core_reset") core_reset_assert();
+    if (alone != "ahb_reset") hreset_assert();
+    wait_cycles(16);
+    at_quiet_point();
+    if (alone != "core_reset") core_reset_release();
+    if (alone != "ahb_reset") hresetn = 1'b1;
+    wait_cycles(4);
+    at_quiet_point();
+    if (alone != "link_reset") begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        lnk_rst_n[lane] = 1'b1;
+      end
+    end
+    wait_cycles(2 * BLOCK_PERIOD);
+
+    // the run's own reset
+    case (alone)
+      "link_reset": begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          at_quiet_point();
+          link_reset(lane, 8);
+        end
+      end
+      "core_reset": begin
+        at_quiet_point();
+        core_reset_assert();
+        wait_cycles(16);
+        at_quiet_point();
+        core_reset_release();
+      end
+      default: begin
+        @(negedge hclk);
+        hreset_pulse();
+      end
+    endcase
+    #(10.0 * core_period);
+    for (int lane = 0; lane < LANES; lane++) begin
+      link_ready[lane] = 1'b1;
+    end
+    checking = 1'b1;
+    wait_ready();
+    ahb_read(REG_STATUS, RESP_OKAY, '0, '0, status);
+    note($sformatf("STATUS %h before the events of the start state are cleared", status));
+    ahb_write(REG_STATUS, 32'h03ff_ff00, RESP_OKAY);
+    ahb_flush();
+    check_status();
   endtask
 
   // traffic
@@ -1488,30 +1590,90 @@ module cde_tb;
     check_status();
     note("frame errors of lane 3 held, kept through other writes and cleared, twice");
 
-    // lane 1 three forwarded cycles early runs into lane 0's beats
-    pause_feed(1);
-    lane_loose[1] = 1'b1;
-    grid_shift[1] = -3;
-    link_feeding[1] = 1'b1;
-    wait (lane_dropped[1] == 1);
+    // collisions whose first beats fall on either core edge of an hclk cycle, each with hclk in both
+    // phases. The event crosses on hclk behind a hold-off counted in core cycles, so a core cycle lost
+    // there shows in one of the four cases only
+    early_collision(1, -3);
+    hclk_stretch = core_period;
+    wait_cycles(4);
+    early_collision(1, -3);
+    early_collision(2, -2);
+    hclk_stretch = core_period;
+    wait_cycles(4);
+    early_collision(2, -2);
+    if (collision_phases != 2'b11) begin
+      fail($sformatf("collision latency measured at hclk phases %b of the core cycle, expected both", collision_phases));
+    end
+  endtask
+
+  // STATUS read in every hclk cycle from before the collision until its bit shows
+  task automatic collision_latency(input int pol);
+    int     bit_index = 24 + pol;
+    int     reads = 0;
+    logic   seen = 1'b0;
+    longint shown_hclk;
+    longint due_hclk;
+    collision_hclk[pol].delete();
+    ahb_flush();
+    while (!seen && reads < 400) begin
+      ahb_issue(1'b1, REG_STATUS, 1'b0, '0, SIZE_WORD, TRANS_NONSEQ, RESP_OKAY, '0, '0);
+      if (reads > 0 && ahb_last_rdata[bit_index] === 1'b1) begin
+        seen = 1'b1;
+        shown_hclk = ahb_last_data_hclk;
+      end else if (reads > 0 && ahb_last_rdata[bit_index] !== 1'b0) begin
+        fail($sformatf("STATUS bit %0d read %b", bit_index, ahb_last_rdata[bit_index]));
+      end
+      reads++;
+    end
+    ahb_flush();
+    if (!seen) begin
+      fail($sformatf("collision bit of polarization %s not set after %0d reads", pol != 0 ? "y" : "x", reads));
+      return;
+    end
+    if (reads < 3) begin
+      fail("collision bit already set when the reads began");
+      return;
+    end
+    if (collision_hclk[pol].size() == 0) begin
+      fail($sformatf("collision bit of polarization %s set with no collision foreseen", pol != 0 ? "y" : "x"));
+      return;
+    end
+    due_hclk = collision_hclk[pol][0] + longint'(STATUS_HCLK_EDGES) - 1;
+    if (shown_hclk != due_hclk) begin
+      fail($sformatf("collision bit of polarization %s shown from hclk edge %0d, expected %0d (%0d edges after the event)",
+                     pol != 0 ? "y" : "x", shown_hclk, due_hclk, STATUS_HCLK_EDGES));
+    end
+    note($sformatf("collision bit of polarization %s read from hclk edge %0d after its event, hclk phase %0d",
+                   pol != 0 ? "y" : "x", shown_hclk - collision_hclk[pol][0] + 1, collision_phase[pol]));
+  endtask
+
+  // an early lane runs into the beats of the lane before it until it is put back on its grid
+  task automatic early_collision(input int lane, input int shift);
+    int dropped = lane_dropped[lane];
+    pause_feed(lane);
+    lane_loose[lane] = 1'b1;
+    grid_shift[lane] = shift;
+    link_feeding[lane] = 1'b1;
+    collision_latency(lane / 4);
+    wait (lane_dropped[lane] == dropped + 1);
     wait_blocks(3);
-    sticky_expect[24] = 1'b1;
+    sticky_expect[24 + lane / 4] = 1'b1;
     check_status();
-    ahb_write(REG_STATUS, 32'h0100_0000, RESP_OKAY);
+    ahb_write(REG_STATUS, 32'h0100_0000 << (lane / 4), RESP_OKAY);
     ahb_flush();
     wait_blocks(2);
     check_status();
-    pause_feed(1);
-    grid_shift[1] = 0;
-    link_feeding[1] = 1'b1;
-    wait (lane_dropped[1] == 2);
-    lane_loose[1] = 1'b0;
+    pause_feed(lane);
+    grid_shift[lane] = 0;
+    link_feeding[lane] = 1'b1;
+    wait (lane_dropped[lane] == dropped + 2);
+    lane_loose[lane] = 1'b0;
     wait_blocks(2);
     check_status();
-    note("collision on polarization x reported, lane 0 kept every beat");
-    ahb_write(REG_STATUS, 32'h0100_0000, RESP_OKAY);
+    note($sformatf("collision of lane %0d on lane %0d reported, lane %0d kept every beat", lane, lane - 1, lane - 1));
+    ahb_write(REG_STATUS, 32'h0100_0000 << (lane / 4), RESP_OKAY);
     ahb_flush();
-    sticky_expect[24] = 1'b0;
+    sticky_expect[24 + lane / 4] = 1'b0;
     check_status();
     ahb_write(REG_STATUS, {6'd0, sticky_expect[25:8], 8'd0}, RESP_OKAY);
     ahb_flush();
@@ -1562,10 +1724,18 @@ module cde_tb;
       end
     end
 
-    // the AHB port answers on the scan clock alone
+    // the AHB port answers on the scan clock alone; the chains have shifted every scan register, so the
+    // resets, which test_mode passes straight through, set the state again before the reads
     scan_en = 1'b0;
+    @(negedge scan_clk);
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (4) @(negedge scan_clk);
+    core_rst_n = 1'b1;
+    hresetn = 1'b1;
+    repeat (8) @(negedge scan_clk);
     scan_read(REG_READY, 32'h1);
-    scan_read(REG_CONTROL, 32'(MAIN_TABLE));
+    scan_read(REG_CONTROL, 32'h0);
     @(negedge scan_clk);
     scan_clock_on = 1'b0;
     scan_in = '0;
@@ -1639,14 +1809,16 @@ module cde_tb;
 
   initial begin
     core_edge = 0;
+    hclk_edge = 0;
     void'($value$plusargs("test=%s", test_name));
     verbose = $test$plusargs("verbose");
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       core_period = period_ns;
     end
 
-    core_rst_n = 1'b0;
-    hresetn = 1'b0;
+    // a reset that the run tests alone starts released, so that its domain keeps its start state
+    core_rst_n = test_name == "core_reset";
+    hresetn = test_name == "ahb_reset";
     hsel = 1'b0;
     haddr = '0;
     htrans = TRANS_IDLE;
@@ -1663,7 +1835,7 @@ module cde_tb;
       current_reported[pol] = 1'b0;
     end
     for (int lane = 0; lane < LANES; lane++) begin
-      lnk_rst_n[lane] = 1'b0;
+      lnk_rst_n[lane] = test_name == "link_reset";
       lnk_data[lane] = '0;
       lnk_frame[lane] = 1'b0;
       link_running[lane] = 1'b1;
@@ -1677,6 +1849,7 @@ module cde_tb;
       lane_aligned[lane] = 1'b0;
       lane_slot[lane] = 0;
       lane_last_e0[lane] = 0;
+      lane_last_launch[lane] = -longint'(BLOCK_PERIOD);
       lane_loose[lane] = 1'b0;
       lane_seen_e0[lane] = -1;
       lane_dropped[lane] = 0;
@@ -1691,6 +1864,14 @@ module cde_tb;
       run_hclk();
       run_scan_clock();
     join_none
+
+    // registers without a reset still hold their start values before the first core edge
+    fork
+      begin
+        #(0.5 * core_period);
+        note($sformatf("start state: outx_data %h, outy_data %h", out_data[0], out_data[1]));
+      end
+    join_none
     for (int lane = 0; lane < LANES; lane++) begin
       fork
         automatic int index = lane;
@@ -1699,7 +1880,7 @@ module cde_tb;
       join_none
     end
 
-    all_resets(1);
+    power_up();
     note("out of reset");
     if (test_name != "status_errors") begin
       load_table(MAIN_TABLE, MAIN_TABLE);
