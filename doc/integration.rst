@@ -2,98 +2,517 @@ Integration notes
 =================
 
 Barramundi-CDE is delivered as one hard block, ``cde_top``, which holds eight
-copies of the hardened lane ``cde_lane``. The chip places it beside the front
-end that deals the overlap-save blocks (west) and the MIMO equalizer that
-takes its output (east). The ports, registers and transfers are described in
-the interface description, and the sizes and budgets below in the
-specification.
+copies of the hardened lane ``cde_lane`` in a column along its west edge, lane
+0 at the north. The chip places it between the front end that deals the
+overlap-save blocks (west) and the MIMO equalizer that takes its output
+(east). The ports, registers and transfers are described in the interface
+description. Measured figures come from the routed layouts of this release,
+and each table names the report or file that it was read from.
 
-Placement and pins
-------------------
+Outline and pins
+----------------
 
-==============  ========================================================
-edge            ports
-==============  ========================================================
-west            ``lnkN_clk``, ``lnkN_rst_n``, ``lnkN_data``,
-                ``lnkN_frame``, each group beside lane N
-east            ``outx_valid``, ``outx_data``, ``outy_valid``,
-                ``outy_data``
-north           ``core_clk``, ``core_rst_n``, ``hclk``, ``hresetn``, the
-                AHB-Lite port, ``scan_clk``, ``test_mode``, ``scan_en``
-south           ``scan_in``, ``scan_out``
-==============  ========================================================
+.. table:: Outline (DEF of the routed layouts)
 
-Pins are on M4. The block routes up to M7 and its power grid runs from
-M7 to M9, with 2 um M8 and M9 straps that alternate between VDD and VSS every
-5.4 um. The block is fed by micro-bumps on 16 um pads over M9 straps of their
-own net: each rail's bumps stand 43.2 um apart in x and y, the first VDD bump
-at (8.48, 8.48) um from the block's origin and the VSS bumps offset from them
-by 27.0 um in x and 21.6 um in y, 66 VDD and 50 VSS bumps in all. The static
-drop was judged with this map. The block's share of the static IR drop is 2%
-in the top and 1% in each lane, so the chip's grid must hold its own drop to
-the remainder of the chip budget.
+   ============  ===============  ==============================================
+   level         size (um)        pins
+   ============  ===============  ==============================================
+   ``cde_top``   244.08 x 454.14  signal pins on all four edges, supply on M9
+   ``cde_lane``  177.66 x 46.44   link pins west, all others east, supply on M6
+   ============  ===============  ==============================================
 
-Clocks and resets
------------------
+The top routes its signals on M2 to M7 and its power grid on M1, M2 and M5 to
+M9. Signal pins sit at the die edge on M4 at the west and east edges and on M5
+at the north and south edges. Each pin is 0.024 um wide and reaches 0.084 um
+into the block.
 
-``core_clk`` comes from the sample-clock synthesizer and is locked to the
-sample clock. Each forwarded clock ``lnkN_clk`` comes with its lane's data,
-locked to ``core_clk`` at 2:5 with unknown phase. ``hclk`` is the fabric
-clock. ``scan_clk`` is used only in the ``shift`` mode. Every clock port of
-the top meets only its clock mux, so the chip's clock tree ends at the pin.
+.. table:: Signal pins of ``cde_top`` by edge (DEF of the routed top)
 
-The east outputs are timed from the mean arrival of ``core_clk`` at the
-block's registers, because the equalizer that abuts the block shares the
-balanced core tree. The chip must balance its own core tree to the block's
-insertion delay.
+   =====  =====  =========================================  ===========================
+   edge   layer  ports                                      position (um)
+   =====  =====  =========================================  ===========================
+   west   M4     ``lnkN_clk``, ``lnkN_rst_n``,              beside lane N, see below
+                 ``lnkN_data``, ``lnkN_frame``
+   east   M4     ``outx_valid``, ``outx_data``              y = 314.124 to 389.772
+   east   M4     ``outy_valid``, ``outy_data``              y = 89.772 to 163.116
+   north  M5     ``core_clk``, ``hclk``, ``scan_clk``,      x = 186.924 to 188.364
+                 ``core_rst_n``, ``hresetn``,
+                 ``test_mode``, ``scan_en``
+   north  M5     AHB-Lite port but ``htrans[0]``            x = 197.292 to 205.356
+   north  M5     ``htrans[0]``, which is never read         x = 242.892
+   south  M5     ``scan_in`` and ``scan_out`` of chains     x = 185.292 to 188.268
+                 0 to 15
+   south  M5     ``scan_out[16]``, ``scan_out[17]``         x = 121.740, 121.644
+   south  M5     ``scan_in[16]``                            x = 0.780
+   south  M5     ``scan_in[17]``                            x = 243.180
+   =====  =====  =========================================  ===========================
 
-Every reset is asynchronous and active low, and each may be asserted alone.
-Hold each one for at least its minimum length (the specification, section
-Resets): ``core_rst_n`` 16 core cycles, ``hresetn`` 8 hclk cycles and
-``lnkN_rst_n`` 8 forwarded cycles. After a release, the block ignores a
-transfer or frame for two edges of that domain's clock.
+The link pins of lane N lie straight west of the lane's own link pins, at the
+same heights, so that every lane sees the same wires from the west edge. The
+outputs of polarization X leave beside lanes 0 to 3 and those of Y beside
+lanes 4 to 7.
 
-Bring-up
---------
+.. table:: Link pins on the west edge, y of the pin centre in um (DEF of the routed top)
 
-1. Release ``hresetn`` and ``core_rst_n``, then wait until READY reads 1.
+   ====  ===================  ============  ==============  ==============
+   lane  ``lnkN_data``        ``lnkN_clk``  ``lnkN_frame``  ``lnkN_rst_n``
+   ====  ===================  ============  ==============  ==============
+   0     416.844 to 426.636   422.796       429.516         433.452
+   1     360.108 to 369.900   366.060       372.780         376.716
+   2     303.420 to 313.212   309.372       316.092         320.028
+   3     246.732 to 256.524   252.684       259.404         263.340
+   4     190.044 to 199.836   195.996       202.716         206.652
+   5     133.308 to 143.100   139.260       145.980         149.916
+   6     76.620 to 86.412     82.572        89.292          93.228
+   7     19.932 to 29.724     25.884        32.604          36.540
+   ====  ===================  ============  ==============  ==============
+
+Inside the block, each lane has its link pins on M4 at its west edge and all
+other signal pins on M4 at its east edge. Its supply pins are its M6 straps.
+
+Supply
+------
+
+The chip connects to the top's M9 straps, which are the block's supply pins
+and run from y = 1.071 um to 453.069 um. Below them the grid steps down through
+M8 and M7 to the M6 straps of each lane and to the top's own M5 and M6 straps
+and rails.
+
+.. table:: Upper power grid of ``cde_top`` (grid script and DEF of the routed top)
+
+   =====  ==========  ==========  ==========  ==================================================
+   layer  direction   width (um)  pitch (um)  nets
+   =====  ==========  ==========  ==========  ==================================================
+   M7     vertical    0.544       5.4         a VDD and a VSS strap in every pitch, meeting each
+                                              lane's M6 straps
+   M8     horizontal  2.0         10.8        VDD at y = 8.48 + 10.8 k, VSS 5.4 um below
+   M9     vertical    2.0         10.8        VDD at x = 8.48 + 10.8 k (22 straps), VSS at
+                                              x = 3.08 + 10.8 k (23 straps)
+   =====  ==========  ==========  ==========  ==================================================
+
+The block is fed by micro-bumps on 16 um pads. Each pad lies over an M9 strap
+of its own net and feeds it at points 2 um apart along the strap. Each rail's
+bumps stand 43.2 um apart in x and y, and the VSS bumps are offset from the
+VDD bumps by 27.0 um in x and 21.6 um in y. No further row or column fits the
+outline. The sign-off judges the top's static drop with this map.
+
+.. table:: Bump map, pad centres from the block's origin (sign-off configuration of the top)
+
+   ====  ===============  =================  =====
+   rail  first bump (um)  columns x rows     bumps
+   ====  ===============  =================  =====
+   VDD   (8.48, 8.48)     6 x 11             66
+   VSS   (35.48, 30.08)   5 x 10             50
+   ====  ===============  =================  =====
+
+.. table:: Share of the static IR drop, per rail (the specification's limits)
+
+   ============  ===============  ======================================  =====
+   level         from             to                                      share
+   ============  ===============  ======================================  =====
+   ``cde_top``   the bumps        its own cells and the lanes' M6 straps  2%
+   ``cde_lane``  its M6 straps    its cells                               1%
+   ============  ===============  ======================================  =====
+
+The two drops add, so a cell in a lane may sit up to 3% below the bump
+voltage. The chip's grid must keep its own drop within what remains of the
+chip's budget.
+
+Clocks
+------
+
+Every clock port except ``scan_clk`` meets only its clock mux (an ``AO22x2``)
+inside the block, so the chip's tree ends at the pin and the block's
+insertion counts from there. ``scan_clk`` passes an input buffer and slew
+buffers on its way to the ten muxes.
+
+.. table:: Clock entry
+
+   ============  ========  =============  ====================================================
+   clock         period    pin            path inside the block
+   ============  ========  =============  ====================================================
+   ``core_clk``  1.000 ns  north          mux, a trunk of four buffers to the root at the
+                                          middle of the lane column, then one balanced tree
+                                          over the lanes and the top's registers
+   ``lnkN_clk``  2.500 ns  west, lane N   mux placed beside the lane's clock pin, then the
+                                          lane's own tree
+   ``hclk``      2.000 ns  north          mux, then the top's own tree
+   ``scan_clk``  10.0 ns   north          buffers to every mux, ``shift`` mode only
+   ============  ========  =============  ====================================================
+
+.. table:: Clock arrival from the pin, in ps (flat timing, SS and FF)
+
+   ===================================================  ==============  ============  =====
+   figure                                               SS              FF            limit
+   ===================================================  ==============  ============  =====
+   ``core_clk``, earliest arrival at a sink             516.6           302.5
+   ``core_clk``, latest arrival at a sink               558.5           345.5         600
+   ``core_clk``, skew over 40,157 sinks                 41.9            43.1          100
+   ``lnkN_clk``, arrival at the 66 capture flops        147.7 to 148.5  83.9 to 84.3  200
+   ``lnkN_clk``, skew among the capture flops           16.3 to 16.4    9.1           30
+   ``lnkN_clk``, skew over the domain's 103 sinks       16.3 to 16.4    9.1           80
+   ===================================================  ==============  ============  =====
+
+The ranges of ``lnkN_clk`` run over the eight lanes. Flat timing gives no
+figure for ``hclk`` and ``scan_clk``. Their insertion is in the top's timing
+views as clock tree arcs.
+
+The abutting equalizer
+~~~~~~~~~~~~~~~~~~~~~~
+
+The east outputs are launched on ``core_clk`` by the top's merge registers.
+Their budget counts from the reference edge, which is the arrival of
+``core_clk`` at the register nearest the mean arrival over every ``core_clk``
+register of both levels. The equalizer that abuts the block on the east shares
+the balanced core tree, so the chip must clock its input registers at the
+block's mean insertion, which lies between the earliest and the latest arrival
+above.
+
+.. table:: East outputs (``func`` constraints of the top)
+
+   ==================  =========================================================
+   item                value
+   ==================  =========================================================
+   output delay, max   450 ps before the next reference edge, for the
+                       equalizer's wires, input logic and setup
+   output delay, min   10 ps, by which the equalizer's shortest path from the
+                       pins must exceed its own hold time
+   clock uncertainty   30 ps setup, 10 ps hold, counted against the block
+   load                5 fF on every pin
+   ==================  =========================================================
+
+At FF the mean arrival over both levels lies up to 10 ps after the mean over
+the top's own registers, and the 10 ps hold budget covers that difference.
+
+Port budgets
+------------
+
+All delays are in ps. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and
+every output is loaded with 5 fF, the AHB outputs with 10 fF. Cells and wires
+are derated by 5% either way and the kit's memories by 10%. The uncertainty of
+each clock is the specification's. A budget against the "mean register" counts
+from the register whose clock arrives nearest the mean arrival over that
+clock's registers, and one against the "clock pin" from the clock port itself.
+
+.. table:: ``func`` mode (constraints of the top)
+
+   ===========================================  ============  ===========  ===========  =============
+   ports                                        clock         input        output       reference
+                                                              max / min    max / min
+   ===========================================  ============  ===========  ===========  =============
+   ``lnkN_data``, ``lnkN_frame``                ``lnkN_clk``  950 / 300                 clock pin
+                                                both edges
+   ``outx_*``, ``outy_*``                       ``core_clk``               450 / 10     mean register
+   AHB-Lite inputs                              ``hclk``      1,000 / 0                 mean register
+   ``hrdata``, ``hreadyout``, ``hresp``         ``hclk``                   1,000 / 0    mean register
+   ``scan_in``, ``scan_out``, even chains       ``core_clk``  200 / 0      200 / 0      mean register
+   ``scan_in``, ``scan_out``, chain 2N + 1      ``lnkN_clk``  200 / 0      200 / 0      clock pin
+   ``scan_in``, ``scan_out``, chain 17          ``hclk``      200 / 0      200 / 0      mean register
+   ``core_rst_n``                               ``core_clk``  0                         clock pin
+   ``hresetn``                                  ``hclk``      0                         clock pin
+   ``lnkN_rst_n``                               ``lnkN_clk``  0                         clock pin
+   ``test_mode``, ``scan_en``, ``scan_clk``     held at 0
+   ===========================================  ============  ===========  ===========  =============
+
+The link budget has data and frame valid from 300 ps before to 300 ps after
+each forwarded edge at the pins. The reset ports are asynchronous. Inside the
+block they are bounded at 1,000 ps to the first synchronizer stages, with
+clock latency ignored, and have no hold check.
+
+.. table:: ``shift`` mode, all on ``scan_clk`` against the mean register (constraints of the top)
+
+   ==================================================  ===========  ===========
+   ports                                               input        output
+                                                       max / min    max / min
+   ==================================================  ===========  ===========
+   every input but ``scan_clk`` and the reset ports    2,000 / 200
+   ``core_rst_n``, ``hresetn``, ``lnkN_rst_n``         500 / 200
+   every output                                                     2,000 / 10
+   ==================================================  ===========  ===========
+
+In ``shift``, ``test_mode`` and ``scan_en`` are held at 1 and ``core_clk``,
+``hclk`` and every ``lnkN_clk`` at 0. The reset ports must stay still while the
+chains shift. They reach the first synchronizer stages through the
+synchronizers' bypass, bounded at 2,000 ps with clock latency ignored.
+
+.. table:: Worst slack across both levels with every lane expanded, in ps (flat timing, SS and FF)
+
+   =========  ========  =======  ========  =======
+   mode       SS setup  SS hold  FF setup  FF hold
+   =========  ========  =======  ========  =======
+   ``func``   50.6      31.0     119.9     11.2
+   ``shift``  404.7     31.0     715.3     11.2
+   =========  ========  =======  ========  =======
+
+Resets and bring-up
+-------------------
+
+Every reset is asynchronous and active low, and each may be asserted alone at
+any time. Assertion takes effect at once, and release is synchronized in every
+domain that uses the reset. The clocks must run while a reset is held, because
+its minimum length covers the synchronizers and handshakes that it must clear
+(the specification, section Resets). With ``test_mode`` at 1 the synchronizers
+pass the reset ports straight through.
+
+.. table:: Resets (the specification and the interface description)
+
+   ==============  ============  ========================  ==============================================
+   reset           domain        minimum length            first use after release
+   ==============  ============  ========================  ==============================================
+   ``core_rst_n``  ``core_clk``  16 core cycles            READY reads 1 once the core-ready flag has
+                                                           crossed into ``hclk``, and each lane aligns
+                                                           to its first complete block
+   ``hresetn``     ``hclk``      8 ``hclk`` cycles         a transfer whose address phase is sampled at
+                                                           the third rising ``hclk`` edge after release
+                                                           or later
+   ``lnkN_rst_n``  ``lnkN_clk``  8 forwarded cycles        a frame on the third rising forwarded edge
+                                 (20 ns)                   after release or later
+   ==============  ============  ========================  ==============================================
+
+A core reset keeps the bank contents, and ``hresetn`` leaves the staging
+registers as they are. While READY is 0, a COMMIT, a CONTROL write or a STATUS
+read ends with an ERROR response.
+
+1. Start ``core_clk`` and ``hclk``, hold ``core_rst_n`` and ``hresetn`` for
+   their minimum lengths, release them and wait until READY reads 1.
 2. For every table word to load, write STAGE0 to STAGE7 and then COMMIT with
-   the table and word number. A commit that follows another waits in its data
-   phase until the first is written, so software needs no polling.
-3. Write the table to use into CONTROL. The lanes change tables at a block
-   boundary, every lane on a whole table.
-4. Release the link resets and start the links. Each lane aligns to its first
-   complete block, and STATUS shows the lanes that are aligned.
+   the table and word number. A COMMIT that arrives while a commit is pending
+   waits with ``hreadyout`` low until the first has been written, and a STAGEn
+   write waits until the staged word has been copied, so software needs no
+   polling.
+3. Write the table to use into CONTROL. The broadcast changes tables only at
+   word 0, so every block uses one whole table.
+4. Start each forwarded clock, hold its link reset for the minimum length and
+   release it. The first frame may come on the third rising forwarded edge
+   after release or later. Each lane aligns to its first complete block, and
+   STATUS bits 7 to 0 show the lanes that are aligned.
 
-Software changes CONTROL to another table before it overwrites the table in
-use, because a lane can load a group that mixes old and new words while the
-table is being written.
+To reload the table in use, software first selects another table in CONTROL,
+because a lane can load a group that mixes old and new words while the table
+that is broadcast is being written.
 
 Output
 ------
 
-Each lane gives six beats of eight samples for every block, 73 core cycles
+Each lane gives six beats of eight samples for every block, N = 73 core cycles
 after the block's last beat at the west pins (the specification, section
 Block alignment and latency). The front end must finish the blocks of one
 polarization in lane order, one every ten core cycles, so that the lanes'
-beats never meet in the merge. A collision is reported in STATUS and loses
-the higher lane's beat.
+beats never meet in the merge. A collision is reported in STATUS and loses the
+higher lane's beat. The interface description gives no latency for the
+collision bit.
 
 Scan
 ----
 
-The block has 18 scan chains, each inside one clock domain of one level:
-chains 2N and 2N + 1 are the core and link chains of lane N, chain 16 holds
-the top's core registers and chain 17 its hclk registers. In the ``shift``
-mode, with ``test_mode`` and ``scan_en`` at 1, the clock muxes put every
-domain on ``scan_clk`` and the reset synchronizers pass the reset ports
-through. Registers with an asynchronous reset are not on a chain, because the
-kit has no scan flop with a reset.
+The block has 18 scan chains, each inside one clock domain of one level. In
+the ``shift`` mode, with ``test_mode`` and ``scan_en`` at 1, the clock muxes put
+every domain on ``scan_clk`` and the reset synchronizers pass the reset ports
+through. In ``func``, ``test_mode``, ``scan_en`` and ``scan_clk`` are held at 0.
+
+.. table:: Scan chains (traced on the routed netlists of both levels)
+
+   ===============  =======================  =====  =============  =========  ============
+   chain            level and domain         flops  falling-edge   inverting  shift cycles
+   ===============  =======================  =====  =============  =========  ============
+   2N, N = 0 to 7   lane N, ``core_clk``     4,619  0              yes        4,619
+   2N + 1           lane N, ``lnkN_clk``     64     32             no         64
+   16               top, ``core_clk``        1,878  0              no         1,878
+   17               top, ``hclk``            281    0              yes        281
+   ===============  =======================  =====  =============  =========  ============
+
+A simulation of the routed netlists of both levels shifts a pattern through
+every chain and gets it back whole after the cycles above.
+
+Registers with an asynchronous reset are on no chain, because the kit has no
+scan flop with a reset. They are the synchronizers and the control registers
+that a reset clears, such as those of the lane sequencers, the link receivers
+and the AHB port. With ``test_mode`` at 1 the reset ports reach them directly,
+so a tester can clear them. Otherwise test generation must take them as
+unknown after a shift.
+
+.. table:: Scan coverage, flops on chains over all flops (routed netlists of both levels)
+
+   ========================  ===============  ===========  ========
+   part                      flops on chains  on no chain  coverage
+   ========================  ===============  ===========  ========
+   each ``cde_lane``         4,683            189          96.1%
+   ``cde_top``, own flops    2,159            186          92.1%
+   whole block               39,623           1,698        95.9%
+   ========================  ===============  ===========  ========
 
 Hand-off views
 --------------
 
-``make`` builds, for the lane and for the top, the GDS, the LEF abstract, the
-Liberty views of the slow, typical and fast corners, the final netlist, the
-parasitics (SPEF) and the constraints of both modes. The lane's views are the
-ones that the top's own layout and timing read.
+The block is handed over as the views of both levels, so that the chip can
+place, route and time the top as one hard macro and can also time it flat down
+to the lanes' cells. ``make handoff`` writes them from the routed layouts of
+both levels into ``build/handoff``, one subfolder a level, and ``make
+handoff-check`` checks them. File names below count from that folder.
+
+==================================  =================================================================
+file                                contents
+==================================  =================================================================
+``cde_lane/cde_lane.gds``           layout of the lane
+``cde_top/cde_top.gds``             layout of the top, with the lane's layout merged into it
+``cde_lane/cde_lane.lef``           abstract of the lane
+``cde_top/cde_top.lef``             abstract of the top
+``LEVEL/LEVEL_CORNER.lib``          timing view of a level at the corner ``slow``, ``typical`` or
+                                    ``fast``
+``LEVEL/LEVEL.v``                   routed netlist of a level, the top's instantiating ``cde_lane``
+``cde_top/cde_top_expanded.v``      the top's routed netlist followed by the lane's, so that every
+                                    lane is expanded to its cells
+``LEVEL/LEVEL.spef``                parasitics of a level's routed wires
+``LEVEL/LEVEL.func.sdc``            constraints of the ``func`` mode
+``LEVEL/LEVEL.shift.sdc``           constraints of the ``shift`` mode
+==================================  =================================================================
+
+Corners
+~~~~~~~
+
+The timing views come at the kit's three library corners (slow, typical and
+fast), each written in a timing session of its own. The kit has one set of
+extraction rules, so the wires have the same resistance and capacitance at
+every corner. Each level therefore has a single parasitics file, which serves
+all three corners.
+
+Layout and abstracts
+~~~~~~~~~~~~~~~~~~~~
+
+The GDS of each level is streamed from its routed and filled layout. The top's
+GDS holds the lane's layout as the cell ``cde_lane``. The coefficient banks
+(``fakeram7_64x256``) of the top and the register files
+(``fakeregfile_32x46``) of the lanes are the kit's stand-in memories, which
+have no layout. They appear in the GDS as empty cells and are described only by
+the kit's abstracts and timing views, which the chip must read for them.
+
+Both abstracts block every routing layer that the level uses over the whole
+block. Their signal pins are those of the DEF (Outline and pins). The lane's
+supply pins are its M6 straps, cut into pieces one strap pitch long so that a
+drop analysis of the top draws the lane's current evenly. The top's supply
+pins are its M9 straps.
+
+Timing views
+~~~~~~~~~~~~
+
+The lane's views are the ones that the top's own layout and timing read. They
+are written from the routed lane with its extracted wires. The top's view is
+written from flat timing of the routed top with every lane expanded
+(``cde_top_expanded.v``, the top's parasitics and the lane's parasitics on
+each lane instance), so its arcs run through the lanes' cells. The lane's own
+crossing exceptions and bank derates are applied to every lane instance, as in
+the flat timing of the design. The clock pins of both views (``core_clk``,
+``hclk`` and each forwarded clock) carry the clock's insertion to its
+registers as clock tree arcs.
+
+Every view is written from the ``func`` constraints without the drivers of the
+input ports, because a driver would enter every arc of the view. Note the
+following limits of the views.
+
+* The reset ports are bounded by a maximum delay that ignores clock latency,
+  while their arcs in a view count from the clock pin. A parent that times
+  the reset ports against a view therefore reads them optimistic by about the
+  clock insertion. Flat timing covers these paths.
+* The timing tool leaves exceptions that name inner pins out of a view, so
+  paths between the lanes' own clock domains are timed without them inside
+  the top's view. Such paths do not reach a port.
+
+Constraints
+~~~~~~~~~~~
+
+Each constraints file is written from the project's constraints of that mode
+and holds everything it needs. The port budgets count from the mean register
+(Port budgets), as in the project's sign-off, and the procedure that picks
+this register is written out in the file. Because the register depends on the
+corner, the file is loaded in a session of one corner. The file propagates
+every clock, since both levels are routed. It names the kit's cells and
+memories, and the top's also needs the lane's timing view of the same corner.
+To time the top flat, ``cde_top_expanded.v`` is read with ``cde_top.spef`` and
+with ``cde_lane.spef`` on each lane instance (``u_lane0`` to ``u_lane7``).
+
+Checks
+~~~~~~
+
+``make handoff-check`` runs the three checks below at every level, corner and
+mode. A check fails when one of its sessions fails, or when a file, a report
+line or a compared object is missing.
+
+=========================  ==========================================================================
+target                     rule
+=========================  ==========================================================================
+``handoff-check-pins``     The outline in the GDS equals the abstract's size. Every pin shape of the
+                           abstract equals the GDS pin shapes that touch it, on the same layer, and
+                           holds the pin's label. No GDS pin shape or label is left over, every
+                           signal pin reaches the block's edge, and both supplies have pins. The
+                           top's GDS must hold the lane's layout.
+``handoff-check-liberty``  The level and its timing view are timed under the ``func`` constraints
+                           with the port budgets counted from the clock pins, the level from its
+                           netlist and parasitics (the top flat) and the view inside a netlist of
+                           one instance. The worst setup and hold slack at every port must agree
+                           within 2% of the arrival of that path, or 2 ps where that is more. The
+                           view's least and greatest insertion of each clock, at no input
+                           transition, must lie among the arrivals of that clock at its rising-edge
+                           registers in the routed level, widened by 2%. Reset ports bound by a
+                           maximum delay that ignores clock latency are listed and not compared.
+``handoff-check-sdc``      Each constraints file is read in a fresh session on the level's netlist
+                           and parasitics (the top with the lane's view), and no name in it may
+                           match nothing. The constraints that the session then holds must equal
+                           those that the project's own constraints give in the same session,
+                           apart from the name of the budgets' reference register, and the worst
+                           setup and hold slack must agree within 2 ps.
+=========================  ==========================================================================
+
+Known limits
+------------
+
+Stand-in memories
+  The two coefficient banks and the 64 register files are the kit's stand-in
+  memories. They have an abstract and a timing view but no layout, so the GDS
+  holds empty cells where they stand.
+
+Memory timing
+  The kit's memories have a typical timing view only. Every corner times them
+  with it, derated by 10% either way, so their timing is an estimate.
+
+Unscanned registers
+  The 1,698 registers with an asynchronous reset are on no scan chain (Scan).
+  The hold exceptions that the constraints make inside one clock are argued in
+  the notes Hold exceptions inside one clock, whose reasons assume that test
+  generation takes these registers as unknown after a shift.
+
+Scan capture
+  Only the ``func`` and ``shift`` modes are constrained. Capture with
+  ``test_mode`` at 1 and ``scan_en`` at 0 has no constraints of its own, so
+  the paths between domains that share ``scan_clk`` in capture are not timed.
+
+Block-count decision
+  The first stage of each lane's block-count synchronizer decides within a
+  small offset of the core edge referred to the top's pins (the
+  specification, sections Block count and Block alignment and latency). Where
+  the forwarded edge of a block's last beat falls between the decision point
+  and the core edge, that lane has latency N - 1 or N + 1 instead of N, and
+  keeps it for every block until its next alignment. RTL simulation has no
+  insertion delay and always gives N, and the testbench keeps every link edge
+  at least 40 ps from a core edge. The gate-level bench of the routed top
+  (``make latency-phases``) steps that edge through the core period in 25
+  phases at SS and FF: every block of every lane had latency 73, except
+  lane 5 at 10 ps after a core edge at SS, inside the aperture, with 72
+  (``runs/latency_phases.rst``).
+
+.. table:: Decision offset from the pin-referred core edge, in ps (flat timing, SS and FF)
+
+   ====  ================  ===============
+   lane  SS                FF
+   ====  ================  ===============
+   0     -20.0 to -10.7    -5.1 to 7.2
+   1     -17.7 to -8.5     -3.4 to 9.0
+   2     -19.3 to -10.0    -4.0 to 8.3
+   3     -19.2 to -9.9     -4.0 to 8.3
+   4     -12.2 to -2.9     0.2 to 12.6
+   5     -11.2 to -1.9     1.0 to 13.3
+   6     -14.7 to -5.5     -1.5 to 10.9
+   7     -12.7 to -3.4     0.4 to 12.8
+   ====  ================  ===============
+
+Each range runs over the three count bits and both data edges of a lane. The
+specification's limit is 30 ps either way.
