@@ -63,6 +63,8 @@ set count_delay_length 21
 
 # routing and fill
 set routing_adjustment 0.2
+# over the working banks only M6 runs east and west, and its reserve left edges there one track over
+set routing_adjustment_layers {M6 0.1}
 set global_route_repair {setup hold}
 # every threshold flavour has its own fillers, which keep its implant continuous
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}

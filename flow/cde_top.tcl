@@ -11,6 +11,9 @@ set row_halo 2.0
 # beside the lane pins, which the broadcast bus already fills
 set row_halo_y 5.2
 set bank_halo 2.0
+# the banks' 518 signal pins stand on every M4 track of their west edge, and the broadcast muxes placed
+# 2 um from them left global routing over capacity at the upper bank's corner
+set bank_pin_halo 4.0
 set tap_distance 25
 
 # pins
@@ -71,9 +74,9 @@ set balance_step 25
 # routing and fill; hold is repaired on the routed wires alone, since the crowded global routes beside the
 # banks misjudge it
 set routing_adjustment 0.2
-# less reserve on the vertical layers: the lanes' east pins turn north and south beside the lane column, where the
-# global routes overflowed by one track at 37 gcell edges while detailed routing ended with no violation
-set routing_adjustment_layers {M5 0.1 M7 0.1}
+# little reserve on the vertical layers: the broadcast bus and the lane outputs run north and south beside the lanes'
+# east pins, in a strip without cells, where 0.1 on M5 and M7 still left edges one track over after repair
+set routing_adjustment_layers {M3 0.05 M5 0.05 M7 0.05}
 set global_route_repair {setup}
 # every net extracted in full while repairing the routed top: the quick extraction misjudged hold into lane 4 by 30 ps
 set routed_extraction {-exact}

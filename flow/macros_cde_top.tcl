@@ -26,7 +26,8 @@ foreach bank $banks y $bank_y {
 
 # keep-out around the coefficient banks, as wide as the rows cut beside them
 set halo [ord::microns_to_dbu $bank_halo]
+set pin_halo [ord::microns_to_dbu $bank_pin_halo]
 foreach bank $banks {
-  odb::dbBox_create [[ord::get_db_block] findInst $bank] $halo $halo $halo $halo
+  odb::dbBox_create [[ord::get_db_block] findInst $bank] $pin_halo $halo $halo $halo
 }
 

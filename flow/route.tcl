@@ -8,7 +8,9 @@ if {[info exists routing_adjustment_layers]} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
-global_route -congestion_report_file $results/congestion.rpt
+# the router writes a congestion report only where some gcell edge ends over its adjusted capacity
+file delete -force $results/congestion_placed.rpt $results/congestion.rpt
+global_route -congestion_report_file $results/congestion_placed.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -24,7 +26,14 @@ if {"hold" in $global_route_repair} {
 detailed_placement
 check_placement -verbose
 # more rounds than the default, so that the routes that repair moved end within the adjusted capacity
-global_route -congestion_report_file $results/congestion.rpt -congestion_iterations 100
+global_route -congestion_report_file $results/congestion.rpt -congestion_iterations 100 -verbose
+
+# detailed routing starts only from global routes within capacity; the empty report stands for that, and the
+# repair rounds on the routed wires write over it where their reroutes overflow
+if {[file exists $results/congestion.rpt]} {
+  error "global routing left gcell edges over their adjusted capacity, listed in $results/congestion.rpt"
+}
+close [open $results/congestion.rpt w]
 estimate_parasitics -global_routing
 source flow/report.tcl
 run_hook after_global_route
