@@ -212,4 +212,5 @@ include $(TOOLS_DIR)/xcheck.mk
 include exceptions.mk
 include handoff.mk
 include latency.mk
+include tb/proofs/proofs.mk
 include test.mk
