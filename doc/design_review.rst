@@ -46,8 +46,8 @@ spine and the block count's matched delay).
        pin-referred edge within 30 ps at both corners; the slot is kept across
        frame errors within one cycle; N and the residual aperture are stated.
      - bench runs ``workload`` and ``phase_sweep``; the decision offset of
-       ``make flat-timing`` (-20 to +13 ps over all lanes at SS and FF, runs
-       L9 and D8); ``make latency-phases`` at gate level
+       ``make flat-timing`` (-20 to +18 ps over all lanes at SS and FF, runs
+       L10 and D10); ``make latency-phases`` at gate level
    * - R4
      - An asynchronous link reset clears the Gray count in no fixed bit
        order, so the core can see false arrivals, start a block from a stale
@@ -83,16 +83,16 @@ spine and the block count's matched delay).
        scan-clock arrival, since launch and capture of a hop share their lane;
        flat timing covers ``shift`` with the real arrivals.
      - ``make scan-shift`` (all 18 chains pass) and the shift mode of
-       ``make flat-timing`` (+11.2 ps hold at FF, +404.7 ps setup at SS, runs
-       L9 and D8)
+       ``make flat-timing`` (+3.9 ps hold at FF, +436.3 ps setup at SS, runs
+       L10 and D10)
    * - R8
      - A stock RVT core clock tree reaches about 543 ps of the 600 ps
        insertion limit.
      - medium
      - 250 ps budget in the top and 300 ps in the lane, with LVT or SLVT
        clock buffers on the spine and the lane's upper levels.
-     - ``make flat-timing``: 559 ps insertion and 42 ps skew at SS (runs L9
-       and D8)
+     - ``make flat-timing``: 561 ps insertion and 54 ps skew at SS (runs L10
+       and D10)
    * - R9
      - A top port buffer, the clock mux and a lane port buffer take 106 ps of
        the 200 ps link insertion before any tree.
@@ -100,7 +100,7 @@ spine and the block count's matched delay).
      - The clock port meets only its mux; 50 ps for the mux and 150 ps in the
        lane; the lane's link tree is built by script.
      - ``make flat-timing``: 149 ps in every lane at SS, 20 ps of it in the
-       top (runs L9 and D8)
+       top (runs L10 and D10)
    * - S1
      - Only a second commit was stalled. A staging write right after a
        commit changes one 32-bit piece of the word while the core copies it.
@@ -146,7 +146,7 @@ spine and the block count's matched delay).
        (specification, Block alignment and latency). The spread that
        on-chip variation adds between the two paths is not measured and is
        listed as open.
-     - ``make flat-timing`` (-20 to +13 ps, L9 and D9); ``make
+     - ``make flat-timing`` (-20 to +18 ps, L10 and D10); ``make
        latency-phases`` (every block of every lane at 25 phases, SS and FF)
    * - R11
      - The matched delay lives in the hardened lane while the spine lives in

@@ -13,7 +13,7 @@ reason on the routed netlist of both levels in both modes.
 Exceptions by mode
 ~~~~~~~~~~~~~~~~~~
 
-Counts are from the routed layouts L9 and D9 (W = 9). An endpoint counts under "same
+Counts are from the routed layouts L10 and D10 (W = 9). An endpoint counts under "same
 clock" when at least one of its hold paths is launched and captured by the
 same clock. The top's first stages include those of its reset synchronizers, whose
 data input is tied high, so 2 of its 34 have no timed path. The holding
@@ -102,7 +102,7 @@ netlist, extraction or Liberty view, and on a session that ends with an error.
 Results
 ~~~~~~~
 
-On the routed layouts L9 and D9 every endpoint inside one clock has its
+On the routed layouts L10 and D10 every endpoint inside one clock has its
 reason. The worst hold slack that the exceptions hide is at the fast corner
 with the routed extraction.
 
@@ -110,10 +110,10 @@ with the routed extraction.
 level      mode     endpoints inside one clock                     worst hidden
                                                                    hold slack
 =========  =======  =============================================  =============
-cde_lane   func     4 reset release                                -83.0 ps
-cde_lane   shift    5 unscanned (4,683 scan flops checked)         +161.2 ps
-cde_top    func     4 reset release, 1 after reset                 -253.5 ps
-cde_top    shift    278 scan input, 22 unscanned (2,159 scan       -190.7 ps
+cde_lane   func     4 reset release                                -83.5 ps
+cde_lane   shift    5 unscanned (4,683 scan flops checked)         +160.5 ps
+cde_top    func     4 reset release, 1 after reset                 -254.5 ps
+cde_top    shift    278 scan input, 22 unscanned (2,159 scan       -188.5 ps
                     flops checked)
 =========  =======  =============================================  =============
 

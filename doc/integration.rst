@@ -496,7 +496,7 @@ Block-count decision
   at least 40 ps from a core edge. The gate-level bench of the routed top
   (``make latency-phases``) steps that edge through the core period in 25
   phases at SS and FF: every block of every lane had latency 73, except
-  lane 5 at 10 ps after a core edge at SS, inside the aperture, with 72
+  lane 6 at 10 ps after a core edge at SS, inside the aperture, with 72
   (``runs/latency_phases.rst``).
 
 .. table:: Decision offset from the pin-referred core edge, in ps (flat timing, SS and FF)
@@ -504,14 +504,14 @@ Block-count decision
    ====  ================  ===============
    lane  SS                FF
    ====  ================  ===============
-   0     -20.0 to -10.7    -5.1 to 7.2
-   1     -17.7 to -8.5     -3.4 to 9.0
-   2     -19.3 to -10.0    -4.0 to 8.3
-   3     -19.2 to -9.9     -4.0 to 8.3
-   4     -12.2 to -2.9     0.2 to 12.6
-   5     -11.2 to -1.9     1.0 to 13.3
-   6     -14.7 to -5.5     -1.5 to 10.9
-   7     -12.7 to -3.4     0.4 to 12.8
+   0     -20.0 to -10.4    -4.1 to 8.1
+   1     -17.4 to -7.8     -2.0 to 10.3
+   2     -13.3 to -3.7     0.6 to 12.9
+   3     -11.6 to -2.1     2.1 to 14.3
+   4     -14.6 to -5.0     0.7 to 13.0
+   5     -14.0 to -4.4     1.1 to 13.4
+   6     -9.0 to 0.6       5.7 to 18.0
+   7     -13.0 to -3.5     2.0 to 14.3
    ====  ================  ===============
 
 Each range runs over the three count bits and both data edges of a lane. The

@@ -460,7 +460,8 @@ top's port buffers and link clock muxes. With 10.26 um channels (at most 12)
 the column is 8 x 46.44 + 7 x 10.26 = 443.34 um tall. The east column is
 56.16 um wide: a 33.25 um coefficient bank and, beside its pins, room for the
 broadcast registers, the merge inputs and the core clock's spine. The two
-banks stand 21.6 um apart at mid-height. With 4.32 um end margins and the
+banks stand 21.6 um apart at mid-height, and cells keep 4 um from their pin
+side, where the 518 signal pins take every M4 track. With 4.32 um end margins and the
 1.08 um core margin the block is 244.08 x 454.14 um (1.86:1).
 
 Budgets between the lane and the top

@@ -34,6 +34,8 @@ top    D7        final       -8.9      -8.9 ps  +5.8     13        0      flat p
 lane   L9        sign-off    see csv   0        see csv  16        0      26,672 cells, 65 %
 top    D8        final       +0.7      0        +5.2     13        0      flat passes
 top    D9        sign-off    see csv   0        see csv  13        0      11,781 cells, 65 %
+lane   L10       sign-off    see csv   0        see csv  0         0      26,766 cells, 65 %
+top    D10       sign-off    see csv   0        see csv  0         0      11,396 cells, 65 %
 =====  ========  ==========  ========  =======  =======  ========  =====  ==========================
 
 L1 is the first whole lane run and L2 the one after the fixes of ``lane_route.rst``; A to C2 are in
@@ -48,8 +50,10 @@ whole sign-off runs. The WNS and hold of C4 are sign-off's; the other rows give 
 L4 to L9 and D1 to D9 rebuild both levels at W = 9 and take the misses of flat timing across the
 hierarchy one cause at a time (``closure.rst``). From D1 on, overflow counts the gcell edges over the
 adjusted capacity at the global route before detailed routing (the router reports free tracks on all
-of them from D3 on); the lane's rows give it only for L9. A dash marks a figure that was not kept. L9 and D9 are the layouts of the whole
-sign-off runs in ``final_signoff.rst``; their sign-off figures are in ``signoff.csv``.
+of them from D3 on); the lane's rows give it only from L9, whose 16 are the repair rounds' count. A
+dash marks a figure that was not kept. L10 and D10 bring every global route of both levels within
+capacity, the repair rounds' included, and are the layouts of the whole sign-off runs in
+``final_signoff.rst``; their sign-off figures are in ``signoff.csv``, and L9 and D9 passed theirs too.
 
 Records:
 
@@ -62,6 +66,7 @@ Records:
   block count's matched delay, hold and congestion.
 * ``latency_phases.rst``: the gate-level latency of every block across forwarded-clock phases.
 * ``link_clocks.rst``: each lane's forwarded clock at SS and FF.
-* ``cde_top_congestion.png``: the top's gcells over the adjusted capacity in run D9.
-* ``final_signoff.rst``: the whole sign-off runs of L9 and D9, and those of L3 and C4 before them.
+* ``cde_top_congestion.png``: the top's gcells over the adjusted capacity in run D10 (none).
+* ``final_signoff.rst``: the whole sign-off runs of L10 and D10, and those of L3, C4, L9 and D9
+  before them.
 * ``checks.rst``: the project's own checks across the hierarchy on the routed levels.

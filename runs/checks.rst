@@ -1,8 +1,8 @@
 Own checks on the routed levels
 ===============================
 
-The project's own checks ran on the routed lane L9 and top D9, the layouts of
-the whole sign-off runs in ``final_signoff.rst``, with extracted parasitics at
+The project's own checks ran on the routed lane L10 and top D10, the layouts
+of the whole sign-off runs in ``final_signoff.rst``, with extracted parasitics at
 both levels: ``make flat-timing vt-share scan-shift exceptions targets``.
 
 Flat timing across the hierarchy
@@ -13,14 +13,22 @@ one corner a session.
 
 ::
 
-  flat: slow func setup wns 50.6 ps tns 0.0 ps, hold wns 31.0 ps tns 0.0 ps
-  flat: slow shift setup wns 404.7 ps tns 0.0 ps, hold wns 31.0 ps tns 0.0 ps
-  flat: slow core_clk insertion 558.5 ps (limit 600) ..., skew 41.9 ps (limit 100) over 40157 sinks
+  flat: slow func setup wns 64.6 ps tns 0.0 ps, hold wns 33.6 ps tns 0.0 ps
+  flat: slow shift setup wns 436.3 ps tns 0.0 ps, hold wns 33.6 ps tns 0.0 ps
+  flat: slow core_clk insertion 560.9 ps (limit 600) ..., skew 54.1 ps (limit 100) over 40157 sinks, earliest 506.8 ps at u_coef_bcast.u_coef_bank1.u_bank/clk
   flat: slow passed
-  flat: fast func setup wns 119.9 ps tns 0.0 ps, hold wns 4.5 ps tns 0.0 ps
-  flat: fast shift setup wns 715.3 ps tns 0.0 ps, hold wns 7.7 ps tns 0.0 ps
-  flat: fast core_clk insertion 345.5 ps (limit 600) ..., skew 43.1 ps (limit 100) over 40157 sinks
+  flat: fast func setup wns 123.3 ps tns 0.0 ps, hold wns 1.1 ps tns 0.0 ps
+  flat: fast shift setup wns 713.8 ps tns 0.0 ps, hold wns 3.9 ps tns 0.0 ps
+  flat: fast core_clk insertion 350.8 ps (limit 600) ..., skew 56.0 ps (limit 100) over 40157 sinks, earliest 294.8 ps at u_coef_bcast.u_coef_bank1.u_bank
   flat: fast passed
+
+The worst hold at FF is the east output ``outx_data[42]`` at +1.1 ps in the
+``func`` mode, against +4.5 ps in D9. The layout keeps 10 ps of output hold
+beyond the constraints' budget, and the clock that flat timing gives the
+outputs arrives later than the one of the top's own session. The earliest
+sink is now a coefficient bank's clock pin (506.8 ps at SS), where D9's was a
+merge register (516.6 ps), so the skew across both levels rose from 42 to
+54 ps.
 
 Forwarded clocks and decision offset, every lane
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -32,14 +40,14 @@ offset over its three bits and both data edges.
 ====  =================  =================  =================  ================  ================
 lane  insertion SS / FF  capture skew       domain skew        offset SS (ps)    offset FF (ps)
 ====  =================  =================  =================  ================  ================
-0     148.5 / 84.3 ps    16.3 / 9.1 ps      16.3 / 9.1 ps      -20.0 to -10.7    -5.1 to +7.2
-1     147.7 / 83.9 ps    16.4 / 9.1 ps      16.4 / 9.1 ps      -17.7 to -8.5     -3.4 to +9.0
-2     148.1 / 84.1 ps    16.3 / 9.1 ps      16.3 / 9.1 ps      -19.3 to -10.0    -4.0 to +8.3
-3     148.1 / 84.2 ps    16.4 / 9.1 ps      16.4 / 9.1 ps      -19.2 to -9.9     -4.0 to +8.3
-4     148.5 / 84.3 ps    16.3 / 9.1 ps      16.3 / 9.1 ps      -12.2 to -2.9     +0.2 to +12.6
-5     148.0 / 84.0 ps    16.4 / 9.1 ps      16.4 / 9.1 ps      -11.2 to -1.9     +1.0 to +13.3
-6     147.9 / 83.9 ps    16.4 / 9.1 ps      16.4 / 9.1 ps      -14.7 to -5.5     -1.5 to +10.9
-7     148.3 / 84.2 ps    16.4 / 9.1 ps      16.4 / 9.1 ps      -12.7 to -3.4     +0.4 to +12.8
+0     149.1 / 84.8 ps    16.4 / 9.2 ps      16.4 / 9.2 ps      -20.0 to -10.4    -4.1 to +8.1
+1     148.5 / 84.4 ps    16.5 / 9.2 ps      16.5 / 9.2 ps      -17.4 to -7.8     -2.0 to +10.3
+2     148.7 / 84.5 ps    16.4 / 9.2 ps      16.4 / 9.2 ps      -13.3 to -3.7     +0.6 to +12.9
+3     148.9 / 84.7 ps    16.4 / 9.2 ps      16.4 / 9.2 ps      -11.6 to -2.1     +2.1 to +14.3
+4     149.1 / 84.8 ps    16.4 / 9.2 ps      16.4 / 9.2 ps      -14.6 to -5.0     +0.7 to +13.0
+5     148.5 / 84.5 ps    16.5 / 9.2 ps      16.5 / 9.2 ps      -14.0 to -4.4     +1.1 to +13.4
+6     149.0 / 84.7 ps    16.4 / 9.2 ps      16.4 / 9.2 ps      -9.0 to +0.6      +5.7 to +18.0
+7     148.8 / 84.7 ps    16.4 / 9.2 ps      16.4 / 9.2 ps      -13.0 to -3.5     +2.0 to +14.3
 ====  =================  =================  =================  ================  ================
 
 The limits are 200 ps of insertion, 30 ps of capture skew, 80 ps of domain
@@ -51,9 +59,9 @@ SLVT share, scan shift, exceptions and targets
 
 ::
 
-  vt: cde_lane      SLVT   5476 of  26672 cells,  20.5% (limit 25%)
-  vt: cde_top       SLVT    789 of  11781 cells,   6.7% (limit 25%)
-  vt: whole design  SLVT  44597 of 225157 cells,  19.8% (limit 25%)
+  vt: cde_lane      SLVT   4888 of  26766 cells,  18.3% (limit 25%)
+  vt: cde_top       SLVT    290 of  11396 cells,   2.5% (limit 25%)
+  vt: whole design  SLVT  39394 of 225524 cells,  17.5% (limit 25%)
   scan: cde_lane passed, 2 chains
   scan: cde_top passed, 18 chains
   exceptions: cde_lane func passed

@@ -120,25 +120,70 @@ the merge inputs and the lanes' east pins. The east column was widened from
 44.28 to 56.16 um (D3: 483 gcell edges over the adjusted capacity fell to 16),
 the banks were set 21.6 um apart (D5: 37 edges, now along the lanes' east pin
 escapes), and the reserve on the vertical layers M5 and M7 was lowered from
-0.2 to 0.1 (D7). In D8 and D9 the first global route left 2 gcell edges over the
-adjusted capacity by one track each, and the route after repair 13; the router
-reports that all of them have free tracks, so none is over the physical
-capacity, and detailed routing ended with no violation. The map of D9 is
-``cde_top_congestion.png`` (gcells over the adjusted capacity in orange over
-the lanes and banks).
+0.2 to 0.1 (D7). In D8 and D9 the global route before detailed routing left
+2 gcell edges over the adjusted capacity by one track each, and the repair
+rounds on the routed wires up to 13. The router reported free tracks on all of
+them, and detailed routing ended with no violation, but detailed routing did
+not start from routes within capacity.
+
+Global routing within capacity
+------------------------------
+
+Runs L10 and D10 take the last overflow away at both levels. The first
+global route and the one before detailed routing now write separate
+congestion reports, and the second prints the router's per-layer summary.
+The reports of D9 and of trials on its floorplan showed where the edges were:
+
+* D9's two edges before detailed routing lay 2 um west of the upper
+  coefficient bank, at its south-west corner (x = 209 um). The bank's 518
+  signal pins stand on every M4 track of its west edge, and the broadcast
+  multiplexers had been placed right up to its 2 um keep-out. The keep-out on
+  the banks' pin side is now 4 um (``bank_pin_halo``).
+* With that alone, the edges moved to the lanes' east edge (x = 186 to
+  192 um), at the mouth of the channel between lanes 0 and 1 and beside lane
+  4. All of them were vertical edges, one track over, in the strip without
+  cells beside the lanes' east pins, where the 256 broadcast wires and the
+  lanes' outputs run north and south. A reserve of 0.1 on M3, M5 and M7 still
+  left 4 to 6 edges; 0.05 on the three vertical layers left none.
+* The lane's 24 edges lay over its working banks (y = 4 and 31 um), where only
+  M6 runs east and west. Its reserve there is now 0.1.
+* Keeping the banks' keep-out at 2 um with the vertical reserve at 0.05 (a
+  trial) put 9 edges back before detailed routing and 32 after the repair
+  rounds, and flat hold failed by 10.5 ps at FF. A trial of 15 ps of output
+  hold in the layout added 2,100 hold buffers and left 1 edge and -3.2 ps of
+  flat hold at FF. Neither was kept.
+
+In L10 and D10 no global route of either level, the repair rounds' included,
+ends over the adjusted capacity, and the route stage now stops before
+detailed routing if one does. The router's summary for D10's route before
+detailed routing::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+  M3             1803572        185246           10.27%             0 /  0 /  0
+  M5             1349462        130606            9.68%             0 /  0 /  0
+  M7             1943746         83221            4.28%             0 /  0 /  0
+  Total          8320792        517096            6.21%             0 /  0 /  0
+
+Detailed routing ended with no violation at both levels, and
+``cde_top_congestion.png`` (from D10) shows no gcell over capacity. Both
+levels passed their whole sign-off runs (``final_signoff.rst``). Flat timing
+still passes, with less hold at the east outputs than D9 (+1.1 ps at FF in
+``func``) and 54 ps of skew, since a coefficient bank's clock pin is now the
+earliest sink.
 
 Summary
 -------
 
-=================================  ==============  ==============  ==========
-figure (flat timing)               C4 (W = 10)     D9 (W = 9)      limit
-=================================  ==============  ==============  ==========
-func setup WNS, SS                 +68.1 ps        +50.6 ps        0
-func hold WNS, FF                  -17.1 ps        +4.5 ps         0
-shift hold WNS, FF                 +4.9 ps         +7.7 ps         0
-core insertion, SS                 551 ps          559 ps          600 ps
-core skew, both levels             79 ps           43 ps           100 ps
-lnk capture insertion, SS          190 to 221 ps   149 ps          200 ps
-decision offset, SS and FF         +162 to +302    -20 to +13      +-30 ps
-placed cells                       241,194         225,157         226,000
-=================================  ==============  ==============  ==========
+=================================  ==============  ==============  ==============  ==========
+figure (flat timing)               C4 (W = 10)     D9 (W = 9)      D10 (W = 9)     limit
+=================================  ==============  ==============  ==============  ==========
+func setup WNS, SS                 +68.1 ps        +50.6 ps        +64.6 ps        0
+func hold WNS, FF                  -17.1 ps        +4.5 ps         +1.1 ps         0
+shift hold WNS, FF                 +4.9 ps         +7.7 ps         +3.9 ps         0
+core insertion, SS                 551 ps          559 ps          561 ps          600 ps
+core skew, both levels             79 ps           43 ps           56 ps           100 ps
+lnk capture insertion, SS          190 to 221 ps   149 ps          149 ps          200 ps
+decision offset, SS and FF         +162 to +302    -20 to +13      -20 to +18      +-30 ps
+placed cells                       241,194         225,157         225,524         226,000
+global route overflow (edges)      168             2, later 13     0               0
+=================================  ==============  ==============  ==============  ==========

@@ -3,9 +3,9 @@
 Latency across forwarded-clock phases
 =====================================
 
-The routed top with its eight routed lanes (W = 9, 225,223 cells without fillers) was simulated at gate level with the delays that the timer gives from the extracted parasitics and the constraints without derates, written as SDF: the slow corner with its late delays (257 s to build and run, 800 blocks) and the fast corner with its early delays (259 s to build and run, 800 blocks). The bench ``tb/latency_tb.sv`` loads table 20 through the register port and then, for each phase, holds the links in reset, restarts every forwarded clock so that the last beat's edge (a falling edge) lies that far after a core edge at the block pins, and sends four blocks on each lane. Every beat is checked against the reference model's output.
+The routed top with its eight routed lanes (W = 9, 225,590 cells without fillers) was simulated at gate level with the delays that the timer gives from the extracted parasitics and the constraints without derates, written as SDF: the slow corner with its late delays (306 s to build and run, 800 blocks) and the fast corner with its early delays (285 s to build and run, 800 blocks). The bench ``tb/latency_tb.sv`` loads table 20 through the register port and then, for each phase, holds the links in reset, restarts every forwarded clock so that the last beat's edge (a falling edge) lies that far after a core edge at the block pins, and sends four blocks on each lane. Every beat is checked against the reference model's output.
 
-Latency is counted in core cycles from E0, the first core edge at the block pins after the last beat's forwarded edge at the block pins, to the core edge that launched the first beat from the east pins. The bench finds that edge from the timed output delay, and the valid output rose 0.677 to 0.685 ns at the slow corner and 0.366 to 0.370 ns at the fast corner after it. The specification asks for 73 for every block. Within 30 ps of a core edge the first stage may decide at either edge, so there 73 counted from the neighbouring edge is allowed too (result "either edge"). A phase at which two blocks of one lane differ, or a lane's latency is otherwise out, is a miss.
+Latency is counted in core cycles from E0, the first core edge at the block pins after the last beat's forwarded edge at the block pins, to the core edge that launched the first beat from the east pins. The bench finds that edge from the timed output delay, and the valid output rose 0.677 to 0.696 ns at the slow corner and 0.365 to 0.374 ns at the fast corner after it. The specification asks for 73 for every block. Within 30 ps of a core edge the first stage may decide at either edge, so there 73 counted from the neighbouring edge is allowed too (result "either edge"). A phase at which two blocks of one lane differ, or a lane's latency is otherwise out, is a miss.
 
 Latency of every block
 ----------------------
@@ -13,7 +13,7 @@ Latency of every block
 ==========  ======  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========
 phase (ps)  corner  lane 0       lane 1       lane 2       lane 3       lane 4       lane 5       lane 6       lane 7       result
 ==========  ======  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========
-10          slow    73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  72 72 72 72  73 73 73 73  73 73 73 73  either edge
+10          slow    73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  72 72 72 72  73 73 73 73  either edge
 20          slow    73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  either edge
 30          slow    73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  either edge
 50          slow    73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  met
@@ -78,8 +78,8 @@ slow    1     73 at 10 to 990
 slow    2     73 at 10 to 990
 slow    3     73 at 10 to 990
 slow    4     73 at 10 to 990
-slow    5     72 at 10; 73 at 20 to 990
-slow    6     73 at 10 to 990
+slow    5     73 at 10 to 990
+slow    6     72 at 10; 73 at 20 to 990
 slow    7     73 at 10 to 990
 fast    0     73 at 10 to 990
 fast    1     73 at 10 to 990
@@ -99,14 +99,12 @@ Timing checks are reported and never make a register unknown. Those at the first
 ======  ==========  ============  ======  ===============
 corner  phase (ps)  first stages  others  other instances
 ======  ==========  ============  ======  ===============
-slow    10          12            0       none
-slow    450         16            0       none
-slow    990         22            0       none
-fast    10          7             0       none
-fast    20          3             0       none
-fast    150         1             0       none
-fast    850         3             0       none
-fast    990         1             0       none
+slow    10          14            0       none
+slow    450         15            0       none
+slow    990         17            0       none
+fast    10          6             0       none
+fast    20          6             0       none
+fast    850         7             0       none
 ======  ==========  ============  ======  ===============
 
 Result

@@ -38,17 +38,18 @@ unquantized transform, the specification, Sizes), so the lane serves its
 function at the planned width, and W = 9 was set in the RTL and the model and
 the vectors were written again.
 
-==================  ===============  ===============  ==================
-level               synthesized      placed, W = 9    plan
-==================  ===============  ===============  ==================
-``cde_lane``        21,103           26,672           about 27,000
-``cde_top``         5,676            11,781           about 10,000
-whole design        174,500          225,157          about 226,000
-==================  ===============  ===============  ==================
+==================  ===============  ===============  ===============  ==================
+level               synthesized      placed, L9/D9    placed, L10/D10  plan
+==================  ===============  ===============  ===============  ==================
+``cde_lane``        21,095           26,672           26,766           about 27,000
+``cde_top``         5,667            11,781           11,396           about 10,000
+whole design        174,427          225,157          225,524          about 226,000
+==================  ===============  ===============  ===============  ==================
 
 The placed figures are those of the routed layouts that passed their whole
-sign-off runs (runs L9 and D8 in the run table). The whole design is 0.4%
-below the planned size. The top is 18% over its own estimate, because its
+sign-off runs (runs L9 and D9, then L10 and D10 in the run table, whose
+routing reserve changed, ``closure.rst``). The whole design is 0.2% below
+the planned size. The top is 14% over its own estimate, because its
 hand-built clock spine, the balance buffers of its register tap and the hold
 buffers of the coefficient banks' inputs come on top of its logic.
 
