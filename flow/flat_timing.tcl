@@ -131,21 +131,25 @@ proc active_edge {pin} {
 }
 set active_edges [dict create]
 
-# late arrival of the clock edge that triggers a register, from the clock port, derates included
-proc latency {pin clock} {
+# late (or early) arrival of the clock edge that triggers a register, from the clock port, derates included
+proc latency {pin clock {side max}} {
   set edge [active_edge $pin]
   with_output_to_variable text [list report_arrival -scene func -digits 3 $pin]
   set period [get_property [get_clocks $clock] period]
   set found {}
   foreach line [split $text \n] {
-    if {![regexp {^\((\S+) (\^|v)\) r (\S+):(\S+) f (\S+):(\S+)} $line -> name source - rise - fall]} continue
+    if {![regexp {^\((\S+) (\^|v)\) r (\S+):(\S+) f (\S+):(\S+)} $line -> name source rise_min rise fall_min fall]} continue
     if {$name ne $clock} continue
+    if {$side eq "min"} {
+      set rise $rise_min
+      set fall $fall_min
+    }
     set value [expr {$edge eq "rise" ? $rise : $edge eq "fall" ? $fall : "---"}]
     if {$value eq "---"} continue
     lappend found [expr {$value - ($source eq "v" ? $period / 2.0 : 0.0)}]
   }
   if {[llength $found] == 0} { return "" }
-  tcl::mathfunc::max {*}$found
+  tcl::mathfunc::[expr {$side eq "min" ? "min" : "max"}] {*}$found
 }
 
 # {count earliest latest name-of-earliest name-of-latest} of the pins' latencies
@@ -227,6 +231,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set clock lnk${lane}_clk
   set link_fall [expr {[get_property [get_clocks $clock] period] / 2.0}]
   set offsets {}
+  set windows {}
   for {set bit 0} {$bit < 3} {incr bit} {
     set stage "u_lane$lane/u_block_sync.u_count_sync.stage\[0\]\[$bit\]*"
     set data [get_pins -quiet $stage/D]
@@ -236,13 +241,14 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
       continue
     }
     set core_arrival [latency $clock_pin core_clk]
+    set core_early [latency $clock_pin core_clk min]
     with_output_to_variable text [list report_arrival -scene func -digits 3 $data]
-    if {![regexp -line "^\\($clock v\\) r (\\S+):(\\S+) f (\\S+):(\\S+)" $text -> - rise - fall]
-        || $rise eq "---" || $fall eq "---" || $core_arrival eq ""} {
+    if {![regexp -line "^\\($clock v\\) r (\\S+):(\\S+) f (\\S+):(\\S+)" $text -> rise_early rise fall_early fall]
+        || "---" in [list $rise $fall $rise_early $fall_early] || $core_arrival eq "" || $core_early eq ""} {
       lappend misses "u_lane$lane block count bit $bit has no arrival from the falling edge of $clock or from core_clk"
       continue
     }
-    foreach transition {rise fall} arrival [list $rise $fall] {
+    foreach transition {rise fall} arrival [list $rise $fall] early [list $rise_early $fall_early] {
       set ends [sta::find_timing_paths -${transition}_to $data -path_delay max -scenes func]
       if {[llength $ends] != 1} {
         lappend misses "u_lane$lane block count bit $bit has no setup check for a $transition"
@@ -253,6 +259,8 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
       puts [format "offset: %s lane %d bit %d %s: core clock %.1f ps less setup %.1f ps, link clock to data %.1f ps" \
         $corner $lane $bit $transition $core_arrival $setup $link_arrival]
       lappend offsets [expr {$core_arrival - $setup - $link_arrival}]
+      # the constraints' derates taken apart: early core clock against late data, and the reverse
+      lappend windows [expr {$core_early - $setup - $link_arrival}] [expr {$core_arrival - $setup - ($early - $link_fall)}]
     }
   }
   if {[llength $offsets] != 6} {
@@ -261,6 +269,8 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set low [tcl::mathfunc::min {*}$offsets]
   set high [tcl::mathfunc::max {*}$offsets]
   puts [format "flat: %s lane %d decision offset %.1f to %.1f ps (limit +-%d)" $corner $lane $low $high $decision_offset_limit]
+  puts [format "flat: %s lane %d decision window with on-chip variation %.1f to %.1f ps (not judged)" $corner $lane \
+    [tcl::mathfunc::min {*}$windows] [tcl::mathfunc::max {*}$windows]]
   if {abs($low) > $decision_offset_limit || abs($high) > $decision_offset_limit} {
     lappend misses [format "u_lane%d decision offset %.1f to %.1f ps is outside +-%d ps" $lane $low $high $decision_offset_limit]
   }
