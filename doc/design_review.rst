@@ -143,9 +143,11 @@ spine and the block count's matched delay).
      - The window is stated with both data edges and every bit, as flat
        timing measures it with late delays on both paths; inside it the lane
        keeps one latency for every block until its next alignment
-       (specification, Block alignment and latency). The spread that
-       on-chip variation adds between the two paths is not measured and is
-       listed as open.
+       (specification, Block alignment and latency). Flat timing also
+       gives the window with the constraints' 5% derates taken apart, early
+       core clock against late data and the reverse: -94 to +77 ps at SS
+       and -49 to +62 ps at FF over all lanes. It is reported and not judged,
+       and stays open.
      - ``make flat-timing`` (-20 to +18 ps, L10 and D10); ``make
        latency-phases`` (every block of every lane at 25 phases, SS and FF)
    * - R11
