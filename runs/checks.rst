@@ -56,8 +56,9 @@ decision window with the constraints' 5% derates taken apart, the early core
 clock against the late data and the late core clock against the early data,
 which no limit judges. Over all lanes it spans -94 to +77 ps at SS (lane 0
 -93.8 to +65.8, lane 6 -84.2 to +76.8) and -49 to +62 ps at FF. This was run
-on the same layouts after the records above, from commit ebd2595. ``link_clocks.rst`` gives each lane's
-rise against fall insertion and the capture window's slack.
+on the same layouts after the records above, from commit ebd2595.
+``link_clocks.rst`` gives each lane's rise against fall insertion and the
+capture window's slack.
 
 SLVT share, scan shift, exceptions and targets
 ----------------------------------------------
