@@ -24,6 +24,10 @@ STAGE_cde_top := $(call newest_stage,cde_top)
 endif
 level_file = $(if $(filter final,$(STAGE_$(1))),$(BUILD)/$(1)/final,$(CHECKS_DIR)/$(1)/$(STAGE_$(1))).$(2)
 
+# STAGE_LEVEL=final, as make signoff gives it, waits for the routed netlist and its extraction
+$(foreach level,$(LEVELS),$(if $(filter final,$(STAGE_$(level))),\
+  $(eval $(CHECKS_DIR)/$(level).stage: $(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef)))
+
 $(CHECKS_DIR)/%.stage: FORCE
 	@test -n "$(STAGE_$*)" || { echo "checks: $* has neither a routed netlist with its extraction nor a placed database"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)/$*
