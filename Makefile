@@ -177,9 +177,17 @@ $(BUILD)/%/targets.log: $(BUILD)/%/placed.def $(BUILD)/%/synth.v flow/targets.tc
 	LEVEL=$* INPUT=$< MACRO_LEFS="$(MACRO_LEFS_$*)" REQUIRE_CHAINS=1 $(PNR) flow/targets.tcl > $@.new 2>&1; \
 	  status=$$?; grep '^targets' $@.new; if [ $$status -ne 0 ]; then tail -5 $@.new; rm -f $@.new; exit 1; fi; mv $@.new $@
 
-# every level from RTL to GDS, the whole sign-off of each, one at a time, and the project's own checks
+# every level from RTL to GDS, the whole sign-off of each, one at a time, and the project's own checks.
+# The checks run in a make of their own, which reads the routed levels that this one has built (the
+# stage a check reads is chosen when make reads the makefile), and a failed check stops none after it.
+SIGNOFF_CHECKS := signoff-cde_lane signoff-cde_top targets vt-share scan-shift flat-timing exceptions
 .PHONY: signoff
-signoff: signoff-cde_lane signoff-cde_top targets vt-share scan-shift flat-timing exceptions
+signoff: all
+	@failed=; for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory STAGE_cde_lane=final STAGE_cde_top=final $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every check passed"
 
 # the whole sign-off of a level, one at a time
 # (explicit rules: make looks for no pattern rule for a phony target)

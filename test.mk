@@ -2,11 +2,11 @@
 CI_JOBS ?= 6
 CI_OUT   = $(BUILD)/signoff
 
-.PHONY: test model-test function early-lane early-top lane-targets
+.PHONY: test signoff-plan model-test function early-lane early-top lane-targets
 include $(TOOLS_DIR)/reset_random.mk
 include $(TOOLS_DIR)/mutant_equiv.mk
 
-test: model-test function ci equiv early-lane early-top lane-targets xcheck reset-random
+test: signoff-plan model-test function ci equiv early-lane early-top lane-targets xcheck reset-random
 	@echo "test: every check passed"
 
 model-test:
@@ -36,3 +36,26 @@ lane-targets: ci
 	LEVEL=cde_lane INPUT=$(BUILD)/cde_lane/4_global.def MACRO_LEFS="$(MACRO_LEFS_cde_lane)" REQUIRE_CHAINS=1 \
 	  $(PNR) flow/targets.tcl > $(BUILD)/cde_lane/ci_targets.log 2>&1; status=$$?; \
 	  grep '^targets' $(BUILD)/cde_lane/ci_targets.log; exit $$status
+
+# make signoff from an empty build folder must name every check's command, each on the routed levels
+# (@ stands for the build folder)
+SIGNOFF_PLAN = \
+  "run signoff/cde_lane.toml --out @/signoff/cde_lane" \
+  "run signoff/cde_top.toml --out @/signoff/cde_top" \
+  "LEVEL=cde_lane INPUT=@/cde_lane/placed.def .*flow/targets.tcl" \
+  "LEVEL=cde_top INPUT=@/cde_top/placed.def .*flow/targets.tcl" \
+  "TOP_NETLIST=@/cde_top/final.v LANE_NETLIST=@/cde_lane/final.v .*flow/vt_share.tcl" \
+  "NETLISTS=\"@/cde_lane/final.v\" .*flow/scan_chains.tcl" \
+  "NETLISTS=\"@/cde_top/final.v @/cde_lane/final.v\" .*flow/scan_chains.tcl" \
+  "TOP_NETLIST=@/cde_top/final.v TOP_SPEF=@/cde_top/final.spef LANE_NETLIST=@/cde_lane/final.v LANE_SPEF=@/cde_lane/final.spef .*flow/flat_timing.tcl" \
+  "NETLIST=@/cde_lane/final.v SPEF=@/cde_lane/final.spef .*flow/exceptions.tcl" \
+  "NETLIST=@/cde_top/final.v SPEF=@/cde_top/final.spef .*flow/exceptions.tcl"
+signoff-plan:
+	@plan=$$(mktemp -d); \
+	$(MAKE) -n --no-print-directory BUILD=$$plan signoff 2>&1 | sed -e ':a' -e '/\\$$/N; s/\\\n *//; ta' > $$plan.txt; \
+	missing=0; for command in $(SIGNOFF_PLAN); do \
+	  grep -q -E -- "$$(echo "$$command" | sed "s|@|$$plan|g")" $$plan.txt \
+	    || { echo "signoff-plan: make signoff would not run: $$command"; missing=1; }; \
+	done; \
+	rm -rf $$plan $$plan.txt; \
+	if [ $$missing -eq 0 ]; then echo "signoff-plan: make signoff names every check on the routed levels"; fi; exit $$missing
