@@ -333,3 +333,44 @@ module unit_merge #(
   );
 
 endmodule
+
+// unit_merge behind a core reset that spans at least two core edges
+module unit_merge_held_reset #(
+  parameter int W = 9
+) (
+  input  logic                core_clk,
+  input  logic                core_rst_n,
+  input  logic                test_mode,
+  input  logic [3:0]          lane_clear,
+  input  logic [3:0]          lane_write,
+  input  logic [3:0][2:0]     lane_column,
+  input  logic signed [W-1:0] sample_real [4][6],
+  input  logic signed [W-1:0] sample_imag [4][6],
+  output logic                top_reset_n,
+  output logic [3:0]          lane_reset_n,
+  output logic                out_valid,
+  output logic [127:0]        out_data,
+  output logic                collision
+);
+
+  // The specification holds core_rst_n for 16 core cycles with the clock running. With test_mode at 1
+  // the port clears every register directly, and a pulse between two core edges would leave the
+  // unreset beat_several as it was, so the test-mode proof releases the port two edges late.
+  logic [1:0] reset_edges;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      reset_edges <= 2'b00;
+    end else begin
+      reset_edges <= {reset_edges[0], 1'b1};
+    end
+  end
+
+  unit_merge #(
+    .W (W)
+  ) u_unit (
+    .core_rst_n (reset_edges[1]),
+    .*
+  );
+
+endmodule
