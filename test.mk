@@ -6,7 +6,7 @@ CI_OUT   = $(BUILD)/signoff
 include $(TOOLS_DIR)/reset_random.mk
 include $(TOOLS_DIR)/mutant_equiv.mk
 
-test: model-test function ci equiv early-lane early-top lane-targets xcheck reset-random
+test: model-test function ci equiv early-lane early-top lane-targets xcheck reset-random mutant-proofs
 	@echo "test: every check passed"
 
 model-test:

@@ -58,14 +58,14 @@ $(MUTANT_DIR)/%/rtl/files: FORCE
 	  echo "mutant: the edit of $* left rtl/$(mutant_file_$*) unchanged"; exit 1; fi
 	@echo $(filter-out rtl/$(mutant_file_$*),$(MUTANT_SOURCES)) $(@D)/$(mutant_file_$*) > $@
 
-# address_valid and beat_several are proven by the equivalence tool on their units, block_slot and
-# gray_count, on which it gave no answer, by the open proofs below
+# address_valid and beat_several are proven by the equivalence tool on their units, in functional
+# and in test mode, block_slot and gray_count, on which it gave no answer, by the open proofs below
 MUTANT_PROOF_CASES = block_slot gray_count
 
 .PHONY: mutant-proofs $(addprefix mutant-proof-,$(MUTANT_CASES))
 mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_CASES))
-mutant-proof-address_valid: mutant-equiv-address_valid
-mutant-proof-beat_several: mutant-equiv-beat_several
+mutant-proof-address_valid: mutant-equiv-address_valid mutant-equiv-address_valid-test-mode
+mutant-proof-beat_several: mutant-equiv-beat_several mutant-equiv-beat_several-test-mode
 
 # The miter reads the design's files into library golden and the mutant's into library mutant, so
 # that both keep their module names. Only a pass of every task is a proof: a failure, an error, an
