@@ -3,7 +3,10 @@
 set block [ord::get_db_block]
 set chained 0
 for {set bit 0} {$bit < 3} {incr bit} {
-  set stage [get_cells "u_block_sync.u_count_sync.stage\\\[0\\\]\\\[$bit\\\]*"]
+  # a tie cell that repair adds for the stage's reset pin takes the stage's name, so only the register counts
+  set stage [lmap cell [get_cells "u_block_sync.u_count_sync.stage\\\[0\\\]\\\[$bit\\\]*"] {
+    if {[get_property $cell is_sequential]} { set cell } else continue
+  }]
   if {[llength $stage] != 1} { error "count delay: no single first stage for bit $bit" }
   set data [get_full_name [get_pins -of_objects $stage -filter "lib_pin_name == D"]]
 
