@@ -36,6 +36,11 @@ set scan_band 5.4
 # buffer of each reset port ahead of its rebuilt bypass mux
 set reset_port_buffer BUFx4f_ASAP7_75t_R
 
+# spare clusters: grid columns every 15.96 um over the core and three rows over its height, in microns;
+# a point on a bank takes the nearest free spot
+set spare_columns {9.06 25.02 40.97 56.93 72.88 88.83 104.79 120.74 136.70 152.65 168.61}
+set spare_grid_rows 3
+
 # placement and repair
 set place_density 0.62
 set setup_margin 0

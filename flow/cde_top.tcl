@@ -44,6 +44,10 @@ set scan_band 5.4
 # buffer of each reset port ahead of its rebuilt bypass mux
 set reset_port_buffer BUFx4f_ASAP7_75t_R
 
+# spare clusters: one grid column in the west strip and two in the east column, five rows over the height
+set spare_columns {4.1 202.5 229.5}
+set spare_grid_rows 5
+
 # placement and repair
 set place_density 0.55
 set setup_margin 0

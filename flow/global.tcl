@@ -1,5 +1,7 @@
 source flow/read.tcl
 
+source flow/spares.tcl
+
 global_placement -timing_driven -density $place_density -random_seed 1
 run_hook after_global_placement
 

@@ -4,7 +4,7 @@ set band [expr {[ord::microns_to_dbu $scan_band]}]
 # scan flops of each chain's clock, falling edges first
 set members [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
+  if {[[$inst getMaster] findMTerm SI] eq "NULL" || [string match spare_* [$inst getName]]} continue
   set clocks [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] { get_name $clock }]
   set chain -1
   foreach {clock index} $scan_chains {
