@@ -62,8 +62,10 @@ proc logic_value {pin} {
   sta::pin_sim_logic_value $pin
 }
 
+# spare flops are on no chain and have their clock tied off
 proc is_scan_flop {inst} {
-  expr {[get_property $inst is_sequential] && [llength [cell_pin $inst SE]] && [llength [cell_pin $inst SI]]}
+  expr {[get_property $inst is_sequential] && [llength [cell_pin $inst SE]] && [llength [cell_pin $inst SI]]
+    && ![string match spare_* [get_name $inst]]}
 }
 
 # the one driver of the net on a pin, a port standing as its pin

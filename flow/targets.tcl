@@ -14,6 +14,8 @@ set top_layers {cde_lane M6 cde_top M7}
 set edge_reach 0.5
 # lane chain k is clocked by the lane's pin of that index
 set lane_chain_clocks {core_clk lnk_clk}
+# farthest a logic cell may lie from the middle of its nearest spare cluster, in microns
+set spare_reach {cde_lane 30.0 cde_top 50.0}
 
 set level $::env(LEVEL)
 set layout $::env(INPUT)
@@ -83,6 +85,65 @@ if {![file readable $netlist]} {
     lappend misses [format "floorplan utilization is %.1f%%, outside %.0f +- %.0f%%" \
       [expr {100 * $utilization_now}] [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}]]
   }
+}
+
+# spare clusters apart from the logic cells: every spare fixed with its inputs driven, and the logic cell
+# farthest from the middle of its nearest cluster
+set logic_cells {}
+set clusters [dict create]
+set spare_problems {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
+  set box [$inst getBBox]
+  set place [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {![regexp {^spare_([0-9]+)_} [$inst getName] -> cluster]} {
+    lappend logic_cells [list [$inst getName] {*}$place]
+    continue
+  }
+  dict lappend clusters $cluster $place
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    lappend spare_problems "[$inst getName] is [$inst getPlacementStatus], not fixed"
+  }
+  foreach term [$inst getITerms] {
+    if {![$term isInputSignal]} continue
+    set net [$term getNet]
+    set driven [expr {$net ne "NULL" && [llength [lmap other [$net getITerms] { if {[$other isOutputSignal]} { set other } else continue }]]}]
+    if {!$driven} { lappend spare_problems "[$inst getName]/[[$term getMTerm] getName] is not driven" }
+  }
+}
+set spare_cells [tcl::mathop::+ 0 {*}[lmap {cluster places} $clusters { llength $places }]]
+set middles [lmap {cluster places} $clusters {
+  list [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / [llength $places]}] \
+    [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / [llength $places]}]
+}]
+set reach [dict get $spare_reach $level]
+if {$spare_cells == 0} {
+  lappend misses "the layout has no spare cells"
+} elseif {[llength $logic_cells] == 0} {
+  lappend misses "the layout has no logic cells, so the spare reach is unknown"
+} else {
+  set farthest {"" 0}
+  foreach cell $logic_cells {
+    lassign $cell name x y
+    set nearest ""
+    foreach middle $middles {
+      lassign $middle spare_x spare_y
+      set distance [expr {hypot($x - $spare_x, $y - $spare_y)}]
+      if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+    }
+    if {$nearest > [lindex $farthest 1]} { set farthest [list $name [expr {round($nearest)}]] }
+  }
+  lassign $farthest name distance
+  puts [format "targets: %d logic cells and %d spare cells in %d clusters (%.2f%% of the logic cells)" \
+    [llength $logic_cells] $spare_cells [dict size $clusters] [expr {100.0 * $spare_cells / [llength $logic_cells]}]]
+  puts [format "targets: farthest logic cell from a spare cluster %.1f um (%s), limit %.0f um" [microns $distance] $name $reach]
+  if {[microns $distance] > $reach} {
+    lappend misses [format "logic cell %s lies %.1f um from the nearest spare cluster, more than %.0f um" $name [microns $distance] $reach]
+  }
+}
+foreach problem $spare_problems {
+  lappend misses "spare cell $problem"
 }
 
 # ports: edge and layer
@@ -378,7 +439,8 @@ set clock_memo [dict create]
 set scan_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] && [$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"} {
+  if {![$master isBlock] && [$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"
+      && ![string match spare_* [$inst getName]]} {
     lappend scan_flops $inst
   }
 }

@@ -11,8 +11,9 @@ read_verilog $::env(TOP_NETLIST)
 read_verilog $::env(LANE_NETLIST)
 link_design cde_top
 
-# cells by level and threshold; taps, fillers and decaps hold no logic and stay out
+# cells by level and threshold; taps, fillers and decaps hold no logic and stay out, and spare cells are counted apart
 set counts [dict create]
+set spares [dict create]
 set others {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -23,6 +24,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   set part [expr {[regexp {^u_lane([0-9]+)/} [$inst getName] -> lane] ? "u_lane$lane" : "cde_top"}]
+  if {[string match spare_* [lindex [split [$inst getName] /] end]]} {
+    dict incr spares $part
+    continue
+  }
   dict incr counts "$part $flavour"
 }
 
@@ -65,6 +70,20 @@ dict for {key value} $counts {
   incr whole $value
 }
 share "whole design" $whole_sl $whole
+
+# logic and spare cells of each level and of the whole design
+proc spare_count {part} {
+  expr {[dict exists $::spares $part] ? [dict get $::spares $part] : 0}
+}
+set lane_spares [lsort -unique [lmap lane [lsearch -all -inline [dict keys $spares] u_lane*] { spare_count $lane }]]
+if {[dict size $spares] == 0} {
+  lappend misses "the design has no spare cells"
+} elseif {[llength $lane_spares] != 1 || [llength [lsearch -all [dict keys $spares] u_lane*]] != $lanes} {
+  lappend misses "the $lanes lane instances do not hold the same spare cells"
+}
+set whole_spares [tcl::mathop::+ 0 {*}[dict values $spares]]
+puts [format "vt: cells: cde_lane %d logic, %d spare; cde_top %d logic, %d spare; whole design %d logic, %d spare" \
+  [expr {$lane_r + $lane_l + $lane_sl}] [spare_count u_lane0] [tcl::mathop::+ {*}$top] [spare_count cde_top] $whole $whole_spares]
 
 if {[llength $misses]} {
   puts "vt: fails, [llength $misses] misses:"
