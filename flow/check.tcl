@@ -4,9 +4,29 @@ set block [ord::get_db_block]
 set failures {}
 
 # every endpoint timed, every clock pin clocked
-check_setup -unconstrained_endpoints -no_clock -generated_clocks -loops -verbose > $results/check_setup.txt
+check_setup -unconstrained_endpoints -generated_clocks -loops -verbose > $results/check_setup.txt
 if {[file size $results/check_setup.txt] > 0} {
-  lappend failures "constraints leave endpoints or clock pins untimed ($results/check_setup.txt)"
+  lappend failures "constraints leave endpoints untimed ($results/check_setup.txt)"
+}
+
+# only the spare flops, whose clock pins are tied off, may go without a clock
+check_setup -no_clock -verbose > $results/check_clocks.txt
+set file [open $results/check_clocks.txt]
+set lines [split [string trim [read $file]] \n]
+close $file
+set spare_clocks 0
+set listed ""
+set others {}
+foreach line $lines {
+  if {[regexp {^Warning: There are ([0-9]+) unclocked register/latch pins\.$} $line -> listed]} continue
+  if {[regexp {^\s+spare_[0-9]+_\w+/CLK$} $line]} {
+    incr spare_clocks
+  } elseif {$line ne ""} {
+    lappend others [string trim $line]
+  }
+}
+if {[llength $others] || ($listed ne "" && $listed != $spare_clocks) || ($listed eq "" && $spare_clocks)} {
+  lappend failures "clock pins other than the spare flops' have no clock, such as [lrange $others 0 4] ($results/check_clocks.txt)"
 }
 
 # macros inside the core, on the manufacturing grid, apart and in an allowed orientation
