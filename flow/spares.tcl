@@ -25,8 +25,8 @@ foreach row $cluster_rows {
 }
 set cluster_width [tcl::mathfunc::max {*}$widths]
 
-# row pairs that abut, nearest the core's middle first, and what already stands in them: taps, macros with
-# their halos, hand-placed cells and blockages
+# pairs of abutting rows, and what already stands in them: taps, macros with their halos, hand-placed
+# cells and blockages
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set rows_at [dict create]
@@ -106,8 +106,6 @@ foreach column $spare_columns {
   }
 }
 
-set low_net ""
-set high_net ""
 set cluster 0
 set cells 0
 foreach point $grid {
@@ -117,7 +115,7 @@ foreach point $grid {
     error [format "spares: no room for a cluster within %.1f um of %.3f %.3f" \
       [ord::dbu_to_microns $search_reach] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   }
-  lassign $spot distance x_low lower upper
+  lassign $spot -> x_low lower upper
   foreach row $cluster_rows row_place [list $lower $upper] {
     set x_cell $x_low
     set y_cell [[$row_place getBBox] yMin]
