@@ -46,14 +46,14 @@ twiddle factor                         10-bit I and 10-bit Q, scale 1/256
 Clocks, resets and modes
 ------------------------
 
-=============  ========  ==========  =================================================
-clock          period    uncertainty domain
-=============  ========  ==========  =================================================
-``core_clk``   1.000 ns  30 / 10 ps  datapath, sequencer, coefficient banks, merge
-``lnkN_clk``   2.500 ns  75 / 10 ps  link capture and input bank writes of lane N
-``hclk``       2.000 ns  60 / 10 ps  AHB-Lite port and registers
-``scan_clk``   10.0 ns   300 / 10 ps every domain in the ``shift`` mode
-=============  ========  ==========  =================================================
+=============  ========  ===========  =================================================
+clock          period    uncertainty  domain
+=============  ========  ===========  =================================================
+``core_clk``   1.000 ns  30 / 10 ps   datapath, sequencer, coefficient banks, merge
+``lnkN_clk``   2.500 ns  75 / 10 ps   link capture and input bank writes of lane N
+``hclk``       2.000 ns  60 / 10 ps   AHB-Lite port and registers
+``scan_clk``   10.0 ns   300 / 10 ps  every domain in the ``shift`` mode
+=============  ========  ===========  =================================================
 
 The uncertainty is given as setup / hold. The forwarded clocks are locked to
 ``core_clk`` at 2:5 with unknown phase, so every link domain is asynchronous
@@ -463,6 +463,56 @@ broadcast registers, the merge inputs and the core clock's spine. The two
 banks stand 21.6 um apart at mid-height, and cells keep 4 um from their pin
 side, where the 518 signal pins take every M4 track. With 4.32 um end margins and the
 1.08 um core margin the block is 244.08 x 454.14 um (1.86:1).
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a functional fix after tape-out needs
+new metal masks only. The fixes that this design is likely to need are small
+changes to status or control logic: a few gates, a mux, a flop or a buffer.
+Each cluster holds the cells below, all in RVT, in two abutting rows 2.54 um
+wide. Every input is tied off by the tie cell of its row and every output is
+left open. The instances are named ``spare_N_*``, N being the cluster.
+
+===========  =====  ===============  ==========================================
+cell         count  inputs tied to   serves as
+===========  =====  ===============  ==========================================
+``INVx2``    2      0                an inversion, or a mux with ``AOI22x1``
+``NAND2x1``  2      1                a gate or an enable
+``NOR2x1``   2      1                a gate or a clear
+``AOI22x1``  1      1                a two-input mux, or AND-OR logic
+``OAI22x1``  1      1                OR-AND logic
+``BUFx4``    1      0                a repeater on a longer new net
+``SDFHx1``   1      0                a status or control bit, which can join
+                                     a scan chain
+``TIELOx1``  1                       the tie of the flop, inverters and buffer
+``TIEHIx1``  1                       the tie of the other gates
+===========  =====  ===============  ==========================================
+
+The clusters stand on a regular grid and are fixed before global placement,
+so that the logic is placed around them. A grid point on a bank or its
+keep-out takes the nearest free place. The spares make up about 1.5% of a
+level's cells, and every logic cell must lie within 30 um of the middle of a
+cluster in the lane and within 50 um in the top.
+
+============  ===================================  ========  ===========
+level         grid                                 clusters  spare cells
+============  ===================================  ========  ===========
+``cde_lane``  11 columns 15.96 um apart by 3 rows  33        396
+              14.76 um apart, over the core
+``cde_top``   one column in the west strip and     15        180
+              two in the east column, 27 um
+              apart, by 5 rows 90.4 um apart
+============  ===================================  ========  ===========
+
+In the lane the grid runs along the datapath between the banks and beside
+the link receiver and the sequencer. In the top the west column serves the
+port buffers and link clock muxes, and the east columns serve the merge, the
+broadcast muxes and the AHB port. Spare cells are on no scan chain and are
+counted apart from the logic cells. Repair and resizing leave the gates and
+tie cells alone. The flop is held only by its fixed place and its tied
+inputs, because the tree builder stops on a register that is marked
+untouchable.
 
 Budgets between the lane and the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
