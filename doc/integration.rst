@@ -462,6 +462,49 @@ target                     rule
                            setup and hold slack must agree within 2 ps.
 =========================  ==========================================================================
 
+Spare cells and metal-only ECOs
+-------------------------------
+
+Both levels hold clusters of spare cells, so that a functional fix after
+tape-out needs new metal masks only. A cluster holds two ``INVx2``, two
+``NAND2x1``, two ``NOR2x1``, an ``AOI22x1``, an ``OAI22x1``, a ``BUFx4`` and an
+``SDFHx1``, all in RVT, with a ``TIELOx1`` and a ``TIEHIx1`` that tie off
+their inputs. The reasons for this mix, the grid of each level and the reach
+that a cluster must have are given in the specification, section Floorplan.
+Each spare is fixed in place and its outputs are open. The spares are on no
+scan chain and are left out of the scan and cell-count figures of this
+document.
+
+.. table:: Spare cells of each level (``make targets`` on the placed layouts and ``make vt-share`` on the routed netlists, commit 5cc2ebc)
+
+   ===============  ========  ===========  ===========  =====================  ============================
+   level            clusters  spare cells  logic cells  grid pitch             farthest logic cell from the
+                                                                               middle of a cluster
+   ===============  ========  ===========  ===========  =====================  ============================
+   ``cde_lane``     33        396          27,471       15.96 x 14.76 um       14.5 um (limit 30 um)
+   ``cde_top``      15        180          12,562       27.0 x 90.4 um in the  47.1 um (limit 50 um)
+                                                        east column
+   whole block      279       3,348        232,330
+   ===============  ========  ===========  ===========  =====================  ============================
+
+The top's west column stands 4.1 um from the die edge, beside the port
+buffers and link clock muxes. In the lane the grid columns at 25.0 um and
+136.7 um fall on banks, so their clusters took the nearest free places: the
+rows along the core's south and north edges, beyond the banks, and the cells
+beside the banks at mid-height.
+
+The spare gates and tie cells are marked dont_touch, so repair and resizing
+leave them alone. The spare flop has no such mark, because the tree builder
+stops on a register that carries it. Its clock pin is tied low, so the tree
+builder takes no spare flop as a sink, and the placed lane's constraint check
+(``make ci``) accepts an unclocked clock pin on these flops only. The
+sign-off's structure, equivalence and RTL checks pass with the spares in the
+routed netlist, and need no entry for them.
+
+A metal-only change disconnects the spare inputs that it needs from their
+tie cell and wires them and the outputs into the logic. The base layers, the
+places of all cells and the remaining spares stay as they are.
+
 Known limits
 ------------
 
