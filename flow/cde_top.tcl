@@ -41,6 +41,10 @@ set upper_pitch 10.8
 # scan chains: clock and chain, and the band height of the stitching order
 set scan_chains {core_clk 16 hclk 17}
 set scan_band 5.4
+# inverter of scan_en for the muxes ahead of the flops with a reset
+set scan_enable_inverter INVx2_ASAP7_75t_R
+# buffer of an input port that reaches one of those muxes
+set scan_port_buffer BUFx3_ASAP7_75t_R
 # buffer of each reset port ahead of its rebuilt bypass mux
 set reset_port_buffer BUFx4f_ASAP7_75t_R
 

@@ -32,6 +32,56 @@ puts "scan: $swapped flops swapped, $kept registers without a scan twin"
 
 source flow/reset_mux.tcl
 
+# A flop with an asynchronous reset keeps its cell and gets an AO22 ahead of D instead, with D on A1 and the
+# chain, joined by the stitching, on B1. The muxes are fixed, so that repair never restructures one into a
+# form where case analysis on scan_en no longer selects D.
+set scan_enable_low [odb::dbNet_create $block scan_en_n]
+set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $scan_enable_inverter] scan_en_inverter]
+[$inverter findITerm A] connect $scan_enable
+[$inverter findITerm Y] connect $scan_enable_low
+set muxed 0
+foreach inst [$block getInsts] {
+  if {![regexp {^DFFASRHQNx[0-9]+_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavour]} continue
+  set name [$inst getName]
+  set data [$inst findITerm D]
+  set functional [$data getNet]
+
+  # an input port that reaches a fixed mux gets its buffer here, since buffer_ports leaves its net alone
+  if {[llength [$functional getBTerms]]} {
+    set port [string map {[ _ ] _} [[lindex [$functional getBTerms] 0] getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_port_buffer] ${port}_scan_input]
+    set buffered [odb::dbNet_create $block ${port}_scan_buffered]
+    foreach term [$functional getITerms] {
+      $term disconnect
+      $term connect $buffered
+    }
+    [$buffer findITerm A] connect $functional
+    [$buffer findITerm Y] connect $buffered
+    set functional $buffered
+  }
+
+  # a tied input gets a tie cell of its own, since repair cannot move a fixed mux to another
+  foreach term [$functional getITerms] {
+    if {![$term isOutputSignal] || [[[$term getInst] getMaster] getType] ni {CORE_TIEHIGH CORE_TIELOW}} continue
+    set tie [odb::dbInst_create $block [[$term getInst] getMaster] ${name}_scan_tie]
+    set functional [odb::dbNet_create $block ${name}_scan_tied]
+    [$tie findITerm [[$term getMTerm] getName]] connect $functional
+    break
+  }
+
+  set mux [odb::dbInst_create $block [[ord::get_db] findMaster AO22x1_ASAP7_75t_$flavour] ${name}_scan_mux]
+  set selected [odb::dbNet_create $block ${name}_scan_d]
+  $data disconnect
+  $data connect $selected
+  [$mux findITerm Y] connect $selected
+  [$mux findITerm A1] connect $functional
+  [$mux findITerm A2] connect $scan_enable_low
+  [$mux findITerm B2] connect $scan_enable
+  $mux setDoNotTouch 1
+  incr muxed
+}
+puts "scan: $muxed flops with a reset behind a scan mux"
+
 # cells that the level places by hand, once the muxes stand in their final form
 if {[file exists flow/fixed_$level.tcl]} {
   source flow/fixed_$level.tcl
