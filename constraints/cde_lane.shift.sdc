@@ -39,5 +39,5 @@ set_output_delay {*}$scan_outside -min 0 [all_outputs]
 set first_stages [get_pins {*sync.stage[0]*/D}]
 # a first synchronizer stage samples another domain or an asynchronous port: one core period, clocks ideal
 set_max_delay 1000 -ignore_clock_latency -to $first_stages
-# and it holds no scan state, so what it samples while the chains shift is never used
-set_false_path -hold -to $first_stages
+# Every first stage of the lane has a reset and takes the chain on D through its scan mux here, so no hold
+# check is cut.

@@ -35,8 +35,13 @@ set_output_delay {*}$scan_outside -min 0 [all_outputs]
 set first_stages [get_pins {*sync.stage[0]*/D}]
 # a first synchronizer stage samples another domain or an asynchronous port: one core period, clocks ideal
 set_max_delay 1000 -ignore_clock_latency -to $first_stages
-# and it holds no scan state, so what it samples while the chains shift is never used
-set_false_path -hold -to $first_stages
+# A first stage that is a scan flop holds no scan state on D, so what it samples while the chains shift is
+# never used. A first stage with a reset takes the chain on D through its scan mux here, so its hold stays.
+set scan_first_stages [get_pins -quiet -of_objects [get_cells -quiet -of_objects $first_stages -filter "ref_name =~ SDF*"] \
+  -filter "lib_pin_name == D"]
+if {[llength $scan_first_stages]} {
+  set_false_path -hold -to $scan_first_stages
+}
 # the reset ports reach a first stage through the bypass of their synchronizers, and their budget counts
 # from the mean register, which waits for the lanes' own trees: two core periods, as the tester holds them
 # for many scan periods

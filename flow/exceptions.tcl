@@ -38,8 +38,16 @@ set misses {}
 foreach words $multicycles {
   lappend misses "a multicycle path has no proof here: set_multicycle_path [lmap word $words { object_names $word }]"
 }
+# constraints that name no false path need no proof; any that they name must have been seen
 if {[llength $exceptions] == 0} {
-  lappend misses "the constraints hold no hold false path, or it was not seen as they were read"
+  set file [open $::env(SDC)]
+  set text [read $file]
+  close $file
+  if {[regexp {set_false_path} $text]} {
+    lappend misses "the constraints hold no hold false path, or it was not seen as they were read"
+  } else {
+    puts "$tag: the constraints name no false path"
+  }
 }
 
 # netlist helpers
@@ -79,7 +87,48 @@ proc driver {pin} {
   lindex $drivers 0
 }
 
-# {source inversions}: the pin back to the first driver that is no buffer or inverter
+# A flop with a reset has an AO22 ahead of D, named after the flop, with D on A1 and its chain on B1.
+# The data input that the mode's constants select, where they select one, or "".
+proc mux_selected {inst} {
+  if {![string match *_scan_mux [get_full_name $inst]] || ![string match AO22* [get_property $inst ref_name]]} {
+    return ""
+  }
+  foreach {data select other} {A1 A2 B2 B1 B2 A2} {
+    if {[logic_value [cell_pin $inst $select]] eq "1" && [logic_value [cell_pin $inst $other]] eq "0"} {
+      return [cell_pin $inst $data]
+    }
+  }
+  return ""
+}
+
+# an input that the mode's constants cut off: a scan flop's SI with SE at 0, or a scan mux's other input
+proc deselected {pin} {
+  set inst [get_property $pin instance]
+  set name [pin_name $pin]
+  if {$name eq "SI" && [is_scan_flop $inst]} {
+    return [expr {[logic_value [cell_pin $inst SE]] eq "0"}]
+  }
+  set selected [mux_selected $inst]
+  expr {$selected ne "" && $name in {A1 B1} && [get_full_name $selected] ne [get_full_name $pin]}
+}
+
+# the scan mux of a flop with a reset, back from D through buffers and inverters, or ""
+proc scan_mux {inst} {
+  set pin [cell_pin $inst D]
+  for {set step 0} {$step < 64 && [llength $pin] == 1} {incr step} {
+    set source [driver $pin]
+    if {$source eq "" || [get_property $source is_port]} break
+    set cell [get_property $source instance]
+    if {[get_full_name $cell] eq "[get_full_name $inst]_scan_mux"} {
+      return $cell
+    }
+    if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} break
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+  return ""
+}
+
+# {source inversions}: the pin back to the first driver that is no buffer, inverter or selected scan mux
 proc trace_back {pin} {
   set inversions 0
   for {set step 0} {$step < 64} {incr step} {
@@ -88,6 +137,11 @@ proc trace_back {pin} {
       return [list $source $inversions]
     }
     set inst [get_property $source instance]
+    set selected [mux_selected $inst]
+    if {$selected ne ""} {
+      set pin $selected
+      continue
+    }
     if {[get_property $inst is_inverter]} {
       incr inversions
     } elseif {![get_property $inst is_buffer]} {
@@ -107,7 +161,10 @@ proc trace_forward {pin {inversions 0}} {
   }
   foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
     set inst [get_property $load instance]
-    if {[get_property $inst is_buffer] || [get_property $inst is_inverter]} {
+    if {[deselected $load]} continue
+    if {[mux_selected $inst] ne ""} {
+      lappend loads {*}[trace_forward [output_pin $inst] $inversions]
+    } elseif {[get_property $inst is_buffer] || [get_property $inst is_inverter]} {
       set more [expr {$inversions + [get_property $inst is_inverter]}]
       lappend loads {*}[trace_forward [get_pins -of_objects $inst -filter "direction == output"] $more]
     } else {
@@ -251,6 +308,24 @@ proc chain_problems {} {
       lappend problems "$name has a clock pin that no clock reaches"
     }
   }
+  set muxed 0
+  foreach inst [get_cells *] {
+    if {![get_property $inst is_sequential] || [is_scan_flop $inst]} continue
+    set mux [scan_mux $inst]
+    if {$mux eq ""} continue
+    incr muxed
+    set name [get_full_name $inst]
+    set chain [cell_pin $mux B1]
+    if {[mux_selected $mux] eq "" || [get_full_name [mux_selected $mux]] ne [get_full_name $chain]} {
+      lappend problems "$name has a scan mux that does not select its chain input"
+    }
+    if {![chain_source [lindex [trace_back $chain] 0]]} {
+      lappend problems "$name takes its chain input from neither a scan flop nor a scan input"
+    }
+    if {![sta::is_clock [cell_pin $inst CLK]]} {
+      lappend problems "$name has a clock pin that no clock reaches"
+    }
+  }
   foreach port [get_ports -quiet scan_out*] {
     if {![chain_source [lindex [trace_back $port] 0]]} {
       lappend problems "[get_full_name $port] is driven by neither a scan flop nor a lane's chain"
@@ -282,8 +357,8 @@ proc chain_problems {} {
   if {$scan_flops == 0} {
     lappend problems "no scan flop found"
   }
-  puts "$::tag chains: $scan_flops scan flops, $clock_cells cells on clock paths of which $gates clock gates,\
-    [llength $problems] problems"
+  puts "$::tag chains: $scan_flops scan flops and $muxed flops behind a scan mux, $clock_cells cells on clock paths\
+    of which $gates clock gates, [llength $problems] problems"
   return $problems
 }
 
@@ -298,7 +373,7 @@ proc chain_source {pin} {
   if {[get_property $inst ref_name] eq "cde_lane"} {
     return [string match {scan_out*} [pin_name $pin]]
   }
-  is_scan_flop $inst
+  expr {[is_scan_flop $inst] || ([get_property $inst is_sequential] && [scan_mux $inst] ne "")}
 }
 
 set chains_checked 0
@@ -331,7 +406,7 @@ proc reason {end starts} {
 
   # a flop that no chain reads while the chains shift
   if {$scan_mode && $name eq "D" && [get_property $inst is_sequential] && ![is_scan_flop $inst]
-      && [chains_shift_alone]} {
+      && [scan_mux $inst] eq "" && [chains_shift_alone]} {
     return {unscanned "on no scan chain, and the chains shift without reading it"}
   }
 
