@@ -121,6 +121,20 @@ module scan_shift_tb;
 
   always #(SCAN_PERIOD / 2) scan_clk = ~scan_clk;
 
+  // flops with an asynchronous reset, each of which must pass a chain's pattern on like any other
+`ifdef SCAN_LANE
+  localparam int PROBES = 3;
+  localparam string PROBE_NAMES [PROBES] = '{"u_core_reset.stage[1]", "u_link_reset.stage[0]", "u_link_rx.block_count_gray[0]"};
+  wire [PROBES-1:0] probe = {dut.\u_link_rx.block_count_gray[0]$_DFFE_NP0P_ .QN, dut.\u_link_reset.stage[0]$_DFF_PN0_ .QN,
+                             dut.\u_core_reset.stage[1]$_DFF_PN0_ .QN};
+`else
+  localparam int PROBES = 3;
+  localparam string PROBE_NAMES [PROBES] = '{"u_hclk_reset_sync.stage[1]", "u_ahb_regs.hresp", "u_lane3.u_core_reset.stage[1]"};
+  wire [PROBES-1:0] probe = {dut.u_lane3.\u_core_reset.stage[1]$_DFF_PN0_ .QN, dut.\u_ahb_regs.hresp$_DFFE_PP0P_ .QN,
+                             dut.\u_hclk_reset_sync.stage[1]$_DFF_PN0_ .QN};
+`endif
+  logic probe_trace [PROBES][$];
+
   // chain lengths from the netlist
   int flops [CHAINS];
   int lag [CHAINS];
@@ -189,6 +203,7 @@ module scan_shift_tb;
         end
         scan_in[chain] = (cycle < PATTERN_BITS) ? pattern[chain][cycle] : 1'b0;
       end
+      for (int index = 0; index < PROBES; index++) probe_trace[index].push_back(probe[index]);
       #(SCAN_PERIOD);
     end
 
@@ -198,10 +213,36 @@ module scan_shift_tb;
                invert[chain] ? "inverting" : "not inverting", PATTERN_BITS - errors[chain], PATTERN_BITS, lag[chain]);
       if (errors[chain] != 0) failed++;
     end
+
+    // each probe must have shown one chain's whole pattern, true or inverted, at some delay
+    for (int index = 0; index < PROBES; index++) begin
+      bit found;
+      found = 0;
+      for (int chain = 0; chain < CHAINS && !found; chain++) begin
+        for (int delay = 1; delay + PATTERN_BITS <= probe_trace[index].size() && !found; delay++) begin
+          for (int polarity = 0; polarity < 2 && !found; polarity++) begin
+            bit match;
+            match = 1;
+            for (int position = 0; position < PATTERN_BITS && match; position++) begin
+              if (probe_trace[index][delay + position] !== (pattern[chain][position] ^ polarity[0])) match = 0;
+            end
+            if (match) begin
+              found = 1;
+              $display("scan: %s passes the pattern on, %0d cycles in", PROBE_NAMES[index], delay);
+            end
+          end
+        end
+      end
+      if (!found) begin
+        $display("scan: %s does not pass a chain's pattern on", PROBE_NAMES[index]);
+        failed++;
+      end
+    end
+
     if (failed != 0) begin
-      $error("scan: failed, %0d of %0d chains do not give the pattern back", failed, CHAINS);
+      $error("scan: failed, %0d chains or flops with a reset do not give the pattern back", failed);
     end else begin
-      $display("scan: passed, %0d chains", CHAINS);
+      $display("scan: passed, %0d chains and %0d flops with a reset", CHAINS, PROBES);
     end
     $finish;
   end
