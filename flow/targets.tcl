@@ -12,6 +12,8 @@ set bank_middle_tolerance 0.05
 set top_layers {cde_lane M6 cde_top M7}
 # a pin's centre this near a die edge counts as on it, in microns
 set edge_reach 0.5
+# least share of the level's flops on scan chains, in percent
+set least_chained_share 99.0
 # lane chain k is clocked by the lane's pin of that index
 set lane_chain_clocks {core_clk lnk_clk}
 
@@ -341,6 +343,24 @@ proc signal_inputs {inst} {
   }
 }
 
+# the scan mux of a flop with a reset, named after the flop and found back from D through buffers and inverters
+proc scan_mux {inst} {
+  set block [ord::get_db_block]
+  set mux [$block findInst "[$inst getName]_scan_mux"]
+  if {$mux eq "NULL"} { return "" }
+  set net [[$inst findITerm D] getNet]
+  for {set hop 0} {$hop < 20 && $net ne "NULL"} {incr hop} {
+    lassign [driver $net] kind term
+    if {$kind ne "pin"} break
+    set source [$term getInst]
+    if {[$source getName] eq [$mux getName]} { return $mux }
+    set inputs [signal_inputs $source]
+    if {[llength $inputs] != 1} break
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
 # the clock ports that drive a clock pin, through buffers, inverters, clock gates and the top's clock muxes
 proc clock_roots {net} {
   if {[dict exists $::clock_memo $net]} { return [dict get $::clock_memo $net] }
@@ -453,6 +473,12 @@ if {[llength $scan_flops] == 0} {
         dict set chained $inst 1
         dict lappend domains [clock_roots [[$inst findITerm CLK] getNet]] [$inst getName]
         set net [[$inst findITerm SI] getNet]
+      } elseif {[string match DFF* [$master getName]] && [set mux [scan_mux $inst]] ne ""} {
+        if {$last eq ""} { set last [$inst getName] }
+        incr flops
+        dict set chained $inst 1
+        dict lappend domains [clock_roots [[$inst findITerm CLK] getNet]] [$inst getName]
+        set net [[$mux findITerm B1] getNet]
       } elseif {[llength $inputs] == 1} {
         set net [[lindex $inputs 0] getNet]
       } else {
@@ -480,9 +506,33 @@ if {[llength $scan_flops] == 0} {
       lappend misses "chain $chain ends on the first synchronizer stage $name"
     }
   }
-  set loose [expr {[llength $scan_flops] - [dict size $chained]}]
+  set loose 0
+  foreach inst $scan_flops {
+    if {![dict exists $chained $inst]} { incr loose }
+  }
   if {$loose > 0} {
     lappend misses "$loose of [llength $scan_flops] scan flops are on no chain"
+  }
+
+  # share of all the level's own flops on a chain; spare flops stay off the chains and are counted apart
+  set flops 0
+  set spares 0
+  set unchained {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![regexp {^S?DFF|^SDF} [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+      continue
+    }
+    incr flops
+    if {![dict exists $chained $inst]} { lappend unchained [string map {\\ ""} [$inst getName]] }
+  }
+  set share [expr {$flops ? 100.0 * ($flops - [llength $unchained]) / $flops : 0.0}]
+  puts [format "targets: %d of %d flops on chains (%.2f%%), %d on none, and %d spare flops" \
+    [expr {$flops - [llength $unchained]}] $flops $share [llength $unchained] $spares]
+  foreach name [lrange $unchained 0 19] { puts "targets: on no chain: $name" }
+  if {$share < $least_chained_share} {
+    lappend misses [format "only %.2f%% of the flops are on chains, under %.0f%%" $share $least_chained_share]
   }
 }
 
