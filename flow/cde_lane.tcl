@@ -63,7 +63,8 @@ set link_branch_buffer BUFx12f_ASAP7_75t_L
 # FF. The spine's long wires scale by 1.6 between the corners, and of the kit's buffers only the strong SLVT ones
 # come as close (1.64 for a chain of BUFx12f against 1.94 for BUFx4 in LVT)
 set count_delay_cell BUFx12f_ASAP7_75t_SL
-set count_delay_length 21
+# the first stage's scan mux takes the place of one buffer
+set count_delay_length 20
 
 # routing and fill
 set routing_adjustment 0.2
