@@ -2,8 +2,8 @@ Hold exceptions inside one clock
 --------------------------------
 
 The constraints cut hold checks at the first synchronizer stages, at the
-reset ports and, in the top's ``shift`` mode, at the core-side holding
-register and table select. Most of the paths that these exceptions cover run
+reset ports and, in the top's ``shift`` mode, at the first stages that are
+scan flops and at the core-side holding register and table select. Most of the paths that these exceptions cover run
 between two clocks. Some start and end in one clock, because every domain is
 on ``scan_clk`` in ``shift`` and because the reset ports and reset
 synchronizers are timed against their own domain's clock in ``func``. Each such
@@ -13,10 +13,13 @@ reason on the routed netlist of both levels in both modes.
 Exceptions by mode
 ~~~~~~~~~~~~~~~~~~
 
-Counts are from the routed layouts L10 and D10 (W = 9). An endpoint counts under "same
-clock" when at least one of its hold paths is launched and captured by the
-same clock. The top's first stages include those of its reset synchronizers, whose
-data input is tied high, so 2 of its 34 have no timed path. The holding
+Counts are from the routed layouts of both levels with every flop on a scan
+chain. An endpoint counts under "same clock" when at least one of its hold
+paths is launched and captured by the same clock. The top's first stages
+include those of its reset synchronizers, whose data input is tied high, so 2
+of its 34 have no timed path in ``func``. In ``shift`` a first stage with a
+reset takes its chain on D through its scan mux, so its hold check is kept,
+and the lane's ``shift`` constraints cut no hold check at all. The holding
 register and table select are ``u_coef_bcast.hold_data``, ``hold_word``,
 ``hold_table`` and ``u_cfg_sync.core_table_select``.
 
@@ -25,12 +28,11 @@ level     mode   hold false path                     endpoints  same clock  reas
 ========  =====  ==================================  =========  ==========  ================
 cde_lane  func   to the first synchronizer stages    5          0           none needed
 cde_lane  func   from ``core_rst_n``, ``lnk_rst_n``  5          4           reset release
-cde_lane  shift  to the first synchronizer stages    5          5           unscanned
 cde_top   func   to the first synchronizer stages    34         1           after reset
 cde_top   func   from ``hclk`` to ``core_clk``       272        0           none needed
 cde_top   func   from the ten reset ports            6          4           reset release
-cde_top   shift  to the first synchronizer stages    34         32          scan input (10),
-                                                                            unscanned (22)
+cde_top   shift  to the first stages that are scan   10         10          scan input
+                 flops
 cde_top   shift  to the holding register and the     268        268         scan input
                  table select
 ========  =====  ==================================  =========  ==========  ================
@@ -45,18 +47,21 @@ Scan input
   never captured. This covers the holding register and table select in
   ``shift`` and the top's first stages that have no reset (``u_aligned_sync``,
   ``u_core_ready_sync``, ``u_hreset_clear_sync``), which synthesis made into
-  scan flops.
+  scan flops. A flop with a reset is no scan flop here, since its chain
+  arrives on D.
 
 Unscanned
-  The endpoint is the D pin of a flop with no scan input, in a mode that holds
-  ``scan_en`` at 1, and the chains shift on their own. Every scan flop takes SI
-  from another scan flop, a ``scan_in`` port or a lane's ``scan_out`` pin
-  through buffers and inverters only, has SE held at 1 from ``scan_en`` and a
-  clock on its clock pin, every ``scan_out`` port is driven the same way, and
-  every cell on a clock path has its other inputs held by case analysis (a
-  clock gate, its test enable at 1). What such a flop samples while the chains
-  shift therefore reaches no chain. This covers the first stages with an
-  asynchronous reset, which have no scan twin.
+  The endpoint is the D pin of a flop that is on no chain, in a mode that
+  holds ``scan_en`` at 1, and the chains shift on their own. Every scan flop
+  takes SI from another chain member, a ``scan_in`` port or a lane's
+  ``scan_out`` pin through buffers and inverters only, has SE held at 1 from
+  ``scan_en`` and a clock on its clock pin. Every flop behind a scan mux has
+  the mux set to its chain input, which comes from a chain member in the same
+  way, and a clock on its clock pin. Every ``scan_out`` port is driven the same
+  way, and every cell on a clock path has its other inputs held by case
+  analysis (a clock gate, its test enable at 1). What such a flop samples
+  while the chains shift therefore reaches no chain. Since every flop is now
+  on a chain, no endpoint has this reason.
 
 Reset release
   The endpoint is the clear pin of either flop of a two-flop reset
@@ -72,7 +77,7 @@ Reset release
 After reset
   The endpoint is the D pin of the first of two flops in one clock, whose
   output reaches only the second flop's D (and, in ``func``, the SI of the next
-  scan flop, which takes D there). Every startpoint in the same clock is the
+  scan flop or the chain input of the next scan mux, which the mode cuts off). Every startpoint in the same clock is the
   clock pin of the second stage of a reset synchronizer, proven as above. That
   output falls asynchronously when its port is asserted, so the two flops
   already sample it as an asynchronous signal. A hold race on its synchronous
@@ -96,28 +101,31 @@ reasons, and the hold slack that the exception hides is printed beside it.
 
 The check fails on an endpoint without a reason, on a hold false path that
 names no object or uses ``-through``, ``-rise_*`` or ``-fall_*``, on a
-multicycle path, on constraints without a hold false path, on a missing
+multicycle path, on constraints that name a false path of which none was
+seen as they were read, on a missing
 netlist, extraction or Liberty view, and on a session that ends with an error.
 
 Results
 ~~~~~~~
 
-On the routed layouts L10 and D10 every endpoint inside one clock has its
-reason. The worst hold slack that the exceptions hide is at the fast corner
-with the routed extraction.
+On the routed layouts with every flop on a chain, every endpoint inside one
+clock has its reason. The worst hold slack that the exceptions hide is at the
+fast corner with the routed extraction.
 
 =========  =======  =============================================  =============
 level      mode     endpoints inside one clock                     worst hidden
                                                                    hold slack
 =========  =======  =============================================  =============
-cde_lane   func     4 reset release                                -83.5 ps
-cde_lane   shift    5 unscanned (4,683 scan flops checked)         +160.5 ps
-cde_top    func     4 reset release, 1 after reset                 -254.5 ps
-cde_top    shift    278 scan input, 22 unscanned (2,159 scan       -188.5 ps
-                    flops checked)
+cde_lane   func     4 reset release                                -76.8 ps
+cde_lane   shift    none, no hold false path                       none
+cde_top    func     4 reset release, 1 after reset                 -281.4 ps
+cde_top    shift    278 scan input                                 -162.7 ps
 =========  =======  =============================================  =============
 
-The check was seen to fail on two inputs. A copy of the top's netlist with the
+With the lane's ``shift`` constraints from before the scan muxes, which cut
+hold at every first stage, the check failed on the new lane with 5 endpoints
+without a reason, the chain hops into the first stages behind their muxes.
+On the layouts L10 and D10 the check was seen to fail on two inputs. A copy of the top's netlist with the
 SE pin of ``u_coef_bcast.hold_data[0]`` tied low failed in ``shift`` with 23
 endpoints without a reason: that flop, and the 22 unscanned first stages,
 since the chains no longer shift on their own. A copy of the lane's ``func``
@@ -125,7 +133,5 @@ constraints with one more hold false path to ``u_output.lo_valid`` and
 ``butterfly_imag[0][0]`` failed with both endpoints without a reason.
 
 The proof does not cover the lanes' own paths when the top is checked, since
-a lane is a macro there. Its exceptions are proven in the lane's own runs. The
-unscanned reason assumes that test generation takes the flops without a scan
-input as unknown after a shift, as it must for synchronizer stages anyway.
+a lane is a macro there. Its exceptions are proven in the lane's own runs.
 The layouts at W = 9 have not been checked yet.

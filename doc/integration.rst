@@ -310,36 +310,46 @@ the ``shift`` mode, with ``test_mode`` and ``scan_en`` at 1, the clock muxes put
 every domain on ``scan_clk`` and the reset synchronizers pass the reset ports
 through. In ``func``, ``test_mode``, ``scan_en`` and ``scan_clk`` are held at 0.
 
+Every flop of both levels is on a chain. Plain flops are the kit's scan flops
+(``SDFH``, ``SDFL``). The kit has no scan flop with an asynchronous reset, so
+each flop with a reset keeps its cell and has an ``AO22x1`` ahead of D, named
+after the flop with ``_scan_mux`` appended. The functional input and the
+inverted ``scan_en`` drive A1 and A2, and the chain and ``scan_en`` drive B1
+and B2. The mux therefore passes D whenever ``scan_en`` is 0, in ``func`` and
+in capture alike. The muxes are fixed in the layout, so that timing repair can
+neither resize nor rebuild them. With ``test_mode`` at 1 the reset ports reach
+these flops directly, so the reset ports must be held inactive while the
+chains shift.
+
 .. table:: Scan chains (traced on the routed netlists of both levels)
 
-   ===============  =======================  =====  =============  =========  ============
-   chain            level and domain         flops  falling-edge   inverting  shift cycles
-   ===============  =======================  =====  =============  =========  ============
-   2N, N = 0 to 7   lane N, ``core_clk``     4,619  0              yes        4,619
-   2N + 1           lane N, ``lnkN_clk``     64     32             no         64
-   16               top, ``core_clk``        1,878  0              no         1,878
-   17               top, ``hclk``            281    0              yes        281
-   ===============  =======================  =====  =============  =========  ============
+   ===============  =======================  =====  ============  =============  =========  ============
+   chain            level and domain         flops  with a reset  falling-edge   inverting  shift cycles
+   ===============  =======================  =====  ============  =============  =========  ============
+   2N, N = 0 to 7   lane N, ``core_clk``     4,769  150           0              yes        4,769
+   2N + 1           lane N, ``lnkN_clk``     103    39            68             yes        103
+   16               top, ``core_clk``        1,939  61            0              yes        1,939
+   17               top, ``hclk``            406    125           0              no         406
+   ===============  =======================  =====  ============  =============  =========  ============
 
 A simulation of the routed netlists of both levels shifts a pattern through
-every chain and gets it back whole after the cycles above.
+every chain and gets it back whole after the cycles above. It also requires
+three named flops with a reset in each level, reset synchronizer stages among
+them, to pass a chain's pattern on while the chains shift.
 
-Registers with an asynchronous reset are on no chain, because the kit has no
-scan flop with a reset. They are the synchronizers and the control registers
-that a reset clears, such as those of the lane sequencers, the link receivers
-and the AHB port. With ``test_mode`` at 1 the reset ports reach them directly,
-so a tester can clear them. Otherwise test generation must take them as
-unknown after a shift.
+.. table:: Flops on chains (routed netlists of both levels)
 
-.. table:: Scan coverage, flops on chains over all flops (routed netlists of both levels)
+   ========================  ======  ===============  ============  ==========
+   part                      flops   on chains        on no chain   share
+   ========================  ======  ===============  ============  ==========
+   each ``cde_lane``         4,872   4,872            0             100%
+   ``cde_top``, own flops    2,345   2,345            0             100%
+   whole block               41,321  41,321           0             100%
+   ========================  ======  ===============  ============  ==========
 
-   ========================  ===============  ===========  ========
-   part                      flops on chains  on no chain  coverage
-   ========================  ===============  ===========  ========
-   each ``cde_lane``         4,683            189          96.1%
-   ``cde_top``, own flops    2,159            186          92.1%
-   whole block               39,623           1,698        95.9%
-   ========================  ===============  ===========  ========
+No flop is left off a chain, so no synchronizer stage needs a reason to stay
+off one. ``make targets`` fails a placed level with less than 99% of its flops
+on chains.
 
 Hand-off views
 --------------
@@ -473,12 +483,6 @@ Stand-in memories
 Memory timing
   The kit's memories have a typical timing view only. Every corner times them
   with it, derated by 10% either way, so their timing is an estimate.
-
-Unscanned registers
-  The 1,698 registers with an asynchronous reset are on no scan chain (Scan).
-  The hold exceptions that the constraints make inside one clock are argued in
-  the notes Hold exceptions inside one clock, whose reasons assume that test
-  generation takes these registers as unknown after a shift.
 
 Scan capture
   Only the ``func`` and ``shift`` modes are constrained. Capture with

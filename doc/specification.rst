@@ -46,14 +46,14 @@ twiddle factor                         10-bit I and 10-bit Q, scale 1/256
 Clocks, resets and modes
 ------------------------
 
-=============  ========  ==========  =================================================
-clock          period    uncertainty domain
-=============  ========  ==========  =================================================
-``core_clk``   1.000 ns  30 / 10 ps  datapath, sequencer, coefficient banks, merge
-``lnkN_clk``   2.500 ns  75 / 10 ps  link capture and input bank writes of lane N
-``hclk``       2.000 ns  60 / 10 ps  AHB-Lite port and registers
-``scan_clk``   10.0 ns   300 / 10 ps every domain in the ``shift`` mode
-=============  ========  ==========  =================================================
+=============  ========  ===========  =================================================
+clock          period    uncertainty  domain
+=============  ========  ===========  =================================================
+``core_clk``   1.000 ns  30 / 10 ps   datapath, sequencer, coefficient banks, merge
+``lnkN_clk``   2.500 ns  75 / 10 ps   link capture and input bank writes of lane N
+``hclk``       2.000 ns  60 / 10 ps   AHB-Lite port and registers
+``scan_clk``   10.0 ns   300 / 10 ps  every domain in the ``shift`` mode
+=============  ========  ===========  =================================================
 
 The uncertainty is given as setup / hold. The forwarded clocks are locked to
 ``core_clk`` at 2:5 with unknown phase, so every link domain is asynchronous
@@ -70,6 +70,8 @@ Every domain has its own asynchronous active-low reset: ``core_rst_n``,
 Assertion is asynchronous and release is synchronized by a ``cde_reset_sync``
 in every domain that uses the reset, inside the level that uses it. With
 ``test_mode`` at 1 the reset synchronizers pass the port value through.
+Every register is on a scan chain of its own domain, synchronizer stages and
+registers with a reset included.
 
 Resets
 ~~~~~~
@@ -163,9 +165,9 @@ delay, within 30 ps at the slow and the fast corner.
 The core clock reaches a lane's pin through the top's mux and spine, about
 370 ps at SS and 225 ps at FF, while the link clock passes only its mux in
 the top, about 38 ps at SS and 20 ps at FF. The difference is made up by a
-chain of 21 SLVT ``BUFx12f`` buffers on each count bit, which the layout
-places beside the first stage and keeps from repair, and the count register
-is an LVT flop. A
+chain of 20 SLVT ``BUFx12f`` buffers and the first stage's scan mux on each
+count bit, which the layout places beside the first stage and keeps from
+repair, and the count register is an LVT flop. A
 chain of strong SLVT buffers scales between the corners nearly as the spine's
 buffers and long wires do (1.64 against 1.6), which no chain of LVT or weak
 buffers does (1.8 to 1.95), so one chain serves both corners; an RVT count
