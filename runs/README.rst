@@ -71,3 +71,4 @@ Records:
 * ``final_signoff.rst``: the whole sign-off runs of L10 and D10, and those of L3, C4, L9 and D9
   before them.
 * ``checks.rst``: the project's own checks across the hierarchy on the routed levels.
+* ``scan_muxes.rst``: the flops with a reset put on the scan chains behind a mux, and what that moved.
