@@ -14,6 +14,10 @@ sdc = ["constraints/cde_lane.func.sdc"]
 name = "shift"
 sdc = ["constraints/cde_lane.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/cde_lane.capture.sdc"]
+
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["tb/macros/fakeregfile_32x46.sv"]
@@ -39,20 +43,27 @@ name = ["scan_out"]
 modes = ["func"]
 output_ns = [0.0, 0.5]
 
-# in the shift mode every port but the held resets has the tester's budget on the scan clock
+# the capture mode runs on the scan clock of the shift mode, which the limits name for shift only
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
+
+# in the test modes every port but the held resets has the tester's budget on the scan clock
 [[timing.port]]
 name = ["core_rst_n", "lnk_rst_n"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.2, 0.5]
 
 [[timing.port]]
 name = ["cfb_*", "lnk_data", "lnk_frame", "scan_in", "scan_en", "test_mode"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.2, 2.0]
 
 [[timing.port]]
 name = ["lo_*", "sts_*", "scan_out"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 2.0]
 
 # crossings into the core domain
@@ -88,6 +99,12 @@ scheme = "other"
 from = ["core_rst_n", "lnk_rst_n"]
 modes = ["shift"]
 reason = "test_mode passes the reset ports straight to the registers, so that scan controls them"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "lnk_rst_n"]
+modes = ["capture"]
+reason = "test_mode passes the reset ports straight to the registers, and the tester holds them inactive through every capture"
 
 # scan is stitched by the layout; in the func mode the enable holds every flop on its functional input
 [[inserted]]

@@ -14,6 +14,10 @@ sdc = ["constraints/cde_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/cde_top.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/cde_top.capture.sdc"]
+
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["tb/macros/fakeregfile_32x46.sv"]
@@ -29,7 +33,14 @@ gds = "build/cde_lane/final.gds"
 lib = { slow = "build/cde_lane/cde_lane_slow.lib", typical = "build/cde_lane/cde_lane_typical.lib", fast = "build/cde_lane/cde_lane_fast.lib" }
 report = "build/signoff/cde_lane/report.json"
 
-# the scan chains' budgets in the func mode, and the tester's on the scan clock in the shift mode
+# the capture mode runs on the scan clock of the shift mode, which the limits name for shift only
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
+
+# the scan chains' budgets in the func mode, and the tester's on the scan clock in the test modes
 [[timing.port]]
 name = ["scan_in"]
 modes = ["func"]
@@ -42,17 +53,17 @@ output_ns = [0.0, 0.2]
 
 [[timing.port]]
 name = ["core_rst_n", "hresetn", "lnk*_rst_n"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.2, 0.5]
 
 [[timing.port]]
 name = ["hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready", "lnk*_data", "lnk*_frame", "scan_in", "scan_en", "test_mode"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.2, 2.0]
 
 [[timing.port]]
 name = ["hrdata", "hreadyout", "hresp", "outx_*", "outy_*", "scan_out"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 2.0]
 
 [[allow]]
@@ -115,6 +126,12 @@ scheme = "other"
 from = ["core_rst_n", "hresetn", "lnk*_rst_n"]
 modes = ["shift"]
 reason = "test_mode passes the reset ports straight to the registers, so that scan controls them"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "hresetn", "lnk*_rst_n"]
+modes = ["capture"]
+reason = "test_mode passes the reset ports straight to the registers, and the tester holds them inactive through every capture"
 
 # scan is stitched by the layout; in the func mode the enable holds every flop on its functional input
 [[inserted]]
