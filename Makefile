@@ -82,14 +82,15 @@ MACRO_GDS_cde_top           = $(BUILD)/cde_lane/final.gds
 pnr_env = LEVEL=$(1) RESULTS=$(BUILD)/$(1) SDC=constraints/$(1).func.sdc MACRO_LEFS="$(MACRO_LEFS_$(1))" \
   MACRO_LIBS_SLOW="$(MACRO_LIBS_SLOW_$(1))" MACRO_LIBS_TYPICAL="$(MACRO_LIBS_TYPICAL_$(1))" \
   MACRO_LIBS_FAST="$(MACRO_LIBS_FAST_$(1))"
-level_inputs = flow/read.tcl flow/$(1).tcl $(wildcard $(PNR_HOOKS)/*.tcl) constraints/$(1).func.sdc constraints/$(1).shift.sdc \
-  constraints/cde_common.sdc
+level_inputs = flow/read.tcl flow/$(1).tcl $(wildcard $(PNR_HOOKS)/*.tcl) constraints/$(1).func.sdc constraints/$(1).test.sdc \
+  $(foreach mode,$(TEST_MODES),constraints/$(1).$(mode).sdc) constraints/cde_common.sdc
 
 # placement is timed at the slow corner; from the clock tree on, repair takes the slow and the fast one together
 REPAIR_CORNERS := slow fast
 TREE_STAGES    := 6_tree 7_repair 8_route 9_final
-# and repair after the tree times the shift mode beside the func mode
-BOTH_MODE_STAGES := 7_repair 8_route 9_final
+# and repair after the tree times the test modes beside the func mode
+TEST_MODES       := shift capture
+TEST_MODE_STAGES := 7_repair 8_route 9_final
 
 # layout stages, each saved as .odb and .def: level, stage, stage before, its input, scripts
 define stage
@@ -97,7 +98,7 @@ $(BUILD)/$(1)/$(2).key: $(BUILD)/$(1)/$(3).key $(5) $(call level_inputs,$(1))
 	@$$(key)
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key $(BUILD)/$(1)/$(4)
 	$(call pnr_env,$(1)) $(if $(filter $(2),$(TREE_STAGES)),CORNERS="$(REPAIR_CORNERS)") \
-	  $(if $(filter $(2),$(BOTH_MODE_STAGES)),SHIFT_SDC=constraints/$(1).shift.sdc) INPUT=$(BUILD)/$(1)/$(4) \
+	  $(if $(filter $(2),$(TEST_MODE_STAGES)),TEST_SDCS="$(foreach mode,$(TEST_MODES),constraints/$(1).$(mode).sdc)") INPUT=$(BUILD)/$(1)/$(4) \
 	  $(PNR) $(firstword $(5)) > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -40 $(BUILD)/$(1)/$(2).log; exit 1; }
 endef
 

@@ -44,19 +44,25 @@ if {[file extension $::env(INPUT)] eq ".odb"} {
 if {![info exists clock_tree_built]} {
   set clock_tree_built 0
 }
-if {[info exists ::env(SHIFT_SDC)]} {
-  # both modes once the tree stands, so that repair sees the shift mode's hold too; the shift mode gets a
-  # scene at each corner, and commands that name no scene go to the func mode
+if {[info exists ::env(TEST_SDCS)]} {
+  # every mode once the tree stands, so that repair sees the hold of the test modes too; each test mode gets
+  # a scene at each corner, and commands that name no scene go to the func mode
   read_sdc -mode func $::env(SDC)
   set_propagated_clock [all_clocks]
-  # the scenes come first, since the port budgets of the shift mode follow its own clock arrivals
-  set_mode shift
-  foreach name $corners {
-    set upper [string toupper $name]
-    define_scene shift_$name -mode shift -liberty [concat $::env(${upper}_LIBS) $::env(MACRO_LIBS_${upper})]
+  set test_outside {}
+  foreach sdc $::env(TEST_SDCS) {
+    # constraints/LEVEL.MODE.sdc
+    set mode [lindex [split [file tail $sdc] .] end-1]
+    # the scenes come first, since the port budgets of a test mode follow its own clock arrivals
+    set_mode $mode
+    foreach name $corners {
+      set upper [string toupper $name]
+      define_scene ${mode}_$name -mode $mode -liberty [concat $::env(${upper}_LIBS) $::env(MACRO_LIBS_${upper})]
+    }
+    read_sdc -mode $mode $sdc
+    set_propagated_clock [all_clocks]
+    dict set test_outside $mode $scan_outside
   }
-  read_sdc -mode shift $::env(SHIFT_SDC)
-  set_propagated_clock [all_clocks]
   set_mode func
 } else {
   read_sdc $::env(SDC)
@@ -74,10 +80,10 @@ if {[llength [[ord::get_db_block] getTrackGrids]]} {
 # The layout keeps the outputs a little hold beyond the constraints' budget: flat timing takes the
 # budget from the mean register of both levels, which lies up to 10 ps after a level's own mean at FF.
 if {[info exists output_hold_budget]} {
-  set output_modes [expr {[info exists ::env(SHIFT_SDC)] ? {func shift} : {}}]
+  set output_modes [expr {[info exists ::env(TEST_SDCS)] ? [list func {*}[dict keys $test_outside]] : {}}]
   foreach mode $output_modes {
     set_mode $mode
-    set reference [expr {$mode eq "func" ? $core_outside : $scan_outside}]
+    set reference [expr {$mode eq "func" ? $core_outside : [dict get $test_outside $mode]}]
     set outputs [expr {$mode eq "func" ? $beats : [all_outputs]}]
     set_output_delay {*}$reference -min $output_hold_budget $outputs
   }
