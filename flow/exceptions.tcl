@@ -128,6 +128,81 @@ proc clock_names {pin} {
   lsort [lmap clock [get_property $pin clocks] { get_name $clock }]
 }
 
+# Functional domains, for the capture mode, where every domain runs on scan_clk: the func session writes
+# the clocks that reach each register's and macro's clock pin and those of each input port's delays, one
+# {name clocks} line each, and the capture session reads them back.
+proc write_domains {path} {
+  set pins [all_registers -clock_pins]
+  foreach inst [get_cells *] {
+    if {![get_property $inst is_macro]} continue
+    foreach pin [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+      if {[sta::is_clock $pin]} {
+        lappend pins $pin
+      }
+    }
+  }
+  set file [open $path w]
+  set count 0
+  foreach pin $pins {
+    set clocks [clock_names $pin]
+    if {[llength $clocks]} {
+      puts $file [list [get_full_name $pin] $clocks]
+      incr count
+    }
+  }
+  set ports 0
+  foreach port [all_inputs -no_clocks] {
+    set clocks {}
+    foreach path [find_timing_paths -from $port -path_delay max -group_path_count 4 -endpoint_path_count 1] {
+      set clock [get_property $path startpoint_clock]
+      if {$clock ne ""} {
+        lappend clocks [get_name $clock]
+      }
+    }
+    if {[llength $clocks]} {
+      puts $file [list [get_full_name $port] [lsort -unique $clocks]]
+      incr ports
+    }
+  }
+  close $file
+  puts "$::tag domains: wrote the functional clocks of $count clock pins and $ports input ports"
+}
+
+proc read_domains {path} {
+  set domains [dict create]
+  set file [open $path]
+  foreach line [split [read $file] \n] {
+    if {$line eq ""} continue
+    if {[catch { lassign $line name clocks }] || [llength $line] != 2 || [llength $clocks] == 0} {
+      close $file
+      error "$path: cannot read the line $line"
+    }
+    dict set domains $name $clocks
+  }
+  close $file
+  if {[dict size $domains] == 0} {
+    error "$path holds no functional domain"
+  }
+  puts "$::tag domains: read the functional clocks of [dict size $domains] clock pins and ports"
+  return $domains
+}
+
+# the functional clocks of a startpoint, or of the clock pins of an endpoint's instance
+proc start_domain {start} {
+  set name [get_full_name $start]
+  expr {[dict exists $::domains $name] ? [dict get $::domains $name] : {}}
+}
+proc end_domain {inst} {
+  set clocks {}
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+    set name [get_full_name $pin]
+    if {[dict exists $::domains $name]} {
+      lappend clocks {*}[dict get $::domains $name]
+    }
+  }
+  lsort -unique $clocks
+}
+
 # the state that an active clear or set pin forces
 set forced_state {RESETN 0 SETN 1}
 # outputs by whether they give the state inverted
@@ -379,6 +454,28 @@ proc reason {end starts} {
       }
     }
   }
+
+  # in capture, a flop that only other functional domains reach, which the tester masks in the unload
+  if {[info exists ::domains] && !$scan_mode && [logic_value [sta::get_port_pin [get_ports test_mode]]] eq "1"
+      && $name eq "D" && [get_property $inst is_sequential]} {
+    set captured [end_domain $inst]
+    set launched {}
+    foreach start $starts {
+      set clocks [start_domain $start]
+      if {[llength $clocks] == 0 || [llength $captured] == 0} {
+        return ""
+      }
+      foreach clock $clocks {
+        if {$clock in $captured} {
+          return ""
+        }
+      }
+      lappend launched {*}$clocks
+    }
+    if {[llength $launched]} {
+      return [list other-domain "captured in [join $captured {, }], reached only from [join [lsort -unique $launched] {, }], masked after a capture"]
+    }
+  }
   return ""
 }
 
@@ -397,6 +494,13 @@ proc resolve {items} {
     lappend objects {*}$found
   }
   return $objects
+}
+
+if {[info exists ::env(DOMAINS_OUT)]} {
+  write_domains $::env(DOMAINS_OUT)
+}
+if {[info exists ::env(DOMAINS_IN)]} {
+  set domains [read_domains $::env(DOMAINS_IN)]
 }
 
 set path_limit 100000
