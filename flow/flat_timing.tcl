@@ -18,8 +18,8 @@ read_verilog $::env(TOP_NETLIST)
 read_verilog $::env(LANE_NETLIST)
 link_design cde_top
 
-# both modes in the session; the port budgets follow the mean clock arrival once the top has its tree
-set modes {func shift}
+# every mode in the session; the port budgets follow the mean clock arrival once the top has its tree
+set modes {func shift capture}
 set clock_tree_built [expr {$::env(TOP_STAGE) ne "5_placed"}]
 foreach mode $modes {
   set_mode $mode
@@ -27,7 +27,7 @@ foreach mode $modes {
 foreach mode $modes {
   define_scene $mode -mode $mode -liberty $libs
 }
-# parasitics once both scenes stand, so that each scene times with them
+# parasitics once every scene stands, so that each scene times with them
 read_spef $::env(TOP_SPEF)
 for {set lane 0} {$lane < $lanes} {incr lane} {
   read_spef -path u_lane$lane $::env(LANE_SPEF)
@@ -81,8 +81,8 @@ foreach mode $modes {
   }
   set_max_delay 1000 -ignore_clock_latency -to $first_stages
   set_false_path -hold -to $first_stages
-  # in shift the reset ports keep the two periods that the top's constraints give them, into the lanes too
-  if {$mode eq "shift"} {
+  # in the test modes the reset ports keep the two periods that the top's constraints give them, into the lanes too
+  if {$mode ne "func"} {
     set_max_delay 2000 -ignore_clock_latency -from [get_ports {core_rst_n hresetn lnk*_rst_n}] -to $first_stages
   }
 }
