@@ -2,7 +2,7 @@
 HANDOFF_DIR         = $(BUILD)/handoff
 HANDOFF_WORK        = $(BUILD)/handoff_work
 HANDOFF_CORNERS     = slow typical fast
-HANDOFF_MODES       = func shift
+HANDOFF_MODES       = func shift capture
 HANDOFF_MEMORY_LIBS = $(LIB_DIR)/$(COEF_RAM).lib $(LIB_DIR)/$(REGFILE).lib
 PYTHON_EXE         ?= $(PYTHON)
 
@@ -60,7 +60,8 @@ $(HANDOFF_DIR)/cde_top/cde_top_%.lib: $(HANDOFF_DIR)/cde_top/cde_top_expanded.v 
 
 # constraints of each mode in one file, with the port budget procedure written out
 define handoff_sdc
-$(HANDOFF_DIR)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc constraints/cde_common.sdc flow/handoff_sdc.py flow/handoff_arrival.tcl
+$(HANDOFF_DIR)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc constraints/$(1).test.sdc constraints/cde_common.sdc flow/handoff_sdc.py \
+  flow/handoff_arrival.tcl
 	@mkdir -p $$(@D)
 	$(PYTHON) flow/handoff_sdc.py $$< --helper $(SIGNOFF_SDC_DIR)/sdc.tcl --output $$@
 endef
