@@ -47,7 +47,7 @@ CHECK_STAGES = $(CHECKS_DIR)/cde_lane.stage $(CHECKS_DIR)/cde_top.stage
 stage_note = top at $(STAGE_cde_top), lane at $(STAGE_cde_lane)
 .PHONY: flat-timing vt-share scan-shift
 
-# timing of the top with the lanes linked in, both modes, one corner a session
+# timing of the top with the lanes linked in, every mode, one corner a session
 flat-timing: $(CHECK_STAGES)
 	@mkdir -p $(CHECKS_DIR)/flat
 	@echo "flat: $(stage_note)"
