@@ -2,38 +2,46 @@ Hold exceptions inside one clock
 --------------------------------
 
 The constraints cut hold checks at the first synchronizer stages, at the
-reset ports and, in the top's ``shift`` mode, at the core-side holding
-register and table select. Most of the paths that these exceptions cover run
-between two clocks. Some start and end in one clock, because every domain is
-on ``scan_clk`` in ``shift`` and because the reset ports and reset
-synchronizers are timed against their own domain's clock in ``func``. Each such
-path has one of the four reasons below, and ``make exceptions`` confirms the
-reason on the routed netlist of both levels in both modes.
+reset ports and, in the top's ``shift`` and ``capture`` modes, at the
+core-side holding register and table select. Most of the paths that these
+exceptions cover run between two clocks. Some start and end in one clock,
+because every domain is on ``scan_clk`` in the two test modes and because the
+reset ports and reset synchronizers are timed against their own domain's clock
+in ``func``. Each such path has one of the five reasons below, and
+``make exceptions`` confirms the reason on the routed netlist of both levels
+in every mode.
 
 Exceptions by mode
 ~~~~~~~~~~~~~~~~~~
 
-Counts are from the routed layouts L10 and D10 (W = 9). An endpoint counts under "same
+Counts are from the routed layouts L10 and D10 (W = 9), and those of
+``capture`` from the layouts repaired in all three modes, whose other counts
+are the same. An endpoint counts under "same
 clock" when at least one of its hold paths is launched and captured by the
 same clock. The top's first stages include those of its reset synchronizers, whose
 data input is tied high, so 2 of its 34 have no timed path. The holding
 register and table select are ``u_coef_bcast.hold_data``, ``hold_word``,
 ``hold_table`` and ``u_cfg_sync.core_table_select``.
 
-========  =====  ==================================  =========  ==========  ================
-level     mode   hold false path                     endpoints  same clock  reason
-========  =====  ==================================  =========  ==========  ================
-cde_lane  func   to the first synchronizer stages    5          0           none needed
-cde_lane  func   from ``core_rst_n``, ``lnk_rst_n``  5          4           reset release
-cde_lane  shift  to the first synchronizer stages    5          5           unscanned
-cde_top   func   to the first synchronizer stages    34         1           after reset
-cde_top   func   from ``hclk`` to ``core_clk``       272        0           none needed
-cde_top   func   from the ten reset ports            6          4           reset release
-cde_top   shift  to the first synchronizer stages    34         32          scan input (10),
-                                                                            unscanned (22)
-cde_top   shift  to the holding register and the     268        268         scan input
-                 table select
-========  =====  ==================================  =========  ==========  ================
+========  =======  ==================================  =========  ==========  ================
+level     mode     hold false path                     endpoints  same clock  reason
+========  =======  ==================================  =========  ==========  ================
+cde_lane  func     to the first synchronizer stages    5          0           none needed
+cde_lane  func     from ``core_rst_n``, ``lnk_rst_n``  5          4           reset release
+cde_lane  shift    to the first synchronizer stages    5          5           unscanned
+cde_lane  capture  to the first synchronizer stages    5          5           other domain
+cde_top   func     to the first synchronizer stages    34         1           after reset
+cde_top   func     from ``hclk`` to ``core_clk``       272        0           none needed
+cde_top   func     from the ten reset ports            6          4           reset release
+cde_top   shift    to the first synchronizer stages    34         32          scan input (10),
+                                                                              unscanned (22)
+cde_top   shift    to the holding register and the     268        268         scan input
+                   table select
+cde_top   capture  to the first synchronizer stages    34         32          other domain
+cde_top   capture  from the AHB staging registers and  268        268         other domain
+                   table select to the holding
+                   register and the table select
+========  =======  ==================================  =========  ==========  ================
 
 Reasons
 ~~~~~~~
@@ -80,6 +88,19 @@ After reset
   port already does. This covers ``u_cfg_sync.u_hreset_clear_sync``, which
   samples the core-side copy of ``hresetn``.
 
+Other domain
+  The mode holds ``test_mode`` at 1 and ``scan_en`` at 0 (``capture``). The
+  endpoint is the D pin of a flop, and no startpoint in the same clock shares
+  a functional domain with it. The functional domain of a register's or
+  macro's clock pin is the set of clocks that reach it under the ``func``
+  constraints, and that of an input port is the set of clocks of its input
+  delays there. The tester masks such a flop in the unload after every capture
+  (the specification, section Capture), so what it captures is never
+  compared. This covers the first stages of every synchronizer and, at the
+  top, the holding register and table select. Their cut names the AHB staging
+  registers and table select as its startpoints, so that the paths from the
+  core domain into the same flops stay timed.
+
 Proof
 ~~~~~
 
@@ -94,17 +115,24 @@ clock. An exception between two clocks that have none in common holds no such
 path. Each endpoint with a startpoint in its own clock must match one of the
 reasons, and the hold slack that the exception hides is printed beside it.
 
+For ``capture``, the ``func`` session of the same level writes the functional
+domain of every register and macro clock pin and of every input port, and the
+``capture`` session reads it back. A startpoint or an endpoint without a
+functional domain has no reason there.
+
 The check fails on an endpoint without a reason, on a hold false path that
 names no object or uses ``-through``, ``-rise_*`` or ``-fall_*``, on a
 multicycle path, on constraints without a hold false path, on a missing
-netlist, extraction or Liberty view, and on a session that ends with an error.
+netlist, extraction, Liberty view or file of functional domains, and on a
+session that ends with an error.
 
 Results
 ~~~~~~~
 
-On the routed layouts L10 and D10 every endpoint inside one clock has its
-reason. The worst hold slack that the exceptions hide is at the fast corner
-with the routed extraction.
+On the routed layouts L10 and D10, and on the layouts repaired in all three
+modes, every endpoint inside one clock has its reason. The worst hold slack
+that the exceptions hide is at the fast corner with the routed extraction.
+The ``capture`` rows are from the layouts repaired in all three modes.
 
 =========  =======  =============================================  =============
 level      mode     endpoints inside one clock                     worst hidden
@@ -115,6 +143,11 @@ cde_lane   shift    5 unscanned (4,683 scan flops checked)         +160.5 ps
 cde_top    func     4 reset release, 1 after reset                 -254.5 ps
 cde_top    shift    278 scan input, 22 unscanned (2,159 scan       -188.5 ps
                     flops checked)
+cde_lane   capture  5 other domain, all from ``lnk_clk`` into      +161.5 ps
+                    ``core_clk``
+cde_top    capture  300 other domain: 271 from ``hclk`` into       -191.0 ps
+                    ``core_clk``, 29 from ``core_clk`` into
+                    ``hclk``
 =========  =======  =============================================  =============
 
 The check was seen to fail on two inputs. A copy of the top's netlist with the
@@ -124,8 +157,22 @@ since the chains no longer shift on their own. A copy of the lane's ``func``
 constraints with one more hold false path to ``u_output.lo_valid`` and
 ``butterfly_imag[0][0]`` failed with both endpoints without a reason.
 
+The ``capture`` proof was seen to fail on three more inputs. A copy of the
+lane's ``capture`` constraints with hold false paths to ``u_output.lo_valid``
+and from ``u_link_rx.block_count_gray`` to itself failed with those 4
+endpoints without a reason. A copy of the top's ``capture`` constraints whose
+cut to the holding register and table select names no startpoints failed
+with all 268 without a reason, since each is also reached from
+``u_cfg_sync.commit_take`` and from itself, both in ``core_clk``. Without the
+file of functional domains, the ``capture`` session does not run and the
+check fails.
+
 The proof does not cover the lanes' own paths when the top is checked, since
 a lane is a macro there. Its exceptions are proven in the lane's own runs. The
 unscanned reason assumes that test generation takes the flops without a scan
 input as unknown after a shift, as it must for synchronizer stages anyway.
+The other domain reason relies on the tester's masks, which are not checked
+here. The lane's ``capture`` constraints give both of its clock ports the
+same arrival, so the hold slack that they hide says little about the lane in
+the top, where the link and core trees start from different clock muxes.
 The layouts at W = 9 have not been checked yet.

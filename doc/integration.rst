@@ -137,7 +137,7 @@ buffers on its way to the ten muxes.
    ``lnkN_clk``  2.500 ns  west, lane N   mux placed beside the lane's clock pin, then the
                                           lane's own tree
    ``hclk``      2.000 ns  north          mux, then the top's own tree
-   ``scan_clk``  10.0 ns   north          buffers to every mux, ``shift`` mode only
+   ``scan_clk``  10.0 ns   north          buffers to every mux, test modes only
    ============  ========  =============  ====================================================
 
 .. table:: Clock arrival from the pin, in ps (flat timing, SS and FF)
@@ -219,7 +219,7 @@ each forwarded edge at the pins. The reset ports are asynchronous. Inside the
 block they are bounded at 1,000 ps to the first synchronizer stages, with
 clock latency ignored, and have no hold check.
 
-.. table:: ``shift`` mode, all on ``scan_clk`` against the mean register (constraints of the top)
+.. table:: ``shift`` and ``capture`` modes, all on ``scan_clk`` against the mean register (constraints of the top)
 
    ==================================================  ===========  ===========
    ports                                               input        output
@@ -234,6 +234,7 @@ In ``shift``, ``test_mode`` and ``scan_en`` are held at 1 and ``core_clk``,
 ``hclk`` and every ``lnkN_clk`` at 0. The reset ports must stay still while the
 chains shift. They reach the first synchronizer stages through the
 synchronizers' bypass, bounded at 2,000 ps with clock latency ignored.
+``capture`` has the same clocks and budgets with ``scan_en`` held at 0.
 
 .. table:: Worst slack across both levels with every lane expanded, in ps (flat timing, SS and FF)
 
@@ -365,6 +366,7 @@ file                                contents
 ``LEVEL/LEVEL.spef``                parasitics of a level's routed wires
 ``LEVEL/LEVEL.func.sdc``            constraints of the ``func`` mode
 ``LEVEL/LEVEL.shift.sdc``           constraints of the ``shift`` mode
+``LEVEL/LEVEL.capture.sdc``         constraints of the ``capture`` mode
 ==================================  =================================================================
 
 Corners
@@ -481,9 +483,11 @@ Unscanned registers
   generation takes these registers as unknown after a shift.
 
 Scan capture
-  Only the ``func`` and ``shift`` modes are constrained. Capture with
-  ``test_mode`` at 1 and ``scan_en`` at 0 has no constraints of its own, so
-  the paths between domains that share ``scan_clk`` in capture are not timed.
+  In ``capture`` the hold checks into the first synchronizer stages and into
+  the core-side holding register from the AHB side are cut, so the tester
+  must mask those flops in the unload after every capture (the
+  specification, section Capture). Without the masks, a pattern can fail on a
+  good part.
 
 Block-count decision
   The first stage of each lane's block-count synchronizer decides within a

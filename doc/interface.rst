@@ -36,8 +36,8 @@ port                  width  dir  clock      function
 ``hrdata``            32     out  hclk       read data
 ``hreadyout``         1      out  hclk       transfer done
 ``hresp``             1      out  hclk       1 for ERROR
-``scan_clk``          1      in   (clock)    scan clock, 100 MHz, ``shift`` only
-``test_mode``         1      in   static     1 in the ``shift`` mode
+``scan_clk``          1      in   (clock)    scan clock, 100 MHz, test modes only
+``test_mode``         1      in   static     1 in the test modes
 ``scan_en``           1      in   scan_clk   1 while shifting
 ``scan_in``           18     in   scan_clk   chain inputs
 ``scan_out``          18     out  scan_clk   chain outputs
@@ -71,7 +71,7 @@ port                   width  dir  clock      function
 ``sts_aligned``        1      out  core_clk   the lane has a slot
 ``sts_frame_error``    1      out  core_clk   one-cycle pulse for each frame error
 ``sts_block_dropped``  1      out  core_clk   one-cycle pulse for each dropped block
-``test_mode``          1      in   static     1 in the ``shift`` mode
+``test_mode``          1      in   static     1 in the test modes
 ``scan_en``            1      in   scan       1 while shifting
 ``scan_in``            2      in   scan       chain inputs, 0 core domain, 1 link domain
 ``scan_out``           2      out  scan       chain outputs
@@ -106,17 +106,17 @@ frame on a falling edge                       frame error; any partial block is 
 Block acceptance in the lane core
 ---------------------------------
 
-=====================================================  ==========================================
-event                                                  outcome
-=====================================================  ==========================================
-first complete block after a core or link reset        sets the slot, is processed,
-                                                       ``sts_aligned`` rises
-complete block within one cycle of its slot            processed on the slot
-complete block more than one cycle from its slot       dropped, ``sts_block_dropped`` pulses, its
-                                                       arrival sets the new slot
+=======================================================  ==========================================
+event                                                    outcome
+=======================================================  ==========================================
+first complete block after a core or link reset          sets the slot, is processed,
+                                                         ``sts_aligned`` rises
+complete block within one cycle of its slot              processed on the slot
+complete block more than one cycle from its slot         dropped, ``sts_block_dropped`` pulses, its
+                                                         arrival sets the new slot
 ``core_rst_n`` low, or ``lnk_rst_n`` low (synchronized)  blocks in flight are abandoned,
-                                                       ``lo_valid`` stays 0, ``sts_aligned`` falls
-=====================================================  ==========================================
+                                                         ``lo_valid`` stays 0, ``sts_aligned`` falls
+=======================================================  ==========================================
 
 A processed block gives six beats with ``lo_valid`` at 1 in consecutive cycles.
 Latency from the block's last beat to its first beat at the east pins of the
@@ -184,7 +184,7 @@ When requests meet
 ====================================================  ====================================================
 case                                                  outcome
 ====================================================  ====================================================
-COMMIT, CONTROL write or STATUS read while READY is 0  ERROR, nothing changes
+COMMIT, CONTROL write or STATUS read with READY at 0  ERROR, nothing changes
 COMMIT while a commit is pending                      waits (``hreadyout`` 0) until the first has been
                                                       written, then is accepted
 COMMIT or CONTROL write waiting when READY falls      ERROR; the waiting write changes nothing

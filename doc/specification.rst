@@ -46,24 +46,26 @@ twiddle factor                         10-bit I and 10-bit Q, scale 1/256
 Clocks, resets and modes
 ------------------------
 
-=============  ========  ==========  =================================================
-clock          period    uncertainty domain
-=============  ========  ==========  =================================================
-``core_clk``   1.000 ns  30 / 10 ps  datapath, sequencer, coefficient banks, merge
-``lnkN_clk``   2.500 ns  75 / 10 ps  link capture and input bank writes of lane N
-``hclk``       2.000 ns  60 / 10 ps  AHB-Lite port and registers
-``scan_clk``   10.0 ns   300 / 10 ps every domain in the ``shift`` mode
-=============  ========  ==========  =================================================
+=============  ========  ===========  =====================================================
+clock          period    uncertainty  domain
+=============  ========  ===========  =====================================================
+``core_clk``   1.000 ns  30 / 10 ps   datapath, sequencer, coefficient banks, merge
+``lnkN_clk``   2.500 ns  75 / 10 ps   link capture and input bank writes of lane N
+``hclk``       2.000 ns  60 / 10 ps   AHB-Lite port and registers
+``scan_clk``   10.0 ns   300 / 10 ps  every domain in the ``shift`` and ``capture`` modes
+=============  ========  ===========  =====================================================
 
 The uncertainty is given as setup / hold. The forwarded clocks are locked to
 ``core_clk`` at 2:5 with unknown phase, so every link domain is asynchronous
 to the core and to the other links. Their duty cycle lies between 45 and 55%,
 so paths from one edge to the other are timed over the short half, 1.125 ns.
 
-The two modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
-``scan_en`` are 1, and the clock muxes of the top (one for ``core_clk``, one
+The three modes are ``func``, ``shift`` and ``capture``. In both test modes
+``test_mode`` is 1, and the clock muxes of the top (one for ``core_clk``, one
 for ``hclk`` and one for each link clock) put every domain on ``scan_clk``.
-A lane therefore sees only its ``core_clk`` and ``lnk_clk`` ports.
+A lane therefore sees only its ``core_clk`` and ``lnk_clk`` ports. ``scan_en``
+is 1 in ``shift``, where every scan flop takes its scan input, and 0 in
+``capture``, where every flop takes its functional input.
 
 Every domain has its own asynchronous active-low reset: ``core_rst_n``,
 ``hresetn`` and ``lnk0_rst_n`` to ``lnk7_rst_n`` (``lnk_rst_n`` in the lane).
@@ -112,6 +114,39 @@ that it is asserted there synchronously and used as a synchronous clear. An
 asynchronous clear of running core logic could make the merge's valid register
 go metastable. The block count crosses in three stages, one more than the
 reset, so that the clear always arrives first.
+
+Capture
+~~~~~~~
+
+A test pattern is shifted in with ``scan_en`` at 1, captured by one pulse of
+``scan_clk`` with ``scan_en`` at 0, and shifted out while the next pattern is
+shifted in. The reset ports are held inactive and still around the capture
+pulse, so a capture neither asserts nor releases a reset.
+
+The capture pulse reaches every functional domain at once, through the
+clock muxes, and the domains' trees meet ``scan_clk`` at different points. A
+path inside one functional domain is timed in ``capture`` like any other path
+on ``scan_clk``, and hold repair covers it. A path between two functional
+domains may have no hold margin in ``capture``, so its captured value is not
+predictable. The tester therefore masks, in the unload after every capture,
+each flop that such a path reaches and whose hold check ``capture`` cuts. Test
+generation takes these flops as unknown after a capture.
+
+.. table:: Flops masked after a capture
+
+   ====================================================  ============  ===========================================
+   flops                                                 captured by   launched by
+   ====================================================  ============  ===========================================
+   first stages of a lane's synchronizers                ``core_clk``  ``lnk_clk`` registers and ``lnk_rst_n``
+   first stages of the top's synchronizers into core     ``core_clk``  ``hclk`` registers and ``hresetn``
+   first stages of the top's synchronizers into AHB      ``hclk``      ``core_clk`` registers, the lanes' included
+   holding register and table select                     ``core_clk``  the AHB staging registers and table select
+   ====================================================  ============  ===========================================
+
+The holding register and table select are ``u_coef_bcast.hold_data``,
+``hold_word``, ``hold_table`` and ``u_cfg_sync.core_table_select``. Paths
+into them from their own core domain stay timed. Every cut and the domains at
+its two ends are listed in the notes Hold exceptions inside one clock.
 
 Link
 ----
@@ -507,8 +542,8 @@ form one tree. Insertion must stay under 600 ps from the block pin and skew
 under 100 ps across both levels. The east output registers are budgeted from
 the mean core arrival, because the abutting equalizer shares the balanced
 tree. The spine and the lanes' upper levels use LVT buffers, and the hold
-repair of every level sees the ``func`` and the ``shift`` mode at both
-corners.
+repair of every level sees the ``func``, ``shift`` and ``capture`` modes at
+both corners.
 
 Each ``lnk_clk`` tree is local to its lane's west end: at most 200 ps from the
 block pin to the 66 capture flops, 30 ps of skew among them and 80 ps across
