@@ -2,5 +2,5 @@
 set_case_analysis 1 [get_ports scan_en]
 source constraints/cde_lane.test.sdc
 
-# a first stage holds no scan state, so what it samples while the chains shift is never used
-set_false_path -hold -to $first_stages
+# Every first stage of the lane has a reset and takes the chain on D through its scan mux here, so no hold
+# check is cut.
