@@ -80,7 +80,10 @@ foreach mode $modes {
     continue
   }
   set_max_delay 1000 -ignore_clock_latency -to $first_stages
-  set_false_path -hold -to $first_stages
+  # the lane's shift constraints keep these hold checks, since its first stages take the chain on D there
+  if {$mode ne "shift"} {
+    set_false_path -hold -to $first_stages
+  }
   # in the test modes the reset ports keep the two periods that the top's constraints give them, into the lanes too
   if {$mode ne "func"} {
     set_max_delay 2000 -ignore_clock_latency -from [get_ports {core_rst_n hresetn lnk*_rst_n}] -to $first_stages
