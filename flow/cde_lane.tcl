@@ -66,7 +66,8 @@ set count_delay_cell BUFx12f_ASAP7_75t_SL
 set count_delay_length 21
 
 # routing and fill
-set routing_adjustment 0.2
+# 0.2 left one edge near the south side a track over once repair saw the capture mode beside the reset flops' scan muxes
+set routing_adjustment 0.18
 # over the working banks only M6 runs east and west, and its reserve left edges there one track over
 set routing_adjustment_layers {M6 0.1}
 set global_route_repair {setup hold}
