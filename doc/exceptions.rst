@@ -132,7 +132,8 @@ Results
 On the routed layouts L10 and D10, and on the layouts repaired in all three
 modes, every endpoint inside one clock has its reason. The worst hold slack
 that the exceptions hide is at the fast corner with the routed extraction.
-The ``capture`` rows are from the layouts repaired in all three modes.
+The ``capture`` rows are from the layouts repaired in all three modes, with
+the reset flops on the chains behind their scan muxes.
 
 =========  =======  =============================================  =============
 level      mode     endpoints inside one clock                     worst hidden
@@ -143,9 +144,9 @@ cde_lane   shift    5 unscanned (4,683 scan flops checked)         +160.5 ps
 cde_top    func     4 reset release, 1 after reset                 -254.5 ps
 cde_top    shift    278 scan input, 22 unscanned (2,159 scan       -188.5 ps
                     flops checked)
-cde_lane   capture  5 other domain, all from ``lnk_clk`` into      +161.5 ps
+cde_lane   capture  5 other domain, all from ``lnk_clk`` into      +182.4 ps
                     ``core_clk``
-cde_top    capture  300 other domain: 271 from ``hclk`` into       -191.0 ps
+cde_top    capture  300 other domain: 271 from ``hclk`` into       -174.1 ps
                     ``core_clk``, 29 from ``core_clk`` into
                     ``hclk``
 =========  =======  =============================================  =============

@@ -245,6 +245,12 @@ synchronizers' bypass, bounded at 2,000 ps with clock latency ignored.
    ``shift``  404.7     31.0     715.3     11.2
    =========  ========  =======  ========  =======
 
+On the layouts repaired in all three modes, with the reset flops behind their
+scan muxes, ``capture`` gave 406.7 ps of setup and 27.8 ps of hold at SS and
+714.3 ps and 10.6 ps at FF. Those layouts miss the block-count decision offset
+at SS (-67.4 to -48.8 ps against 30 ps), which the reset flops' scan muxes
+move, so they are no release.
+
 Resets and bring-up
 -------------------
 
