@@ -124,14 +124,18 @@ $(BUILD)/%/final.v $(BUILD)/%/final.sdc $(BUILD)/%/final.spef: $(BUILD)/%/9_fina
 
 # GDS by the platform's stream-out, whose layer file finds its LEFs from the DEF's folder;
 # the fake memories have no layout
+# (level, layer file)
+layer_file = $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(2) \
+  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$(1)) --reference-dir $(patsubst %/,%,$(dir $(2)))
+# (level, DEF, layer file beside it, GDS, log)
+stream = GDS_ALLOW_EMPTY='fake.*' $(STREAM) -zz -rd design_name=$(1) -rd in_def=$(2) \
+  -rd in_files="$(CELL_GDS) $(MACRO_GDS_$(1))" -rd seal_file= -rd out_file=$(4) -rd tech_file=$(3) \
+  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(5) 2>&1 || { tail -20 $(5); exit 1; }
 $(BUILD)/%/klayout.lyt: $(KLAYOUT_TECH)
-	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $@ \
-	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$*) --reference-dir $(@D)
+	$(call layer_file,$*,$@)
 $(BUILD)/cde_top/final.gds: $(MACRO_GDS_cde_top)
 $(BUILD)/%/final.gds: $(BUILD)/%/final.def $(BUILD)/%/klayout.lyt
-	GDS_ALLOW_EMPTY='fake.*' $(STREAM) -zz -rd design_name=$* -rd in_def=$(BUILD)/$*/final.def \
-	  -rd in_files="$(CELL_GDS) $(MACRO_GDS_$*)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/$*/klayout.lyt \
-	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$*/gds.log 2>&1 || { tail -20 $(BUILD)/$*/gds.log; exit 1; }
+	$(call stream,$*,$(BUILD)/$*/final.def,$(BUILD)/$*/klayout.lyt,$@,$(BUILD)/$*/gds.log)
 
 # views of the routed lane for the top, one corner a session, from the SDC without port drivers
 $(BUILD)/cde_lane/cde_lane_%.lib: $(BUILD)/cde_lane/9_final.odb flow/views.tcl
@@ -219,6 +223,7 @@ include $(TOOLS_DIR)/checks.mk
 include $(TOOLS_DIR)/xcheck.mk
 include exceptions.mk
 include handoff.mk
+include eco.mk
 include latency.mk
 include tb/proofs/proofs.mk
 include test.mk

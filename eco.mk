@@ -1,0 +1,36 @@
+# metal-only change of a routed level from a change list: make eco LEVEL=cde_lane ECO=eco/NAME.eco
+LEVEL     ?= cde_lane
+ECO_START ?= $(BUILD)/$(LEVEL)/9_final
+ECO_DIR    = $(BUILD)/$(LEVEL)/eco/$(basename $(notdir $(ECO)))
+
+ifneq ($(filter eco eco-signoff,$(MAKECMDGOALS)),)
+ifeq ($(ECO),)
+$(error eco: name the change list, as ECO=FILE)
+endif
+endif
+
+.PHONY: eco eco-signoff
+eco: $(ECO_DIR)/placement.log
+
+$(ECO_DIR)/eco.key: $(ECO_START).odb $(ECO_START).def $(ECO) flow/eco.tcl $(call level_inputs,$(LEVEL))
+	@$(key)
+
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.key
+	$(call pnr_env,$(LEVEL)) RESULTS=$(ECO_DIR) CORNERS="$(REPAIR_CORNERS)" SHIFT_SDC=constraints/$(LEVEL).shift.sdc \
+	  INPUT=$(ECO_START).odb ECO_LIST=$(ECO) $(PNR) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
+	  || { tail -40 $(ECO_DIR)/eco.log; exit 1; }
+
+$(ECO_DIR)/klayout.lyt: $(KLAYOUT_TECH)
+	$(call layer_file,$(LEVEL),$@)
+$(ECO_DIR)/eco.gds: $(ECO_DIR)/eco.odb $(ECO_DIR)/klayout.lyt $(MACRO_GDS_$(LEVEL))
+	$(call stream,$(LEVEL),$(ECO_DIR)/eco.def,$(ECO_DIR)/klayout.lyt,$@,$(ECO_DIR)/gds.log)
+
+# The placement is compared last, so that a trial that moves a cell still leaves its GDS for the sign-off.
+$(ECO_DIR)/placement.log: $(ECO_DIR)/eco.gds flow/eco_placement.py
+	$(PYTHON) flow/eco_placement.py $(ECO_START).def $(ECO_DIR)/eco.def > $@.new; \
+	  status=$$?; tail -4 $@.new; if [ $$status -ne 0 ]; then mv $@.new $@.failed; exit 1; fi; mv $@.new $@
+
+# the sign-off's checks of a metal-only change, against the layout it started from
+eco-signoff: $(ECO_DIR)/eco.gds
+	$(SIGNOFF) run signoff/$(LEVEL).eco.toml -D layout=$(ECO_DIR)/eco -D start=$(ECO_START).def \
+	  --only frozen,routing,drc,lvs,slack --out $(BUILD)/signoff-eco/$(basename $(notdir $(ECO)))

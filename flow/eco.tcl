@@ -1,0 +1,197 @@
+set clock_tree_built 1
+source flow/read.tcl
+
+set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+
+proc pin_of {name} {
+  if {![regexp {^(.+)/([^/]+)$} $name -> inst_name pin_name]} {
+    error "eco: $name is no INSTANCE/PIN"
+  }
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $inst_name"
+  }
+  set pin [$inst findITerm $pin_name]
+  if {$pin eq "NULL"} {
+    error "eco: $inst_name has no pin $pin_name"
+  }
+  return $pin
+}
+
+proc net_of {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: no net $name"
+  }
+  return $net
+}
+
+# the change list, one change a line
+set lengths {use 2 net 2 cut 4 join 4 move 5}
+set keywords {cut from join to move by}
+set changes {}
+set file [open $::env(ECO_LIST)]
+set number 0
+foreach line [split [read $file] \n] {
+  incr number
+  set words [regexp -all -inline {\S+} [regsub {#.*} $line {}]]
+  if {[llength $words] == 0} continue
+  set verb [lindex $words 0]
+  if {![dict exists $lengths $verb] || [llength $words] != [dict get $lengths $verb]
+      || ([dict exists $keywords $verb] && [lindex $words 2] ne [dict get $keywords $verb])} {
+    error "eco: $::env(ECO_LIST) line $number not understood: [string trim $line]"
+  }
+  lappend changes $number $words
+}
+close $file
+
+# incremental routing, which keeps the routes of every untouched net
+global_route -start_incremental
+
+set touched {}
+set used {}
+foreach {number words} $changes {
+  lassign $words verb first second third
+  switch $verb {
+    use {
+      if {![string match spare_* $first]} {
+        error "eco: line $number: $first is no spare cell"
+      }
+      set inst [$block findInst $first]
+      if {$inst eq "NULL"} {
+        error "eco: line $number: no instance $first"
+      }
+      foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$pin getSigType] ni {SIGNAL CLOCK}} continue
+        if {[$pin isOutputSignal]} {
+          error "eco: line $number: $first is in use already, its output drives [$net getName]"
+        }
+        dict set touched [$net getName] 1
+        $pin disconnect
+      }
+      dict set used $first 1
+    }
+    net {
+      if {[$block findNet $first] ne "NULL"} {
+        error "eco: line $number: net $first exists already"
+      }
+      odb::dbNet_create $block $first
+      dict set touched $first 1
+    }
+    cut {
+      set net [net_of $first]
+      set pin [pin_of $third]
+      if {[$pin getNet] ne $net} {
+        error "eco: line $number: $third is not on $first"
+      }
+      $pin disconnect
+      dict set touched $first 1
+    }
+    join {
+      set pin [pin_of $first]
+      set net [net_of $third]
+      set inst_name [[$pin getInst] getName]
+      if {[string match spare_* $inst_name] && ![dict exists $used $inst_name]} {
+        error "eco: line $number: spare $inst_name is joined without a use line"
+      }
+      if {[$pin getNet] ne "NULL"} {
+        error "eco: line $number: $first is on [[$pin getNet] getName]; cut it first"
+      }
+      $pin connect $net
+      dict set touched $third 1
+    }
+    move {
+      # only for a trial of the checks, which must find the moved cells
+      set inst [$block findInst $first]
+      if {$inst eq "NULL"} {
+        error "eco: line $number: no instance $first"
+      }
+      lassign [$inst getLocation] x y
+      lassign [lrange $words 3 4] dx dy
+      $inst setLocation [expr {$x + round($dx * $microns)}] [expr {$y + round($dy * $microns)}]
+      foreach pin [$inst getITerms] {
+        if {[$pin getNet] ne "NULL" && [$pin getSigType] in {SIGNAL CLOCK}} {
+          dict set touched [[$pin getNet] getName] 1
+        }
+      }
+      puts "eco: trial: $first moved by $dx $dy um; this layout is no metal-only change"
+    }
+  }
+}
+
+# every input of a used spare joined
+foreach name [dict keys $used] {
+  foreach pin [[$block findInst $name] getITerms] {
+    if {[$pin isInputSignal] && [$pin getNet] eq "NULL"} {
+      error "eco: input [$pin getName] of spare $name is left open"
+    }
+  }
+}
+
+proc destroy_wires {names} {
+  foreach name $names {
+    set wire [[$::block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+destroy_wires [dict keys $touched]
+puts "eco: [dict size $touched] nets to reroute: [lsort [dict keys $touched]]"
+global_route -end_incremental
+
+# The router can stop on a pin without access point (DRT-1231) on a net that the change did not touch. The
+# named nets then lose their wires as well and the router runs once more.
+if {[catch {detailed_route -output_drc $results/eco_drc.rpt -verbose 1} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set blocked {}
+  foreach word [regexp -all -inline {[^\s'",()]+} $message] {
+    if {[$block findNet $word] ne "NULL"} {
+      lappend blocked $word
+    } elseif {[regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name] && [$block findInst $inst_name] ne "NULL"
+              && [[$block findInst $inst_name] findITerm $pin_name] ne "NULL"} {
+      set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+      if {$net ne "NULL"} {
+        lappend blocked [$net getName]
+      }
+    }
+  }
+  if {[llength $blocked] == 0} {
+    error "eco: the router stopped on a pin without access and names no net: $message"
+  }
+  puts "eco: rerouting the blocked nets too: [lsort -unique $blocked]"
+  global_route -start_incremental
+  destroy_wires [lsort -unique $blocked]
+  global_route -end_incremental
+  detailed_route -output_drc $results/eco_drc.rpt -verbose 1
+}
+
+# as in the final stage after routing, with the fill left as it was
+global_connect
+check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+run_hook after_fill
+
+# no rule marker may remain, from the router or from the check of the whole layout
+foreach report [list $results/eco_drc.rpt $results/final_drc.rpt] {
+  if {![file exists $report]} {
+    error "eco: no rule report $report"
+  }
+  if {[file size $report] > 0} {
+    error "eco: rule violations remain, listed in $report"
+  }
+}
+
+save_stage eco
+write_verilog $results/eco.v
+write_sdc $results/eco.sdc
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/eco.spef
+source flow/report.tcl
