@@ -1,10 +1,14 @@
 include = "signoff/cde_lane.limits.toml"
 design = "designs/cde_lane.json"
 
+# the layout without its extension, which a metal-only change replaces by its own (make eco-signoff)
+[vars]
+layout = "build/cde_lane/final"
+
 [files]
 synth = "build/cde_lane/synth.v"
-def = "build/cde_lane/final.def"
-gds = "build/cde_lane/final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"
