@@ -27,6 +27,15 @@ proc net_of {name} {
   return $net
 }
 
+# Spares and their tie nets are dont_touch. An edited one is freed for the change and locked again after it.
+set locked {}
+proc unlock {object} {
+  if {[$object isDoNotTouch]} {
+    $object setDoNotTouch 0
+    lappend ::locked $object
+  }
+}
+
 # the change list, one change a line
 set lengths {use 2 net 2 cut 4 join 4 move 5}
 set keywords {cut from join to move by}
@@ -62,12 +71,14 @@ foreach {number words} $changes {
       if {$inst eq "NULL"} {
         error "eco: line $number: no instance $first"
       }
+      unlock $inst
       foreach pin [$inst getITerms] {
         set net [$pin getNet]
         if {$net eq "NULL" || [$pin getSigType] ni {SIGNAL CLOCK}} continue
         if {[$pin isOutputSignal]} {
           error "eco: line $number: $first is in use already, its output drives [$net getName]"
         }
+        unlock $net
         dict set touched [$net getName] 1
         $pin disconnect
       }
@@ -86,6 +97,8 @@ foreach {number words} $changes {
       if {[$pin getNet] ne $net} {
         error "eco: line $number: $third is not on $first"
       }
+      unlock $net
+      unlock [$pin getInst]
       $pin disconnect
       dict set touched $first 1
     }
@@ -99,6 +112,8 @@ foreach {number words} $changes {
       if {[$pin getNet] ne "NULL"} {
         error "eco: line $number: $first is on [[$pin getNet] getName]; cut it first"
       }
+      unlock $net
+      unlock [$pin getInst]
       $pin connect $net
       dict set touched $third 1
     }
@@ -108,9 +123,13 @@ foreach {number words} $changes {
       if {$inst eq "NULL"} {
         error "eco: line $number: no instance $first"
       }
+      unlock $inst
       lassign [$inst getLocation] x y
       lassign [lrange $words 3 4] dx dy
+      set status [$inst getPlacementStatus]
+      $inst setPlacementStatus PLACED
       $inst setLocation [expr {$x + round($dx * $microns)}] [expr {$y + round($dy * $microns)}]
+      $inst setPlacementStatus $status
       foreach pin [$inst getITerms] {
         if {[$pin getNet] ne "NULL" && [$pin getSigType] in {SIGNAL CLOCK}} {
           dict set touched [[$pin getNet] getName] 1
@@ -128,6 +147,10 @@ foreach name [dict keys $used] {
       error "eco: input [$pin getName] of spare $name is left open"
     }
   }
+}
+
+foreach object $locked {
+  $object setDoNotTouch 1
 }
 
 proc destroy_wires {names} {
