@@ -462,6 +462,85 @@ target                     rule
                            setup and hold slack must agree within 2 ps.
 =========================  ==========================================================================
 
+Spare cells and metal-only ECOs
+-------------------------------
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change that needs only the spare cells is made on the routed and filled
+layout of a level by the ECO stage. The stage reads the level's final layout
+(``build/LEVEL/9_final``), applies a change list, reroutes the nets that the
+list touches and keeps the routes of all other nets. Every cell keeps its
+master, place and orientation, fill included, so only metal and vias differ
+from the start. The result is written to ``build/LEVEL/eco/NAME``, where NAME
+is the change list's file name without its extension::
+
+    make THREADS=4 eco LEVEL=cde_lane ECO=eco/cde_lane_inverter_pair.eco
+    make THREADS=4 eco-signoff LEVEL=cde_lane ECO=eco/cde_lane_inverter_pair.eco
+
+A change list holds one change a line, applied in order. A ``#`` starts a
+comment. Names are those of the database, without the DEF's escapes (for
+example ``g_multiplier[4].u_cmul.imag_by_imag[10]$_DFF_P_/D``).
+
+================================  =========================================================================
+line                              change
+================================  =========================================================================
+``use SPARE``                     takes a spare cell into use, so that its inputs leave their tie nets
+``net NAME``                      creates a net
+``cut NET from INSTANCE/PIN``     takes the pin off the net
+``join INSTANCE/PIN to NET``      joins a free pin to an existing net
+``move INSTANCE by DX DY``        moves a cell by DX and DY in um, only in trials of the checks
+================================  =========================================================================
+
+The stage stops at the first line that it cannot apply: an unknown line, a
+missing instance, pin or net, a ``cut`` of a pin that is not on the net, a
+``join`` of a pin that is on a net, a spare joined without its ``use`` line, a
+spare in use already, or a used spare with an open input. Only cells named
+``spare_*`` can be taken into use.
+
+After routing, the stage runs what the final stage runs on a routed layout
+except the fill: the supply connection, the placement and grid checks and the
+rule check of the whole layout. It fails if the router's report or that rule
+check lists a violation. It then streams the GDS from the changed DEF and
+compares the instances of the changed DEF with those of the start, record by
+record as text (name, master, status, place and orientation). Any cell that
+moved, came or went fails the stage. The comparison runs last, so that a
+failing trial still leaves a GDS for the sign-off.
+
+===================  ==================================================================
+file                 contents
+===================  ==================================================================
+``eco.odb``          changed database
+``eco.def``          changed layout before extraction, for the sign-off and the GDS
+``eco.gds``          changed layout with the cells' layouts merged in
+``eco.v``            changed netlist
+``eco.sdc``          constraints written from the session
+``eco.spef``         parasitics of the changed layout
+``eco.log``          log of the stage, with the rerouted nets and the timing report
+``eco_drc.rpt``      router's violations, empty when clean
+``final_drc.rpt``    rule check of the whole changed layout, empty when clean
+``placement.log``    result of the instance comparison (``placement.log.failed`` if it
+                     failed)
+===================  ==================================================================
+
+``make eco-signoff`` judges the change with the sign-off's checks ``frozen``,
+``routing``, ``drc``, ``lvs`` and ``slack`` into
+``build/signoff-eco/NAME``. Its configuration, ``signoff/cde_lane.eco.toml``,
+adds to the lane's configuration a ``[frozen]`` table that keeps
+``base_layers``, ``placement``, ``pins`` and ``outline`` against the start's
+DEF, so the lane's whole sign-off runs without it. The run is no sign-off of
+the level, which still needs a whole run on the changed layout. The stage
+starts from another saved layout with ``ECO_START=build/LEVEL/STAGE`` (both
+its ``.odb`` and ``.def``). Only the lane has an ECO configuration for the
+sign-off so far.
+
+A change of function also needs the equivalence of the changed netlist with
+the changed RTL, which ``eco-signoff`` does not check. If detailed routing
+stops on a pin without access point (``DRT-1231``) on a net that the change
+did not touch, the stage takes the wires off the nets named in the message
+and routes once more.
+
 Known limits
 ------------
 
