@@ -71,3 +71,5 @@ Records:
 * ``final_signoff.rst``: the whole sign-off runs of L10 and D10, and those of L3, C4, L9 and D9
   before them.
 * ``checks.rst``: the project's own checks across the hierarchy on the routed levels.
+* ``metal_eco.rst``: trials of the metal-only ECO stage on the lane, a passing inverter pair and a
+  moved-cell trial that the sign-off's ``frozen`` check fails.
