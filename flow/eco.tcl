@@ -55,6 +55,9 @@ foreach line [split [read $file] \n] {
 }
 close $file
 
+# reports of an earlier run removed, so that none can stand in for this one
+file delete -force $results/eco_drc.rpt $results/final_drc.rpt
+
 # incremental routing, which keeps the routes of every untouched net
 global_route -start_incremental
 
