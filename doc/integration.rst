@@ -495,7 +495,7 @@ document.
 
 .. table:: Spare cells of each level (``make targets`` on the placed layouts and ``make vt-share`` on the routed netlists, commit 5cc2ebc)
 
-   ===============  ========  ===========  ===========  =====================  =====================
+   ===============  ========  ===========  ===========  =====================  ============================
    level            clusters  spare cells  logic cells  grid pitch             farthest logic cell from the
                                                                                middle of a cluster
    ===============  ========  ===========  ===========  =====================  ============================
