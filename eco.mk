@@ -16,7 +16,7 @@ $(ECO_DIR)/eco.key: $(ECO_START).odb $(ECO_START).def $(ECO) flow/eco.tcl $(call
 	@$(key)
 
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.key
-	$(call pnr_env,$(LEVEL)) RESULTS=$(ECO_DIR) CORNERS="$(REPAIR_CORNERS)" SHIFT_SDC=constraints/$(LEVEL).shift.sdc \
+	$(call pnr_env,$(LEVEL)) RESULTS=$(ECO_DIR) CORNERS="$(REPAIR_CORNERS)" TEST_SDCS="$(foreach mode,$(TEST_MODES),constraints/$(LEVEL).$(mode).sdc)" \
 	  INPUT=$(ECO_START).odb ECO_LIST=$(ECO) $(PNR) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
 	  || { tail -40 $(ECO_DIR)/eco.log; exit 1; }
 

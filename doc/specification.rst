@@ -208,7 +208,7 @@ delay, within 30 ps at the slow and the fast corner.
 The core clock reaches a lane's pin through the top's mux and spine, about
 370 ps at SS and 225 ps at FF, while the link clock passes only its mux in
 the top, about 38 ps at SS and 20 ps at FF. The difference is made up by a
-chain of 20 SLVT ``BUFx12f`` buffers and the first stage's scan mux on each
+chain of 18 SLVT ``BUFx12f`` buffers and the first stage's scan mux on each
 count bit, which the layout places beside the first stage and keeps from
 repair, and the count register is an LVT flop. A
 chain of strong SLVT buffers scales between the corners nearly as the spine's
@@ -601,7 +601,13 @@ registers equal the mean arrival at the lanes' leaves at SS, so both levels
 form one tree. Insertion must stay under 600 ps from the block pin and skew
 under 100 ps across both levels. The east output registers are budgeted from
 the mean core arrival, because the abutting equalizer shares the balanced
-tree. The spine and the lanes' upper levels use LVT buffers, and the hold
+tree. Because a lane's leaves and the top's registers stay balanced only to
+within the routed spine's spread, the 258 registers of the east outputs
+take their clock from a leaf buffer of their own below their leaves
+(``output_clock_*``), which launches them about 10 ps later at FF than the
+leaves' other registers. The lane branch stands 5 um from the spine's
+centre towards lanes 0 to 3, which balances the routed wires to the two
+halves. The spine and the lanes' upper levels use LVT buffers, and the hold
 repair of every level sees the ``func``, ``shift`` and ``capture`` modes at
 both corners.
 

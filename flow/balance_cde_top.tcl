@@ -77,3 +77,28 @@ for {set round 0} {$round < 12} {incr round} {
   estimate_parasitics -placement
 }
 puts "balance: $added buffers added"
+
+# The registers of the east outputs share leaves that run ahead of the mean arrival over both levels, which
+# is where the outputs' hold budget counts from once the lanes are linked in; their clock pins get a leaf
+# buffer of their own, so that they launch later than the leaf's other registers
+set output_registers {}
+foreach pin [get_fanin -to [get_ports $east_outputs] -startpoints_only -flat] {
+  if {![get_property $pin is_port] && [get_property $pin is_register_clock]} {
+    lappend output_registers $pin
+  }
+}
+if {[llength $output_registers] == 0} { error "balance: no register drives the east outputs" }
+set leaves [dict create]
+foreach pin $output_registers {
+  dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+}
+set delayed 0
+dict for {leaf pins} $leaves {
+  set name output_clock_[incr delayed]
+  set driver [[lindex [lmap term [[[ord::get_db_block] findNet $leaf] getITerms] { if {[$term isOutputSignal]} { set term } else continue }] 0] getInst]
+  lassign [$driver getLocation] x y
+  insert_buffer -buffer_cell $output_clock_buffer -load_pins $pins -buffer_name $name -net_name ${name}_net \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set_dont_touch [get_cells ${name}*]
+}
+puts "balance: [llength $output_registers] registers of the east outputs on $delayed delayed leaves"

@@ -69,7 +69,7 @@ set link_branch_buffer BUFx12f_ASAP7_75t_L
 # come as close (1.64 for a chain of BUFx12f against 1.94 for BUFx4 in LVT)
 set count_delay_cell BUFx12f_ASAP7_75t_SL
 # the first stage's scan mux takes the place of one buffer
-set count_delay_length 20
+set count_delay_length 18
 
 # routing and fill
 # 0.2 left one edge near the south side a track over once repair saw the capture mode beside the reset flops' scan muxes

@@ -76,8 +76,11 @@ set spine_trunk_step 55.0
 set spine_trunk_buffer BUFx16f_ASAP7_75t_L
 set spine_buffer BUFx16f_ASAP7_75t_L
 set spine_pair_buffer BUFx12f_ASAP7_75t_L
+set spine_branch_shift 5.0
 set balance_buffer BUFx4_ASAP7_75t_L
 set balance_step 25
+set east_outputs {outx_* outy_*}
+set output_clock_buffer BUFx4_ASAP7_75t_L
 
 # routing and fill; hold is repaired on the routed wires alone, since the crowded global routes beside the
 # banks misjudge it

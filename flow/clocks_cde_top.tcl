@@ -83,7 +83,11 @@ set register_net [spine_buffer core_registers $spine_buffer [expr {$spine_x + [o
 foreach term $register_terms {
   $term connect $register_net
 }
-set lane_net [spine_buffer core_lanes $spine_buffer $spine_x $root_y $root_net]
+# The lane branch stands nearer the upper half: routed, the wire to the upper half's buffer ran about 14 ps
+# slower at SS than the one to the lower half, which left lanes 0 to 3 late against lanes 4 to 7
+set upper_y [mean [lmap lane {0 1 2 3} { lindex $pin_y $lane }]]
+set branch_y [expr {$root_y + ($upper_y > $root_y ? 1 : -1) * [ord::microns_to_dbu $spine_branch_shift]}]
+set lane_net [spine_buffer core_lanes $spine_buffer $spine_x $branch_y $root_net]
 
 # two levels of halves, then a buffer between each pair of lanes
 set level_2 {}

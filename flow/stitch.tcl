@@ -57,6 +57,16 @@ dict for {chain flops} $members {
   if {$last ne "" && $last != [llength $order] - 1} {
     set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
   }
+
+  # nor start on a first stage behind a scan mux, which takes the chain on D, where the first stages' delay
+  # bound of the test modes would then fall on the path from the scan_in port
+  set muxed [lmap inst $order {
+    expr {[regexp {\.stage\[0\]} [string map {\\ ""} [$inst getName]]] && [$block findInst [$inst getName]_scan_mux] ne "NULL"}
+  }]
+  set first [lsearch $muxed 0]
+  if {$first > 0} {
+    set order [concat [list [lindex $order $first]] [lreplace $order $first $first]]
+  }
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
   foreach inst $order {
     set input [dict get $inputs $inst]
