@@ -133,21 +133,21 @@ file of functional domains, and on a session that ends with an error.
 Results
 ~~~~~~~
 
-On the routed layouts with every flop on a chain, repaired in all three
-modes, every endpoint inside one clock has its reason. The worst hold slack
+On the routed layouts L11 and D11, with every flop on a chain and repaired
+in all three modes, every endpoint inside one clock has its reason. The worst hold slack
 that the exceptions hide is at the fast corner with the routed extraction.
 
 =========  =======  =============================================  =============
 level      mode     endpoints inside one clock                     worst hidden
                                                                    hold slack
 =========  =======  =============================================  =============
-cde_lane   func     4 reset release                                -76.8 ps
+cde_lane   func     4 reset release                                -73.3 ps
 cde_lane   shift    none, no hold false path                       none
-cde_top    func     4 reset release, 1 after reset                 -281.4 ps
-cde_top    shift    278 scan input                                 -162.7 ps
-cde_lane   capture  5 other domain, all from ``lnk_clk`` into      +182.4 ps
+cde_top    func     4 reset release, 1 after reset                 -214.0 ps
+cde_top    shift    278 scan input                                 -171.4 ps
+cde_lane   capture  5 other domain, all from ``lnk_clk`` into      +178.0 ps
                     ``core_clk``
-cde_top    capture  300 other domain: 271 from ``hclk`` into       -174.1 ps
+cde_top    capture  300 other domain: 271 from ``hclk`` into       -171.4 ps
                     ``core_clk``, 29 from ``core_clk`` into
                     ``hclk``
 =========  =======  =============================================  =============

@@ -493,16 +493,16 @@ Each spare is fixed in place and its outputs are open. The spares are on no
 scan chain and are left out of the scan and cell-count figures of this
 document.
 
-.. table:: Spare cells of each level (``make targets`` on the placed layouts and ``make vt-share`` on the routed netlists, commit 5cc2ebc)
+.. table:: Spare cells of each level (``make targets`` on the placed layouts and ``make vt-share`` on the routed netlists, runs L11 and D11)
 
    ===============  ========  ===========  ===========  =====================  ============================
    level            clusters  spare cells  logic cells  grid pitch             farthest logic cell from the
                                                                                middle of a cluster
    ===============  ========  ===========  ===========  =====================  ============================
-   ``cde_lane``     33        396          27,471       15.96 x 14.76 um       14.5 um (limit 30 um)
-   ``cde_top``      15        180          12,562       27.0 x 90.4 um in the  47.1 um (limit 50 um)
+   ``cde_lane``     33        396          26,871       15.96 x 14.76 um       14.5 um (limit 30 um)
+   ``cde_top``      15        180          13,034       27.0 x 90.4 um in the  47.0 um (limit 50 um)
                                                         east column
-   whole block      279       3,348        232,330
+   whole block      279       3,348        228,002
    ===============  ========  ===========  ===========  =====================  ============================
 
 The top's west column stands 4.1 um from the die edge, beside the port
@@ -522,7 +522,7 @@ routed netlist, and need no entry for them.
 A metal-only change disconnects the spare inputs that it needs from their
 tie cell and wires them and the outputs into the logic. The base layers, the
 places of all cells and the remaining spares stay as they are.
-=======
+
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 

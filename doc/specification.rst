@@ -46,14 +46,6 @@ twiddle factor                         10-bit I and 10-bit Q, scale 1/256
 Clocks, resets and modes
 ------------------------
 
-clock          period    uncertainty  domain
-=============  ========  ===========  =================================================
-``core_clk``   1.000 ns  30 / 10 ps   datapath, sequencer, coefficient banks, merge
-``lnkN_clk``   2.500 ns  75 / 10 ps   link capture and input bank writes of lane N
-``hclk``       2.000 ns  60 / 10 ps   AHB-Lite port and registers
-``scan_clk``   10.0 ns   300 / 10 ps  every domain in the ``shift`` mode
-=============  ========  ===========  =================================================
-=======
 =============  ========  ===========  =====================================================
 clock          period    uncertainty  domain
 =============  ========  ===========  =====================================================
@@ -132,6 +124,14 @@ A test pattern is shifted in with ``scan_en`` at 1, captured by one pulse of
 ``scan_clk`` with ``scan_en`` at 0, and shifted out while the next pattern is
 shifted in. The reset ports are held inactive and still around the capture
 pulse, so a capture neither asserts nor releases a reset.
+
+The registers that drive the coefficient banks' write enables are on the
+chains too, so the layout holds each bank's write enable off while
+``scan_en`` is 1 (an ``AND2`` with the inverted ``scan_en`` ahead of
+``we_in``), and a shift leaves the tables as they were. A capture pulse can
+still write a bank word from the shifted state, so the coefficient tables must
+be written again after a scan test that captures. The lanes' working banks
+are not protected, since their contents never outlive a block.
 
 The capture pulse reaches every functional domain at once, through the
 clock muxes, and the domains' trees meet ``scan_clk`` at different points. A

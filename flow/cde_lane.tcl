@@ -35,6 +35,9 @@ set scan_chains {core_clk 0 lnk_clk 1}
 set scan_band 5.4
 # inverter of scan_en for the muxes ahead of the flops with a reset
 set scan_enable_inverter INVx2_ASAP7_75t_R
+# banks whose write enable a shift must not reach, and the gate that holds it off
+set shift_write_inhibit {}
+set shift_inhibit_cell AND2x2_ASAP7_75t_R
 # buffer of an input port that reaches one of those muxes
 set scan_port_buffer BUFx3_ASAP7_75t_R
 # buffer of each reset port ahead of its rebuilt bypass mux

@@ -43,6 +43,9 @@ set scan_chains {core_clk 16 hclk 17}
 set scan_band 5.4
 # inverter of scan_en for the muxes ahead of the flops with a reset
 set scan_enable_inverter INVx2_ASAP7_75t_R
+# banks whose write enable a shift must not reach, and the gate that holds it off
+set shift_write_inhibit {fakeram7_64x256 we_in}
+set shift_inhibit_cell AND2x2_ASAP7_75t_R
 # buffer of an input port that reaches one of those muxes
 set scan_port_buffer BUFx3_ASAP7_75t_R
 # buffer of each reset port ahead of its rebuilt bypass mux
@@ -76,11 +79,11 @@ set spine_trunk_step 55.0
 set spine_trunk_buffer BUFx16f_ASAP7_75t_L
 set spine_buffer BUFx16f_ASAP7_75t_L
 set spine_pair_buffer BUFx12f_ASAP7_75t_L
-set spine_branch_shift 5.0
+set spine_branch_shift 5.5
 set balance_buffer BUFx4_ASAP7_75t_L
 set balance_step 25
 set east_outputs {outx_* outy_*}
-set output_clock_buffer BUFx4_ASAP7_75t_L
+set output_clock_buffer BUFx6f_ASAP7_75t_L
 
 # routing and fill; hold is repaired on the routed wires alone, since the crowded global routes beside the
 # banks misjudge it

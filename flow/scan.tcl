@@ -82,6 +82,25 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $muxed flops with a reset behind a scan mux"
 
+# The registers that drive a bank's write enable now shift with the chains, so the enable is held off while
+# scan_en is high: a shift leaves the banks' contents as they were
+set inhibited 0
+foreach inst [$block getInsts] {
+  if {![dict exists $shift_write_inhibit [[$inst getMaster] getName]]} continue
+  set pin [dict get $shift_write_inhibit [[$inst getMaster] getName]]
+  set enable [$inst findITerm $pin]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $shift_inhibit_cell] [$inst getName]_${pin}_shift_inhibit]
+  set gated [odb::dbNet_create $block [$inst getName]_${pin}_gated]
+  [$gate findITerm A] connect [$enable getNet]
+  [$gate findITerm B] connect $scan_enable_low
+  $enable disconnect
+  $enable connect $gated
+  [$gate findITerm Y] connect $gated
+  $gate setDoNotTouch 1
+  incr inhibited
+}
+puts "scan: $inhibited bank write enables held off in shift"
+
 # cells that the level places by hand, once the muxes stand in their final form
 if {[file exists flow/fixed_$level.tcl]} {
   source flow/fixed_$level.tcl

@@ -8,6 +8,31 @@ that must fail the sign-off's ``frozen`` check. Both are trials of the stage
 and of its checks, not a release, and neither changed layout replaces the
 lane's own.
 
+On the lane of release 1.2
+--------------------------
+
+Both change lists were run again on the routed lane L11 (the release 1.2
+lane, with every flop on a chain), starting from its ``9_final`` layout.
+The inverter pair took 36 s, rerouted the same four nets with no router
+violation and left all 51,397 instances in place. Its sign-off run passed
+the five checks, with ``frozen`` keeping ``base_layers``, ``placement``,
+``pins`` and ``outline`` and a setup and hold slack equal to the lane's own
+(+81.2 ps, +11.2 ps)::
+
+    PASS  frozen       4 of 4 items passed, 103 s
+    PASS  lvs          7 of 7 items passed, 121 s
+    PASS  slack        72 of 72 items passed, 136 s
+    PASS  routing      5 of 5 items passed, 159 s
+    PASS  drc          3 of 3 items passed, 286 s
+
+The moved-cell trial failed the stage's own comparison and the sign-off's
+``frozen`` check again, and passed the other four::
+
+    FAIL  frozen       3 of 4 items passed, 117 s
+            fail placement: 2 changes: spare_13_inv0 (was 73.116 22.95 MX, is 73.332 22.95 MX), spare_13_inv1 (was 73.332 22.95 MX, is 73.116 22.95 MX)
+
+The sections below give the first trials, on the lane of commit 78802bd.
+
 Inverter pair
 -------------
 

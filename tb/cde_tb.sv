@@ -1725,11 +1725,13 @@ module cde_tb;
     end
 
     // the AHB port answers on the scan clock alone; the chains have shifted every scan register, so the
-    // resets, which test_mode passes straight through, set the state again before the reads
-    scan_en = 1'b0;
-    @(negedge scan_clk);
+    // resets, which test_mode passes straight through, set the state again before the reads. They are
+    // asserted before scan_en falls, since a scan clock edge with scan_en low is a capture, which may write
+    // a coefficient bank from the shifted state.
     core_rst_n = 1'b0;
     hresetn = 1'b0;
+    @(negedge scan_clk);
+    scan_en = 1'b0;
     repeat (4) @(negedge scan_clk);
     core_rst_n = 1'b1;
     hresetn = 1'b1;
