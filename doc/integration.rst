@@ -500,9 +500,9 @@ document.
                                                                                middle of a cluster
    ===============  ========  ===========  ===========  =====================  ============================
    ``cde_lane``     33        396          26,871       15.96 x 14.76 um       14.5 um (limit 30 um)
-   ``cde_top``      15        180          13,034       27.0 x 90.4 um in the  47.0 um (limit 50 um)
+   ``cde_top``      15        180          13,269       27.0 x 90.4 um in the  46.9 um (limit 50 um)
                                                         east column
-   whole block      279       3,348        228,002
+   whole block      279       3,348        228,237
    ===============  ========  ===========  ===========  =====================  ============================
 
 The top's west column stands 4.1 um from the die edge, beside the port

@@ -36,6 +36,8 @@ top    D8        final       +0.7      0        +5.2     13        0      flat p
 top    D9        sign-off    see csv   0        see csv  13        0      11,781 cells, 65 %
 lane   L10       sign-off    see csv   0        see csv  0         0      26,766 cells, 65 %
 top    D10       sign-off    see csv   0        see csv  0         0      11,396 cells, 65 %
+lane   L11       sign-off    see csv   0        see csv  0         0      26,871 cells, 65 %
+top    D11       sign-off    see csv   0        see csv  0         0      13,269 cells, 65 %
 =====  ========  ==========  ========  =======  =======  ========  =====  ==========================
 
 L1 is the first whole lane run and L2 the one after the fixes of ``lane_route.rst``; A to C2 are in
@@ -53,7 +55,9 @@ adjusted capacity at the global route before detailed routing (the router report
 of them from D3 on); the lane's rows give it only from L9, whose 16 are the repair rounds' count. A
 dash marks a figure that was not kept. L10 and D10 bring every global route of both levels within
 capacity, the repair rounds' included, and are the layouts of the whole sign-off runs in
-``final_signoff.rst``; their sign-off figures are in ``signoff.csv``, and L9 and D9 passed theirs too.
+``final_signoff.rst``; L9 and D9 passed theirs too. L11 and D11 are the layouts of release 1.2, with
+every flop on a chain, the ``capture`` mode in repair and the spare clusters (``closure.rst``, section
+Scan muxes, capture mode and spares); their sign-off figures are in ``signoff.csv``.
 
 Records:
 
@@ -67,9 +71,9 @@ Records:
   block count's matched delay, hold and congestion.
 * ``latency_phases.rst``: the gate-level latency of every block across forwarded-clock phases.
 * ``link_clocks.rst``: each lane's forwarded clock at SS and FF.
-* ``cde_top_congestion.png``: the top's gcells over the adjusted capacity in run D10 (none).
-* ``final_signoff.rst``: the whole sign-off runs of L10 and D10, and those of L3, C4, L9 and D9
-  before them.
+* ``cde_top_congestion.png``: the top's gcells over the adjusted capacity in run D11 (none).
+* ``final_signoff.rst``: the whole sign-off runs of L11 and D11, and those of L3, C4, L9, D9, L10 and
+  D10 before them.
 * ``checks.rst``: the project's own checks across the hierarchy on the routed levels.
 * ``scan_muxes.rst``: the flops with a reset put on the scan chains behind a mux, and what that moved.
 * ``metal_eco.rst``: trials of the metal-only ECO stage on the lane, a passing inverter pair and a

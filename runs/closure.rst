@@ -171,19 +171,97 @@ still passes, with less hold at the east outputs than D9 (+1.1 ps at FF in
 ``func``) and 54 ps of skew, since a coefficient bank's clock pin is now the
 earliest sink.
 
+Scan muxes, capture mode and spares
+-----------------------------------
+
+Runs L11 and D11 are the layouts of release 1.2: every flop with a reset sits
+behind an ``AO22`` scan mux on its domain's chain, hold repair sees the
+``capture`` mode beside ``func`` and ``shift``, and both levels carry fixed
+spare clusters. Built as they came from those changes, the levels passed their
+own timing, but flat timing missed three ways::
+
+  flat: slow lane 4 decision offset -68.9 to -59.3 ps (limit +-30)
+  flat: fast func setup wns 112.9 ps tns 0.0 ps, hold wns -4.0 ps tns -265.0 ps
+  flat: slow miss: shift: setup slack -1836.9 ps
+
+* The scan mux on each count bit's first stage added its own delay to the
+  matched path, and lanes 4 to 7 received the core clock 15 to 17 ps before
+  lanes 0 to 3 at both corners. Arrivals along the spine in flat timing showed
+  the cause: the routed wire from the lane branch to the upper half's buffer
+  took 31 ps at SS and the one to the lower half 17 ps, over the same length.
+  The lane branch now stands 5.5 um towards the upper half
+  (``spine_branch_shift``), and the count chain has 18 buffers (20 before).
+* The east output registers launch from leaves that run ahead of the mean
+  arrival over both levels, from which flat timing takes the outputs' hold
+  budget. The top's own session takes the budget from the register nearest the
+  top's own mean, which hangs on the same leaf as the output registers, so
+  clock reconvergence pessimism removal credits it with the leaf's early
+  arrival and the top's repair saw over 30 ps of hold where flat timing saw
+  -4.0 ps. The lanes' leaves also arrive later on the routed spine than the
+  tree stage estimates on placement wires (the routed extraction put lane
+  2's pin 28 ps later at SS on D10), so the gap that the tree stage balances
+  reopens after routing. The 258 output registers now take their clock from
+  leaf buffers of their own (``output_clock_*``, eleven LVT ``BUFx6f``), so
+  that they launch later than the rest of their leaves. A trial that balanced
+  the register tap again on the routed wires reached +12.7 ps as well, but its
+  repair added about 1,650 hold buffers on the paths from the lanes into the
+  merge and left one gcell edge over capacity, so it was not kept.
+* One chain order put a first synchronizer stage behind a scan mux at the
+  head of the top's ``hclk`` chain, where the test modes' 1000 ps bound on
+  first stages fell on the path from ``scan_in[17]``. The stitch now keeps such
+  a stage off a chain's head, as it already kept it off a chain's end.
+
+The first whole sign-off run of D11 then failed two checks. Its gate-level
+``shift`` test read wrong coefficients after shift mode in every lane, since
+the registers that drive the coefficient banks' write enables now shift with
+the chains and wrote the shifted data into the tables; the scan stage now
+holds each bank's ``we_in`` off while ``scan_en`` is 1. The ``clocks`` check
+found 68.7 ps of clock slew at TT (limit 60) on the east output registers
+behind ``BUFx4`` leaf buffers, now ``BUFx6f``.
+
+Every change to the top moves the routes of the spine's two halves by 10 to
+30 ps, so the lane branch's place was chosen from top builds side by side,
+each judged by flat timing. The decision offset is the figure that decides,
+and its margin in D11 is small at SS (0.3 ps in lane 0). The first three
+builds below had 17 buffers in the count chain and the others 18. Two more
+with 19 buffers, built before the stitch kept muxed first stages off a
+chain's head, failed that bound, and one of them also missed the offset by
+0.1 ps at SS::
+
+  branch   leaf buffer  result
+  16 um    BUFx4        lanes 4 to 7 late: offset up to +32.5 ps at SS, +50.2 at FF
+  9 um     BUFx4        offset up to +50.4 ps at FF
+  7 um     BUFx4        offset up to +64.2 ps at FF, core insertion 603.4 ps
+  5 um     BUFx4        passes (the first D11), clock slew 68.7 ps at TT
+  5 um     BUFx8        global route over capacity on 35 edges
+  4.5 um   BUFx8        hold -15.8 ps at FF, offset up to +49.4 ps
+  4.75 um  BUFx8        offset -33.3 ps at SS
+  5.25 um  BUFx8        offset up to +33.6 ps at FF
+  5 um     BUFx6f       hold -2.1 ps at FF in shift
+  5 um     BUFx12f      hold -9.8 ps at FF, offset up to +43.7 ps
+  5.5 um   BUFx6f       passes (D11): offset -29.7 to +24.8 ps
+
+The top grew by 1,873 cells against D10, nearly all hold buffers: the
+repair rounds took a different course with three modes loaded, although the
+``capture`` mode alone, timed on the two-mode layouts, showed no hold
+violation (+11.8 ps in the lane, +9.4 ps in the top at FF).
+
 Summary
 -------
 
-=================================  ==============  ==============  ==============  ==========
-figure (flat timing)               C4 (W = 10)     D9 (W = 9)      D10 (W = 9)     limit
-=================================  ==============  ==============  ==============  ==========
-func setup WNS, SS                 +68.1 ps        +50.6 ps        +64.6 ps        0
-func hold WNS, FF                  -17.1 ps        +4.5 ps         +1.1 ps         0
-shift hold WNS, FF                 +4.9 ps         +7.7 ps         +3.9 ps         0
-core insertion, SS                 551 ps          559 ps          561 ps          600 ps
-core skew, both levels             79 ps           43 ps           56 ps           100 ps
-lnk capture insertion, SS          190 to 221 ps   149 ps          149 ps          200 ps
-decision offset, SS and FF         +162 to +302    -20 to +13      -20 to +18      +-30 ps
-placed cells                       241,194         225,157         225,524         226,000
-global route overflow (edges)      168             2, later 13     0               0
-=================================  ==============  ==============  ==============  ==========
+=================================  ==============  ==============  ==============  ==============  ==========
+figure (flat timing)               C4 (W = 10)     D9 (W = 9)      D10 (W = 9)     D11 (W = 9)     limit
+=================================  ==============  ==============  ==============  ==============  ==========
+func setup WNS, SS                 +68.1 ps        +50.6 ps        +64.6 ps        +37.2 ps        0
+func hold WNS, FF                  -17.1 ps        +4.5 ps         +1.1 ps         +7.3 ps         0
+shift hold WNS, FF                 +4.9 ps         +7.7 ps         +3.9 ps         +2.9 ps         0
+capture hold WNS, FF               --              --              --              +2.9 ps         0
+east output hold, FF, func         -17.1 ps        +4.5 ps         +1.1 ps         +7.3 ps         +5 ps
+east output hold, FF, test modes   --              +7.7 ps         +3.9 ps         +10.5 ps        +5 ps
+core insertion, SS                 551 ps          559 ps          561 ps          568 ps          600 ps
+core skew, both levels             79 ps           43 ps           56 ps           70 ps           100 ps
+lnk capture insertion, SS          190 to 221 ps   149 ps          149 ps          144 ps          200 ps
+decision offset, SS and FF         +162 to +302    -20 to +13      -20 to +18      -30 to +25      +-30 ps
+placed cells                       241,194         225,157         225,524         228,237         226,000
+global route overflow (edges)      168             2, later 13     0               0               0
+=================================  ==============  ==============  ==============  ==============  ==========

@@ -1,42 +1,44 @@
 Final sign-off of both levels
 =============================
 
-Lane run L10 and top run D10 are the W = 9 layouts of ``closure.rst``, with
-every global route within capacity. Each whole sign-off run (``signoff run
-signoff/NAME.toml --record``) gave SIGNOFF PASS at the first attempt, the lane
-first and the top on the lane's views. L9 and D9 before them passed the same
-way, after the two fixes below.
+Lane run L11 and top run D11 are the layouts of release 1.2 (``closure.rst``,
+section Scan muxes, capture mode and spares): every flop on a chain, the
+``capture`` mode timed beside ``func`` and ``shift``, and spare clusters at
+both levels. The whole sign-off run of L11 (``signoff run
+signoff/cde_lane.toml --record``) gave SIGNOFF PASS at its first attempt.
 
-The first whole run of L9 failed one check:
+The first whole run of D11 failed two checks, ``gatesim`` (its ``shift`` test
+read wrong coefficients after shift mode, since a shift now wrote the
+coefficient banks) and ``clocks`` (68.7 ps of clock slew at TT on the east
+output registers). Both were mended in the layout (``closure.rst``). The
+second run passed 28 checks and failed one::
 
-::
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail cde_lane: no run of its own has judged this GDS; see 'signoff help levels'
 
-  ERROR ir           1 of 2 items passed, 532 s
-          error drop/VDD: power.sources: ['M6', 177.588, 1.977] lies on no wire of VDD
+The routed lane had been copied into the working build folder from the
+side-by-side build of the top, which had streamed its GDS again. The layout
+was byte for byte the same (DEF, netlist, parasitics and views), but the GDS
+carries the date of its writing, so the lane's run had judged another file.
+The release 1.2 runs from a fresh clone (``release-1.2.rst``) ran both levels
+whole, the lane first, on one GDS. The figures below are those of L11 and of
+the second D11 run, which ``--record`` wrote to ``signoff.csv``.
 
-The lane's supply points, where the top's M7 straps cross the lane's M6
-straps, had been typed into its configuration for the W = 10 outline, and the
-narrower lane ends before the last column of them. They are now written from
-the routed layouts by ``flow/power_sources.py`` (``make power-sources``), and
-the next run passed. The first whole run of the top failed two checks: the
-constraint check refused a minimum output delay of 10 ps (the extra hold moved
-into the layout's sessions, ``closure.rst``), and the bench's ``shift`` run at
-gate level read READY and CONTROL after shifting the chains, whose contents
-then depended on the stitching order. The bench now releases the resets on
-the scan clock before those reads, which sets them as the specification
-defines. The next run passed.
+Lane run L10 and top run D10 before them were the W = 9 layouts with every
+global route within capacity, and each gave SIGNOFF PASS at the first
+attempt, as did L9 and D9 after the two fixes below.
 
-=================================  =============  =============  =============  =============  =============  =============
-figure (sign-off)                  lane L3        lane L9        lane L10       top C4         top D9         top D10
-=================================  =============  =============  =============  =============  =============  =============
-setup slack, worst mode, corner    +68 ps         +116 ps        +122 ps        +141 ps        +120 ps        +124 ps
-hold slack, worst mode, corner     +12 ps         +11 ps         +11.6 ps       +10 ps         +12 ps         +12.3 ps
-static drop VDD / VSS              0.69 / 0.76 %  0.76 / 0.77 %  0.76 / 0.77 %  1.12 / 0.89 %  0.85 / 0.99 %  0.84 / 1.00 %
-die area                           8,622 um2      8,250 um2      8,250 um2      109,207 um2    110,846 um2    110,846 um2
-synthesized cells                  22,672         21,095         21,095         5,666          5,666          5,667
-mutants caught, all / control      29/30, 20/20   29/30, 20/20   29/30, 20/20   27/30, 19/20   27/30, 20/20   27/30, 20/20
-verdict                            PASS           PASS           PASS           PASS           PASS           PASS
-=================================  =============  =============  =============  =============  =============  =============
+=================================  =============  =============  =============  =============  =============  =============  =============  =============
+figure (sign-off)                  lane L3        lane L9        lane L10       top C4         top D9         top D10        lane L11       top D11
+=================================  =============  =============  =============  =============  =============  =============  =============  =============
+setup slack, worst mode, corner    +68 ps         +116 ps        +122 ps        +141 ps        +120 ps        +124 ps        +81 ps         +37.5 ps
+hold slack, worst mode, corner     +12 ps         +11 ps         +11.6 ps       +10 ps         +12 ps         +12.3 ps       +11.2 ps       +12.0 ps
+static drop VDD / VSS              0.69 / 0.76 %  0.76 / 0.77 %  0.76 / 0.77 %  1.12 / 0.89 %  0.85 / 0.99 %  0.84 / 1.00 %  0.76 / 0.77 %  0.72 / 0.95 %
+die area                           8,622 um2      8,250 um2      8,250 um2      109,207 um2    110,846 um2    110,846 um2    8,250 um2      110,846 um2
+synthesized cells                  22,672         21,095         21,095         5,666          5,666          5,667          21,095         5,667
+mutants caught, all / control      29/30, 20/20   29/30, 20/20   29/30, 20/20   27/30, 19/20   27/30, 20/20   27/30, 20/20   29/30, 20/20   27/30, 20/20
+verdict                            PASS           PASS           PASS           PASS           PASS           PASS           PASS           FAIL: levels
+=================================  =============  =============  =============  =============  =============  =============  =============  =============
 
 Excerpt of the top's run D10::
 

@@ -10,22 +10,22 @@ The top column is the insertion up to the lane's clock pin, and skew is the spre
 ====  ======  ========  ==============  =========  ================  ===================  =============================  ==============================  ======
 lane  corner  top (ps)  insertion (ps)  skew (ps)  domain skew (ps)  fall less rise (ps)  rising edge setup / hold (ps)  falling edge setup / hold (ps)  result
 ====  ======  ========  ==============  =========  ================  ===================  =============================  ==============================  ======
-0     slow    37.4      149.1           16.4       16.4              +2.9 to +4.5         334.9 / 183.0                  331.8 / 175.4                   met
-1     slow    37.1      148.5           16.5       16.5              +2.9 to +4.6         334.4 / 183.5                  331.3 / 175.8                   met
-2     slow    37.4      148.7           16.4       16.4              +2.9 to +4.5         334.5 / 177.2                  331.4 / 172.7                   met
-3     slow    37.2      148.9           16.4       16.4              +2.9 to +4.6         334.8 / 181.6                  331.7 / 175.5                   met
-4     slow    37.4      149.1           16.4       16.4              +2.9 to +4.5         334.9 / 181.6                  331.8 / 175.4                   met
-5     slow    37.2      148.5           16.5       16.5              +2.9 to +4.6         334.4 / 181.9                  331.3 / 175.8                   met
-6     slow    37.6      149.0           16.4       16.4              +2.9 to +4.5         334.9 / 181.4                  331.7 / 175.4                   met
-7     slow    37.2      148.8           16.4       16.4              +2.9 to +4.6         334.8 / 181.6                  331.7 / 175.5                   met
-0     fast    19.4      84.8            9.2        9.2               -0.9 to +1.0         324.7 / 228.2                  323.7 / 227.2                   met
-1     fast    19.3      84.4            9.2        9.2               -0.9 to +1.0         324.2 / 228.5                  323.3 / 227.5                   met
-2     fast    19.4      84.5            9.2        9.2               -0.9 to +1.0         324.3 / 226.6                  323.4 / 225.6                   met
-3     fast    19.3      84.7            9.2        9.2               -0.9 to +1.0         324.6 / 227.8                  323.6 / 226.8                   met
-4     fast    19.4      84.8            9.2        9.2               -0.9 to +1.0         324.7 / 227.8                  323.7 / 226.8                   met
-5     fast    19.3      84.5            9.2        9.2               -0.9 to +1.0         324.2 / 228.0                  323.3 / 227.0                   met
-6     fast    19.5      84.7            9.2        9.2               -0.9 to +1.0         324.5 / 227.8                  323.5 / 226.8                   met
-7     fast    19.3      84.7            9.2        9.2               -0.9 to +1.0         324.6 / 227.8                  323.6 / 226.8                   met
+0     slow    36.9      144.1           18.0       18.6              +3.4 to +5.1         307.0 / 199.1                  309.6 / 176.3                   met
+1     slow    36.6      143.6           18.1       18.6              +3.5 to +5.2         306.4 / 195.2                  309.1 / 173.0                   met
+2     slow    36.9      143.8           18.1       18.6              +3.5 to +5.1         306.6 / 195.1                  309.2 / 173.0                   met
+3     slow    36.7      143.9           18.1       18.6              +3.5 to +5.1         306.7 / 206.2                  309.3 / 182.2                   met
+4     slow    36.9      144.1           18.1       18.6              +3.5 to +5.1         306.9 / 205.7                  309.5 / 181.7                   met
+5     slow    36.7      143.6           18.1       18.6              +3.5 to +5.2         237.9 / 255.1                  240.5 / 226.0                   met
+6     slow    37.0      143.9           18.0       18.6              +3.4 to +5.1         237.2 / 254.2                  239.8 / 225.0                   met
+7     slow    37.0      144.2           18.0       18.6              +3.4 to +5.1         237.5 / 254.6                  240.1 / 225.6                   met
+0     fast    19.2      81.6            9.6        9.8               -1.0 to +1.0         313.4 / 237.5                  313.9 / 231.7                   met
+1     fast    19.1      81.2            9.6        9.8               -1.0 to +1.0         313.1 / 236.6                  313.5 / 231.0                   met
+2     fast    19.2      81.3            9.6        9.8               -1.0 to +1.0         313.2 / 236.6                  313.6 / 230.8                   met
+3     fast    19.1      81.5            9.6        9.8               -1.0 to +1.0         313.3 / 239.6                  313.7 / 233.6                   met
+4     fast    19.2      81.6            9.6        9.8               -1.0 to +1.0         313.4 / 239.4                  313.8 / 233.4                   met
+5     fast    19.2      81.3            9.6        9.8               -1.0 to +1.0         273.5 / 266.2                  273.9 / 259.5                   met
+6     fast    19.3      81.4            9.6        9.8               -1.0 to +1.0         273.2 / 265.9                  273.6 / 259.4                   met
+7     fast    19.3      81.6            9.6        9.8               -1.0 to +1.0         273.4 / 266.1                  273.8 / 259.5                   met
 ====  ======  ========  ==============  =========  ================  ===================  =============================  ==============================  ======
 
 Result

@@ -63,4 +63,5 @@ on purpose, so the lanes' leaves arrive later and unevenly: five lanes miss
 the decision offset at SS by up to 6.2 ps, the core insertion misses its limit
 by 1.9 ps, and the top's east outputs miss hold at FF by up to 7.2 ps, where
 L10 and D10 left 1.1 ps. These are not mended here. The whole sign-off was not
-run on these levels.
+run on these levels. Runs L11 and D11 mend all three (``closure.rst``, section
+Scan muxes, capture mode and spares).
