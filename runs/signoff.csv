@@ -26,7 +26,7 @@ cde_top,exceptions,19
 cde_top,hold_slack_ns,0.012021
 cde_top,max_delays_ns,3
 cde_top,period_ns,1
-cde_top,power_mw,25.972
+cde_top,power_mw,521.78
 cde_top,setup_slack_ns,0.03751
 cde_top,synth_cells,5667
 cde_top,timed_endpoints,23679
