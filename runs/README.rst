@@ -65,8 +65,8 @@ Records:
 * ``top_route.rst``: the congestion beside the coefficient banks and the last hold repair of the top.
 * ``ir.rst``: the static drop of both levels, their power grids and the bump map.
 * ``sizing.rst``: the cell counts that set W = 9, synthesized and placed.
-* ``release-1.0.rst``, ``release-1.1.rst``: the release runs from a fresh clone (L9 and D9, then L10
-  and D10), their verdicts and hand-off views.
+* ``release-1.0.rst``, ``release-1.1.rst``, ``release-1.2.rst``: the release runs from a fresh clone
+  (L9 and D9, L10 and D10, then L11 and D11), their verdicts and hand-off views.
 * ``closure.rst``: flat timing across the hierarchy at W = 9: forwarded clocks, the core spine, the
   block count's matched delay, hold and congestion.
 * ``latency_phases.rst``: the gate-level latency of every block across forwarded-clock phases.

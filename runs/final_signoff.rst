@@ -38,6 +38,7 @@ die area                           8,622 um2      8,250 um2      8,250 um2      
 synthesized cells                  22,672         21,095         21,095         5,666          5,666          5,667          21,095         5,667
 mutants caught, all / control      29/30, 20/20   29/30, 20/20   29/30, 20/20   27/30, 19/20   27/30, 20/20   27/30, 20/20   29/30, 20/20   27/30, 20/20
 verdict                            PASS           PASS           PASS           PASS           PASS           PASS           PASS           FAIL: levels
+release 1.2, --release                                                                                                       PASS           PASS
 =================================  =============  =============  =============  =============  =============  =============  =============  =============
 
 Excerpt of the top's run D10::
