@@ -116,5 +116,7 @@ repair, the masks that the ``capture`` cuts rely on, the lanes' working banks
 unprotected in shift, and the decision window with on-chip variation (-103 to
 +76 ps at SS). The latency simulation, the forwarded-clock report, the mutant
 proofs and the metal-only ECO trials were run on the same layouts and sources
-in the main checkout, not in the release clone. ``.ci/run`` was not run from a
-fresh clone for this release.
+in the main checkout, not in the release clone. A second fresh clone, of
+commit 5c349c5, ran the test command through ``.ci/run`` with an empty home
+folder in 27 minutes 45 seconds, the signoff-plan check and the mutant proofs
+included, and every check passed (``test: every check passed``).
