@@ -92,6 +92,9 @@ TREE_STAGES    := 6_tree 7_repair 8_route 9_final
 TEST_MODES       := shift capture
 TEST_MODE_STAGES := 7_repair 8_route 9_final
 
+# the top routes its core clock spine ahead of the signal nets
+SPINE_SCRIPT_cde_top := flow/spine_route.tcl
+
 # layout stages, each saved as .odb and .def: level, stage, stage before, its input, scripts
 define stage
 $(BUILD)/$(1)/$(2).key: $(BUILD)/$(1)/$(3).key $(5) $(call level_inputs,$(1))
@@ -110,8 +113,8 @@ $(foreach level,$(LEVELS),\
   $(eval $(call stage,$(level),5_placed,4_global,4_global.odb,flow/detail.tcl)) \
   $(eval $(call stage,$(level),6_tree,5_placed,5_placed.odb,flow/tree.tcl $(wildcard flow/clocks_$(level).tcl flow/balance_$(level).tcl))) \
   $(eval $(call stage,$(level),7_repair,6_tree,6_tree.odb,flow/repair.tcl flow/scan_hops.tcl flow/count_delay.tcl flow/report.tcl)) \
-  $(eval $(call stage,$(level),8_route,7_repair,7_repair.odb,flow/route.tcl flow/scan_hops.tcl flow/report.tcl)) \
-  $(eval $(call stage,$(level),9_final,8_route,8_route.odb,flow/final.tcl flow/report.tcl $(wildcard flow/final_$(level).tcl))))
+  $(eval $(call stage,$(level),8_route,7_repair,7_repair.odb,flow/route.tcl $(SPINE_SCRIPT_$(level)) flow/scan_hops.tcl flow/report.tcl)) \
+  $(eval $(call stage,$(level),9_final,8_route,8_route.odb,flow/final.tcl $(SPINE_SCRIPT_$(level)) flow/report.tcl $(wildcard flow/final_$(level).tcl))))
 
 $(BUILD)/%/placed.def: $(BUILD)/%/5_placed.odb
 	cp $(BUILD)/$*/5_placed.def $@

@@ -64,7 +64,11 @@ for {set round 0} {$round < 12} {incr round} {
   set gap [expr {$lanes - $registers}]
   puts [format "balance: lanes' leaves %.1f ps, top's registers %.1f ps, gap %.1f ps" $lanes $registers $gap]
   if {abs($gap) < $balance_step / 2} break
-  set tap [expr {$gap > 0 ? "core_registers" : "core_lanes"}]
+  # the lanes' branch keeps its fixed routes and delay: only the registers' tap is balanced
+  if {$gap < 0} {
+    error [format "balance: the top's registers arrive %.1f ps after the lanes' leaves, and the lane branch takes no buffer" [expr {-$gap}]]
+  }
+  set tap core_registers
   set name balance_[incr added]
   set input_net [get_nets -of_objects [get_pins $tap/A]]
   unset_dont_touch [concat $input_net [get_cells $tap]]

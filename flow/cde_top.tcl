@@ -79,7 +79,10 @@ set spine_trunk_step 55.0
 set spine_trunk_buffer BUFx16f_ASAP7_75t_L
 set spine_buffer BUFx16f_ASAP7_75t_L
 set spine_pair_buffer BUFx12f_ASAP7_75t_L
-set spine_branch_shift 5.5
+# the spine's own route: twice the width and spacing on M6 and M7, above the signal nets' crowd
+set spine_layers M6-M7
+set spine_width *2
+set spine_spacing *2
 set balance_buffer BUFx4_ASAP7_75t_L
 set balance_step 25
 set east_outputs {outx_* outy_*}

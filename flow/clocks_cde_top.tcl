@@ -18,6 +18,8 @@ proc centre {term} {
   set box [$term getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+# Spine buffers stand on the row and site nearest their place and stay there, so that the spine's routes
+# depend on its own cells alone; the placer legalizes the other cells around them.
 proc spine_buffer {name master x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -25,10 +27,41 @@ proc spine_buffer {name master x y input} {
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
-  $inst setPlacementStatus PLACED
+  set row [nearest_row $y]
+  set site [[$row getSite] getWidth]
+  lassign [$row getOrigin] row_x row_y
+  $inst setOrient [$row getOrient]
+  set x [expr {$row_x + int(round(double($x - $row_x) / $site)) * $site}]
+  set width [[$inst getMaster] getWidth]
+  while {[set blocker [fixed_overlap $x $row_y $width]] ne ""} {
+    set x [expr {$x - $site * int(ceil(double($x + $width - $blocker) / $site))}]
+  }
+  $inst setLocation $x $row_y
+  $inst setPlacementStatus FIRM
   lappend ::spine_cells $name
   return $net
+}
+# west edge of a fixed cell that a cell at x, y and of this width would overlap
+proc fixed_overlap {x y width} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED COVER}} continue
+    set box [$inst getBBox]
+    if {[$box yMin] <= $y && $y < [$box yMax] && [$box xMin] < $x + $width && $x < [$box xMax]} {
+      return [$box xMin]
+    }
+  }
+  return ""
+}
+proc nearest_row {y} {
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set distance [expr {abs([lindex [$row getOrigin] 1] - $y)}]
+    if {$best eq "" || $distance < $nearest} {
+      set best $row
+      set nearest $distance
+    }
+  }
+  return $best
 }
 set spine_cells {}
 
@@ -83,11 +116,8 @@ set register_net [spine_buffer core_registers $spine_buffer [expr {$spine_x + [o
 foreach term $register_terms {
   $term connect $register_net
 }
-# The lane branch stands nearer the upper half: routed, the wire to the upper half's buffer ran about 14 ps
-# slower at SS than the one to the lower half, which left lanes 0 to 3 late against lanes 4 to 7
-set upper_y [mean [lmap lane {0 1 2 3} { lindex $pin_y $lane }]]
-set branch_y [expr {$root_y + ($upper_y > $root_y ? 1 : -1) * [ord::microns_to_dbu $spine_branch_shift]}]
-set lane_net [spine_buffer core_lanes $spine_buffer $spine_x $branch_y $root_net]
+# the lane branch stands midway between the halves, whose fixed routes are then mirror images
+set lane_net [spine_buffer core_lanes $spine_buffer $spine_x $root_y $root_net]
 
 # two levels of halves, then a buffer between each pair of lanes
 set level_2 {}

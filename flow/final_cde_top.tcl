@@ -1,9 +1,14 @@
 # setup and hold mended once more on a fresh extraction, routed incrementally: the routed repair passed paths
 # into lane 4 that a fresh session finds 27 ps short of hold, and an AHB output 9 ps short of setup
+source flow/spine_route.tcl
+set spine_before [spine_routes]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+hold_spine 1
 global_route -end_incremental
 detailed_route -output_drc $results/final_eco_drc.rpt
+hold_spine 0
+check_spine $spine_before "the last repair"

@@ -1,0 +1,74 @@
+# The core clock spine is routed on its own ahead of the signal nets, with a wide and spaced rule on the upper
+# layers, and is held as it stands through every later route: the router rips up and moves ordinary wires, so the
+# spine's nets are marked special whenever another route runs, which it leaves as they are.
+proc spine_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^core_(trunk_\d+|lanes|upper_lanes|lower_lanes|lanes_\d+_\d+)$} [$inst getName] -> part]} continue
+    lappend nets [[$inst findITerm Y] getNet]
+    if {$part eq "trunk_1"} {
+      lappend nets [[$inst findITerm A] getNet]
+    }
+  }
+  if {[llength $nets] == 0} { error "spine: no spine buffers in the design" }
+  return $nets
+}
+
+proc hold_spine {held} {
+  foreach net [spine_nets] {
+    if {$held} { $net setSpecial } else { $net clearSpecial }
+  }
+}
+
+proc route_spine {} {
+  set block [ord::get_db_block]
+  set spine [spine_nets]
+  set names [lmap net $spine { $net getName }]
+  create_ndr -name spine_rule -width [list $::spine_layers $::spine_width] -spacing [list $::spine_layers $::spine_spacing]
+  foreach name $names {
+    assign_ndr -ndr spine_rule -net $name
+  }
+  set_net_routing -layers $::spine_layers $names
+
+  # every other signal net stands aside while the spine is routed
+  set aside {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || $net in $spine} continue
+    $net setSpecial
+    lappend aside $net
+  }
+  global_route
+  detailed_route -output_drc $::results/spine_drc.rpt -verbose 0
+  foreach net $aside {
+    $net clearSpecial
+  }
+  foreach net $spine {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { error "spine: [$net getName] has no route" }
+    puts [format "spine: %s routed, %.2f um" [$net getName] [ord::dbu_to_microns [$wire getLength]]]
+  }
+}
+
+# length and shape count of each spine net's wire, to show that a stage left the spine as it found it
+proc spine_routes {} {
+  set routes [dict create]
+  foreach net [spine_nets] {
+    set wire [$net getWire]
+    dict set routes [$net getName] [expr {$wire eq "NULL" ? "none" : [list [$wire getLength] [$wire count]]}]
+  }
+  return $routes
+}
+
+proc check_spine {before stage} {
+  set moved {}
+  dict for {name route} [spine_routes] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $route} {
+      lappend moved $name
+    }
+  }
+  if {[llength $moved]} {
+    error "spine: $stage changed the routes of [join $moved {, }]"
+  }
+  puts "spine: $stage left the [dict size $before] spine nets' routes as they were"
+}
