@@ -74,7 +74,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_skew 40
 set clock_slew 60
 # core clock spine east of the lane column: trunk buffers one lane pitch apart, a binary tree to the lanes
-set spine_offset 4.0
+# 8 um from the lane pins: at 4 um the spine's M7 wires took the tracks of the bus beside the pins, and
+# global routing ended two gcell edges over
+set spine_offset 8.0
+set spine_mux_depth 16.2
 set spine_trunk_step 55.0
 set spine_trunk_buffer BUFx16f_ASAP7_75t_L
 set spine_buffer BUFx16f_ASAP7_75t_L

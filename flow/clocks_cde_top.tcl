@@ -27,6 +27,11 @@ proc spine_buffer {name master x y input} {
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
+  place_fixed $inst $x $y
+  lappend ::spine_cells $name
+  return $net
+}
+proc place_fixed {inst x y} {
   set row [nearest_row $y]
   set site [[$row getSite] getWidth]
   lassign [$row getOrigin] row_x row_y
@@ -38,8 +43,6 @@ proc spine_buffer {name master x y input} {
   }
   $inst setLocation $x $row_y
   $inst setPlacementStatus FIRM
-  lappend ::spine_cells $name
-  return $net
 }
 # west edge of a fixed cell that a cell at x, y and of this width would overlap
 proc fixed_overlap {x y width} {
@@ -87,6 +90,11 @@ set spine_x [expr {$pin_x + [ord::microns_to_dbu $spine_offset]}]
 set pin_y [lmap pin $lane_pins { lindex [centre $pin] 1 }]
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
 set root_y [mean $pin_y]
+
+# the mux heads the spine's column below the core clock pin, so that the trunk's route is fixed too
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+place_fixed $mux $spine_x [expr {[$port_box yMin] - [ord::microns_to_dbu $spine_mux_depth]}]
+$mux setDoNotTouch 1
 
 # trunk from the mux to the root, one buffer a step
 lassign [$mux getLocation] mux_x mux_y

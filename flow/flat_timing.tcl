@@ -228,6 +228,17 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   }
 }
 
+# core clock at each lane's pin, by which two builds of the top are compared (not judged)
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set pin [get_pins -quiet u_lane$lane/core_clk]
+  with_output_to_variable text [list report_arrival -scene func -digits 3 $pin]
+  if {[llength $pin] != 1 || ![regexp -line {^\(core_clk \^\) r (\S+):(\S+)} $text -> early late] || "---" in [list $early $late]} {
+    lappend misses "u_lane$lane/core_clk has no arrival from core_clk"
+    continue
+  }
+  puts [format "flat: %s lane %d core_clk pin arrival %.1f ps late, %.1f ps early (not judged)" $corner $lane $late $early]
+}
+
 # Decision offset of each bit and data edge of the block count: the core clock at the first stage
 # less its setup time, against the link clock's edge carried through the count register and wire.
 for {set lane 0} {$lane < $lanes} {incr lane} {

@@ -11,6 +11,8 @@ proc spine_nets {} {
       lappend nets [[$inst findITerm A] getNet]
     }
   }
+  # and the core clock pin's own net into the mux
+  lappend nets [[$block findBTerm core_clk] getNet]
   if {[llength $nets] == 0} { error "spine: no spine buffers in the design" }
   return $nets
 }
@@ -25,7 +27,8 @@ proc route_spine {} {
   set block [ord::get_db_block]
   set spine [spine_nets]
   set names [lmap net $spine { $net getName }]
-  create_ndr -name spine_rule -width [list $::spine_layers $::spine_width] -spacing [list $::spine_layers $::spine_spacing]
+  set layers [string map {- :} $::spine_layers]
+  create_ndr -name spine_rule -width [list $layers $::spine_width] -spacing [list $layers $::spine_spacing]
   foreach name $names {
     assign_ndr -ndr spine_rule -net $name
   }
