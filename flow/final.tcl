@@ -20,7 +20,8 @@ save_stage 9_final
 write_verilog $results/final.v
 write_sdc $results/final.sdc
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# the report reads the extracted wires: without -for_timing, timing sees none of them
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 write_spef $results/final.spef
 source flow/report.tcl
 run_hook after_final

@@ -1,8 +1,9 @@
 # setup and hold mended once more on a fresh extraction, routed incrementally: the routed repair passed paths
-# into lane 4 that a fresh session finds 27 ps short of hold, and an AHB output 9 ps short of setup
+# into lane 4 that a fresh session finds 27 ps short of hold, and an AHB output 9 ps short of setup; the
+# extraction reaches timing only with -for_timing
 source flow/spine_route.tcl
 set spine_before [spine_routes]
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
