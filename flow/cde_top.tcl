@@ -78,14 +78,16 @@ set clock_slew 60
 # global routing ended two gcell edges over
 set spine_offset 8.0
 set spine_mux_depth 16.2
-set spine_trunk_step 55.0
+set spine_trunk_step 65.0
 set spine_trunk_buffer BUFx16f_ASAP7_75t_L
 set spine_buffer BUFx16f_ASAP7_75t_L
 set spine_pair_buffer BUFx12f_ASAP7_75t_L
-# the spine's own route: twice the width and spacing on M6 and M7, above the signal nets' crowd
+# the spine's own route on M6 and M7, above the signal nets' crowd, at twice the spacing and the least width,
+# since the cuts below wider wires would have to be as wide; two tracks on each side stay free of other nets
 set spine_layers M6-M7
-set spine_width *2
+set spine_width *1
 set spine_spacing *2
+set spine_keepout_tracks 2
 set balance_buffer BUFx4_ASAP7_75t_L
 set balance_step 25
 set east_outputs {outx_* outy_*}

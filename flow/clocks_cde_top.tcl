@@ -103,7 +103,8 @@ set steps [expr {max(1, int(ceil(double($distance) / [ord::microns_to_dbu $spine
 foreach term [$source_net getITerms] {
   if {![$term isOutputSignal]} { $term disconnect }
 }
-set net $source_net
+# the mux drives a trunk buffer beside it alone, so that its delay no longer follows the wire's neighbours
+set net [spine_buffer core_trunk_0 $spine_trunk_buffer $mux_x $mux_y $source_net]
 for {set step 1} {$step <= $steps} {incr step} {
   set share [expr {double($step) / $steps}]
   set along [expr {$share * $distance}]

@@ -7,7 +7,7 @@ proc spine_nets {} {
   foreach inst [$block getInsts] {
     if {![regexp {^core_(trunk_\d+|lanes|upper_lanes|lower_lanes|lanes_\d+_\d+)$} [$inst getName] -> part]} continue
     lappend nets [[$inst findITerm Y] getNet]
-    if {$part eq "trunk_1"} {
+    if {$part eq "trunk_0"} {
       lappend nets [[$inst findITerm A] getNet]
     }
   }
@@ -51,6 +51,38 @@ proc route_spine {} {
     if {$wire eq "NULL"} { error "spine: [$net getName] has no route" }
     puts [format "spine: %s routed, %.2f um" [$net getName] [ord::dbu_to_microns [$wire getLength]]]
   }
+
+  # The rule's spacing does not hold once the spine is marked special, so obstructions on both sides of its
+  # wires on the rule's layers keep the signal nets' wires off the next tracks, whose coupling would move
+  # the spine's delay with every change to the rest of the top.
+  set tech [[ord::get_db] getTech]
+  lassign [split $::spine_layers -] low high
+  set routing [lmap layer [$tech getLayers] { if {[$layer getRoutingLevel] > 0} { set layer } else continue }]
+  set first [lsearch -exact [lmap layer $routing { $layer getName }] $low]
+  set last [lsearch -exact [lmap layer $routing { $layer getName }] $high]
+  set kept [lrange $routing $first $last]
+  set obstructions 0
+  foreach net $spine {
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} continue
+      set layer [$shape getTechLayer]
+      if {$layer ni $kept} continue
+      set reach [expr {$::spine_keepout_tracks * [$layer getPitch]}]
+      lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x1 y1 x2 y2
+      if {[$layer getDirection] eq "VERTICAL"} {
+        odb::dbObstruction_create $block $layer [expr {$x1 - $reach}] $y1 $x1 $y2
+        odb::dbObstruction_create $block $layer $x2 $y1 [expr {$x2 + $reach}] $y2
+      } else {
+        odb::dbObstruction_create $block $layer $x1 [expr {$y1 - $reach}] $x2 $y1
+        odb::dbObstruction_create $block $layer $x1 $y2 $x2 [expr {$y2 + $reach}]
+      }
+      incr obstructions 2
+    }
+  }
+  puts "spine: $obstructions obstructions beside the spine's wires on $::spine_layers"
 }
 
 # length and shape count of each spine net's wire, to show that a stage left the spine as it found it
