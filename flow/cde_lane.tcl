@@ -50,7 +50,8 @@ set spare_grid_rows 3
 
 # placement and repair
 set place_density 0.62
-set setup_margin 0
+# margin for setup beyond the sign-off's reading, which the repairs now share
+set setup_margin 20
 set hold_margin 5
 
 # clock trees: LVT buffers, the link's capture flops on one buffer of their own
@@ -71,8 +72,8 @@ set link_branch_buffer BUFx12f_ASAP7_75t_L
 # FF. The spine's long wires scale by 1.6 between the corners, and of the kit's buffers only the strong SLVT ones
 # come as close (1.64 for a chain of BUFx12f against 1.94 for BUFx4 in LVT)
 set count_delay_cell BUFx12f_ASAP7_75t_SL
-# the first stage's scan mux takes the place of one buffer
-set count_delay_length 18
+# the first stage's scan mux takes the place of one buffer; 13 since the spine runs on its own M6 and M7 tracks
+set count_delay_length 13
 
 # routing and fill
 # 0.2 left one edge near the south side a track over once repair saw the capture mode beside the reset flops' scan muxes

@@ -57,7 +57,8 @@ set spare_grid_rows 5
 
 # placement and repair
 set place_density 0.55
-set setup_margin 0
+# margin for setup beyond the sign-off's reading, which the repairs now share
+set setup_margin 20
 # test_mode runs to all eight lanes and the clock muxes, and its slew broke the lanes' pin limit
 set case_port_repair 1
 set hold_margin 5
