@@ -223,6 +223,7 @@ include $(TOOLS_DIR)/equiv.mk
 include $(TOOLS_DIR)/checks.mk
 include $(TOOLS_DIR)/xcheck.mk
 include exceptions.mk
+include buffers.mk
 include handoff.mk
 include eco.mk
 include latency.mk
