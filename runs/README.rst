@@ -75,6 +75,8 @@ Records:
 * ``final_signoff.rst``: the whole sign-off runs of L11 and D11, and those of L3, C4, L9, D9, L10 and
   D10 before them.
 * ``checks.rst``: the project's own checks across the hierarchy on the routed levels.
+* ``buffers.rst``: the repair buffers of L11 and D11, the hold chains by the check that they pad,
+  and the worst hold path of each large class.
 * ``scan_muxes.rst``: the flops with a reset put on the scan chains behind a mux, and what that moved.
 * ``metal_eco.rst``: trials of the metal-only ECO stage on the lane, a passing inverter pair and a
   moved-cell trial that the sign-off's ``frozen`` check fails.

@@ -101,3 +101,6 @@ truncated SPEF and an empty build folder (flat timing), a netlist with its
 RVT cells made SLVT (SLVT share), a flop with its scan enable tied low (scan
 shift, exceptions) and constraints with an extra hold cut onto an ordinary
 register (exceptions).
+
+The repair buffers of both routed levels are counted, and their hold chains
+classed, by ``make buffers`` (``buffers.rst``), which judges no limit.
