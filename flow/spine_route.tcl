@@ -54,7 +54,8 @@ proc route_spine {} {
 
   # The rule's spacing does not hold once the spine is marked special, so obstructions on both sides of its
   # wires on the rule's layers keep the signal nets' wires off the next tracks, whose coupling would move
-  # the spine's delay with every change to the rest of the top.
+  # the spine's delay with every change to the rest of the top. The obstructions on M7 leave one track
+  # beside the wire, and the next two closed.
   set tech [[ord::get_db] getTech]
   lassign [split $::spine_layers -] low high
   set routing [lmap layer [$tech getLayers] { if {[$layer getRoutingLevel] > 0} { set layer } else continue }]
@@ -70,14 +71,18 @@ proc route_spine {} {
       if {[$shape isVia]} continue
       set layer [$shape getTechLayer]
       if {$layer ni $kept} continue
-      set reach [expr {$::spine_keepout_tracks * [$layer getPitch]}]
+      # each obstruction stands one pitch clear of the wire and of its ends, which the rules keep apart
+      set pitch [$layer getPitch]
+      set reach [expr {$::spine_keepout_tracks * $pitch}]
       lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x1 y1 x2 y2
       if {[$layer getDirection] eq "VERTICAL"} {
-        odb::dbObstruction_create $block $layer [expr {$x1 - $reach}] $y1 $x1 $y2
-        odb::dbObstruction_create $block $layer $x2 $y1 [expr {$x2 + $reach}] $y2
+        if {$y2 - $y1 <= 2 * $pitch} continue
+        odb::dbObstruction_create $block $layer [expr {$x1 - $pitch - $reach}] [expr {$y1 + $pitch}] [expr {$x1 - $pitch}] [expr {$y2 - $pitch}]
+        odb::dbObstruction_create $block $layer [expr {$x2 + $pitch}] [expr {$y1 + $pitch}] [expr {$x2 + $pitch + $reach}] [expr {$y2 - $pitch}]
       } else {
-        odb::dbObstruction_create $block $layer $x1 [expr {$y1 - $reach}] $x2 $y1
-        odb::dbObstruction_create $block $layer $x1 $y2 $x2 [expr {$y2 + $reach}]
+        if {$x2 - $x1 <= 2 * $pitch} continue
+        odb::dbObstruction_create $block $layer [expr {$x1 + $pitch}] [expr {$y1 - $pitch - $reach}] [expr {$x2 - $pitch}] [expr {$y1 - $pitch}]
+        odb::dbObstruction_create $block $layer [expr {$x1 + $pitch}] [expr {$y2 + $pitch}] [expr {$x2 - $pitch}] [expr {$y2 + $pitch + $reach}]
       }
       incr obstructions 2
     }
