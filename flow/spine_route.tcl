@@ -54,37 +54,68 @@ proc route_spine {} {
 
   # The rule's spacing does not hold once the spine is marked special, so obstructions on both sides of its
   # wires on the rule's layers keep the signal nets' wires off the next tracks, whose coupling would move
-  # the spine's delay with every change to the rest of the top. The obstructions on M7 leave one track
-  # beside the wire, and the next two closed.
+  # the spine's delay with every change to the rest of the top. They stand one pitch clear of the wire and
+  # are laid in pieces of a micron, leaving out each piece that would come within a pitch of another of the
+  # spine's shapes, since the router counts the gap between a wire and an obstruction as a rule violation.
   set tech [[ord::get_db] getTech]
   lassign [split $::spine_layers -] low high
   set routing [lmap layer [$tech getLayers] { if {[$layer getRoutingLevel] > 0} { set layer } else continue }]
-  set first [lsearch -exact [lmap layer $routing { $layer getName }] $low]
-  set last [lsearch -exact [lmap layer $routing { $layer getName }] $high]
-  set kept [lrange $routing $first $last]
-  set obstructions 0
+  set names [lmap layer $routing { $layer getName }]
+  set kept [lrange $routing [lsearch -exact $names $low] [lsearch -exact $names $high]]
+  set wires {}
+  set shapes_by_layer [dict create]
   foreach net $spine {
     set shapes [odb::dbWireShapeItr]
     $shapes begin [$net getWire]
     set shape [odb::dbShape]
     while {[$shapes next $shape]} {
-      if {[$shape isVia]} continue
-      set layer [$shape getTechLayer]
-      if {$layer ni $kept} continue
-      # each obstruction stands one pitch clear of the wire and of its ends, which the rules keep apart
-      set pitch [$layer getPitch]
-      set reach [expr {$::spine_keepout_tracks * $pitch}]
-      lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x1 y1 x2 y2
-      if {[$layer getDirection] eq "VERTICAL"} {
-        if {$y2 - $y1 <= 2 * $pitch} continue
-        odb::dbObstruction_create $block $layer [expr {$x1 - $pitch - $reach}] [expr {$y1 + $pitch}] [expr {$x1 - $pitch}] [expr {$y2 - $pitch}]
-        odb::dbObstruction_create $block $layer [expr {$x2 + $pitch}] [expr {$y1 + $pitch}] [expr {$x2 + $pitch + $reach}] [expr {$y2 - $pitch}]
-      } else {
-        if {$x2 - $x1 <= 2 * $pitch} continue
-        odb::dbObstruction_create $block $layer [expr {$x1 + $pitch}] [expr {$y1 - $pitch - $reach}] [expr {$x2 - $pitch}] [expr {$y1 - $pitch}]
-        odb::dbObstruction_create $block $layer [expr {$x1 + $pitch}] [expr {$y2 + $pitch}] [expr {$x2 - $pitch}] [expr {$y2 + $pitch + $reach}]
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        foreach layer [list [$via getTopLayer] [$via getBottomLayer]] {
+          dict lappend shapes_by_layer [$layer getName] $box
+        }
+        continue
       }
-      incr obstructions 2
+      dict lappend shapes_by_layer [[$shape getTechLayer] getName] $box
+      if {[$shape getTechLayer] in $kept} {
+        lappend wires [list [$shape getTechLayer] {*}$box]
+      }
+    }
+  }
+  set micron [ord::microns_to_dbu 1.0]
+  set obstructions 0
+  foreach wire $wires {
+    lassign $wire layer x1 y1 x2 y2
+    set pitch [$layer getPitch]
+    set reach [expr {$::spine_keepout_tracks * $pitch}]
+    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+    set others [lsearch -all -inline -not -exact [dict get $shapes_by_layer [$layer getName]] [list $x1 $y1 $x2 $y2]]
+    lassign [expr {$vertical ? [list $y1 $y2] : [list $x1 $x2]}] from to
+    for {set at [expr {$from + $pitch}]} {$at < $to - $pitch} {incr at $micron} {
+      set stop [expr {min($at + $micron, $to - $pitch)}]
+      if {$vertical} {
+        set sides [list [list [expr {$x1 - $pitch - $reach}] $at [expr {$x1 - $pitch}] $stop] \
+          [list [expr {$x2 + $pitch}] $at [expr {$x2 + $pitch + $reach}] $stop]]
+      } else {
+        set sides [list [list $at [expr {$y1 - $pitch - $reach}] $stop [expr {$y1 - $pitch}]] \
+          [list $at [expr {$y2 + $pitch}] $stop [expr {$y2 + $pitch + $reach}]]]
+      }
+      foreach side $sides {
+        lassign $side a1 b1 a2 b2
+        set clear 1
+        foreach other $others {
+          lassign $other c1 d1 c2 d2
+          if {$c1 < $a2 + $pitch && $a1 - $pitch < $c2 && $d1 < $b2 + $pitch && $b1 - $pitch < $d2} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          odb::dbObstruction_create $block $layer $a1 $b1 $a2 $b2
+          incr obstructions
+        }
+      }
     }
   }
   puts "spine: $obstructions obstructions beside the spine's wires on $::spine_layers"
