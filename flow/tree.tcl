@@ -88,6 +88,7 @@ if {[file exists flow/balance_$level.tcl]} {
   source flow/balance_$level.tcl
 }
 
+source flow/restitch.tcl
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
