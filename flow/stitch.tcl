@@ -140,15 +140,18 @@ dict for {chain flops} $members {
   set output [$block findBTerm "scan_out\[$chain\]"]
   set tied [$output getNet]
   set driver [driver $tied]
-  if {$driver ne "" && [is_buffer $driver]} {
+  set source $driver
+  while {$source ne "" && [is_buffer $source]} {
+    set source [driver [[$source findITerm A] getNet]]
+  }
+  if {$source ne $driver && $source in $order} {
     lappend left [[[$driver findITerm A] getNet] getName]
     [$driver findITerm A] connect $previous
   } else {
     $output disconnect
     $output connect $previous
-    if {$driver ne "" && [[$driver getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW}
-        && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
-      odb::dbInst_destroy $driver
+    if {[llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
+      odb::dbInst_destroy [[lindex [$tied getITerms] 0] getInst]
       odb::dbNet_destroy $tied
     }
   }
