@@ -358,6 +358,44 @@ No flop is left off a chain, so no synchronizer stage needs a reason to stay
 off one. ``make targets`` fails a placed level with less than 99% of its flops
 on chains.
 
+Chain order
+~~~~~~~~~~~
+
+The chains are stitched twice in the layout flow. After global placement each
+chain runs through its domain's flops in horizontal bands 5.4 um high, which
+alternate in direction. Once the clock tree is built, and before timing repair,
+every chain is stitched again in the order of the tree's leaves. A hop between two flops of one leaf needs no hold
+buffer, because the two clock pins share the whole tree. A hop between leaves
+whose branches part above the leaf buffers nearly always needs one, even where
+the leaves arrive together, because the clock derates act on the unshared part
+of the tree.
+
+The leaves are therefore visited depth first through the tree. At each branch
+point the chain goes on with the nearest branch among those whose latest leaf
+arrives within 2 ps of the latest branch not yet visited. Arrivals are the
+early arrivals at the fast corner, on the estimated wires of the placement. A
+hop therefore goes from a later leaf to an earlier one, or to one within 2 ps
+of it, and the hops between leaves stay short. Within a leaf the flops keep
+the band order, run in whichever direction starts nearer the end of the leaf
+before.
+
+Both stitchings keep the following rules.
+
+* Each clock domain of a level has one chain, and its falling-edge flops come
+  first. A flop with a reset joins the chain on B1 of its scan mux, and a flop
+  whose clock is inverted counts as a falling-edge flop.
+* A chain never ends on a first synchronizer stage (``.stage[0]``), which would
+  then drive the ``scan_out`` port as a second load.
+* A chain never starts on a first stage behind a scan mux, where the delay
+  bound of the first stages in the test modes would fall on the path from the
+  ``scan_in`` port.
+* Spare flops are on no chain.
+
+The second stitching reuses the port buffers that placement put on
+``scan_in`` and ``scan_out`` and removes buffers that only drove the former
+hops. The order of the flops on a chain changes with every layout run, so test
+patterns must be generated from the routed netlists.
+
 Hand-off views
 --------------
 
