@@ -38,6 +38,8 @@ lane   L10       sign-off    see csv   0        see csv  0         0      26,766
 top    D10       sign-off    see csv   0        see csv  0         0      11,396 cells, 65 %
 lane   L11       sign-off    see csv   0        see csv  0         0      26,871 cells, 65 %
 top    D11       sign-off    see csv   0        see csv  0         0      13,269 cells, 65 %
+lane   L12       final       +91       0        +6.6     0         0      26,287 cells, 65 %
+top    D12       final       +5.2      0        +5.1     0         0      11,524 cells, 65 %
 =====  ========  ==========  ========  =======  =======  ========  =====  ==========================
 
 L1 is the first whole lane run and L2 the one after the fixes of ``lane_route.rst``; A to C2 are in
@@ -58,6 +60,10 @@ capacity, the repair rounds' included, and are the layouts of the whole sign-off
 ``final_signoff.rst``; L9 and D9 passed theirs too. L11 and D11 are the layouts of release 1.2, with
 every flop on a chain, the ``capture`` mode in repair and the spare clusters (``closure.rst``, section
 Scan muxes, capture mode and spares); their sign-off figures are in ``signoff.csv``.
+
+L12 and D12 stitch the scan chains again after the clock tree, in the order of its leaves
+(``scan_restitch.rst``). Their scan hops take a fifth of the hold buffers of L11 and D11, but flat
+timing fails on them.
 
 Records:
 
