@@ -1,10 +1,7 @@
-# Once the tree stands the chains are stitched again, leaf by leaf. A hop inside one leaf needs no hold
-# padding, and a hop between two leaves of one buffer seldom does, but a hop between branches that part
-# higher up nearly always does, since the derates leave several ps of skew on the unshared part of the
-# tree even where the leaves arrive together. The chain therefore walks the tree depth first. At each
-# branch point it goes on with the nearest branch among those whose latest leaf arrives within
-# arrival_bucket of the latest one left, so that a hop runs from a later leaf to an earlier one, or to one
-# as early within that bucket, and stays short.
+# A hop between branches that part above the leaf buffers nearly always needs hold padding, since the
+# derates act on the unshared part of the tree, while a hop inside one leaf needs none. The chains are
+# therefore stitched again depth first through the tree, taking at each branch point the nearest branch
+# whose latest leaf arrives within arrival_bucket (ps) of the latest one left.
 set arrival_bucket 2.0
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
