@@ -16,17 +16,20 @@ newest_stage = $(shell cd $(BUILD)/$(1) 2>/dev/null || exit 0; last=; \
     [ -n "$$last" ] && [ $$last.odb -nt $$stage.odb ] && break; last=$$stage; done; \
   if [ "$$last" = 9_final ] && [ -f final.v ] && [ -f final.spef ] && [ ! 9_final.odb -nt final.spef ]; then last=final; fi; \
   echo $$last)
+# FILES_cde_top=PATH times PATH.v with PATH.spef in place of the level's routed files, such as those of a
+# metal-only change (make eco-flat-timing); they are never made from here either.
+$(foreach level,$(LEVELS),$(if $(FILES_$(level)),$(eval override STAGE_$(level) := final)))
 ifndef STAGE_cde_lane
 STAGE_cde_lane := $(call newest_stage,cde_lane)
 endif
 ifndef STAGE_cde_top
 STAGE_cde_top := $(call newest_stage,cde_top)
 endif
-level_file = $(if $(filter final,$(STAGE_$(1))),$(BUILD)/$(1)/final,$(CHECKS_DIR)/$(1)/$(STAGE_$(1))).$(2)
+level_file = $(or $(FILES_$(1)),$(if $(filter final,$(STAGE_$(1))),$(BUILD)/$(1)/final,$(CHECKS_DIR)/$(1)/$(STAGE_$(1)))).$(2)
 
 # STAGE_LEVEL=final, as make signoff gives it, waits for the routed netlist and its extraction
 $(foreach level,$(LEVELS),$(if $(filter final,$(STAGE_$(level))),\
-  $(eval $(CHECKS_DIR)/$(level).stage: $(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef)))
+  $(eval $(CHECKS_DIR)/$(level).stage: $(call level_file,$(level),v) $(call level_file,$(level),spef))))
 
 $(CHECKS_DIR)/%.stage: FORCE
 	@test -n "$(STAGE_$*)" || { echo "checks: $* has neither a routed netlist with its extraction nor a placed database"; exit 1; }
@@ -44,7 +47,7 @@ $(CHECKS_DIR)/%.stage: FORCE
 	@echo $(STAGE_$*) > $@
 
 CHECK_STAGES = $(CHECKS_DIR)/cde_lane.stage $(CHECKS_DIR)/cde_top.stage
-stage_note = top at $(STAGE_cde_top), lane at $(STAGE_cde_lane)
+stage_note = top at $(or $(FILES_cde_top),$(STAGE_cde_top)), lane at $(or $(FILES_cde_lane),$(STAGE_cde_lane))
 .PHONY: flat-timing vt-share scan-shift
 
 # timing of the top with the lanes linked in, every mode, one corner a session
