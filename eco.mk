@@ -1,18 +1,20 @@
-# metal-only change of a routed level from a change list: make eco LEVEL=cde_lane ECO=eco/NAME.eco
+# metal-only change of a routed level from a change list: make eco LEVEL=cde_top ECO=eco/NAME.eco
 LEVEL     ?= cde_lane
 ECO_START ?= $(BUILD)/$(LEVEL)/9_final
 ECO_DIR    = $(BUILD)/$(LEVEL)/eco/$(basename $(notdir $(ECO)))
 
-ifneq ($(filter eco eco-signoff,$(MAKECMDGOALS)),)
+ifneq ($(filter eco eco-signoff eco-flat-timing,$(MAKECMDGOALS)),)
 ifeq ($(ECO),)
 $(error eco: name the change list, as ECO=FILE)
 endif
 endif
 
-.PHONY: eco eco-signoff
+.PHONY: eco eco-signoff eco-flat-timing
 eco: $(ECO_DIR)/placement.log
 
-$(ECO_DIR)/eco.key: $(ECO_START).odb $(ECO_START).def $(ECO) flow/eco.tcl $(call level_inputs,$(LEVEL))
+# the macros' views at the corners of repair: the top's are the lane's own, built from its routed layout
+$(ECO_DIR)/eco.key: $(ECO_START).odb $(ECO_START).def $(ECO) flow/eco.tcl $(call level_inputs,$(LEVEL)) \
+  $(MACRO_LEFS_$(LEVEL)) $(MACRO_LIBS_SLOW_$(LEVEL)) $(MACRO_LIBS_FAST_$(LEVEL))
 	@$(key)
 
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.key
@@ -34,3 +36,8 @@ $(ECO_DIR)/placement.log: $(ECO_DIR)/eco.gds flow/eco_placement.py
 eco-signoff: $(ECO_DIR)/eco.gds
 	$(SIGNOFF) run signoff/$(LEVEL).eco.toml -D layout=$(ECO_DIR)/eco -D start=$(ECO_START).def \
 	  --only frozen,routing,drc,lvs,slack --out $(BUILD)/signoff-eco/$(basename $(notdir $(ECO)))
+
+# flat timing of both levels with the changed netlist and its extraction in place of the level's routed ones
+eco-flat-timing: $(ECO_DIR)/eco.odb
+	$(MAKE) --no-print-directory flat-timing STAGE_cde_lane=final STAGE_cde_top=final FILES_$(LEVEL)=$(ECO_DIR)/eco \
+	  CHECKS_DIR=$(ECO_DIR)/checks

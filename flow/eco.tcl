@@ -36,9 +36,15 @@ proc unlock {object} {
   }
 }
 
-# the change list, one change a line
-set lengths {use 2 net 2 cut 4 join 4 move 5}
-set keywords {cut from join to move by}
+# the change list, one change a line; capitals stand for names and numbers
+set forms {
+  use {use SPARE}
+  net {net NAME}
+  cut {cut NET from PIN}
+  join {join PIN to NET}
+  insert {insert SPARE before PIN as NET}
+  move {move INSTANCE by DX DY}
+}
 set changes {}
 set file [open $::env(ECO_LIST)]
 set number 0
@@ -47,8 +53,15 @@ foreach line [split [read $file] \n] {
   set words [regexp -all -inline {\S+} [regsub {#.*} $line {}]]
   if {[llength $words] == 0} continue
   set verb [lindex $words 0]
-  if {![dict exists $lengths $verb] || [llength $words] != [dict get $lengths $verb]
-      || ([dict exists $keywords $verb] && [lindex $words 2] ne [dict get $keywords $verb])} {
+  set understood [expr {[dict exists $forms $verb] && [llength $words] == [llength [dict get $forms $verb]]}]
+  if {$understood} {
+    foreach word $words form [dict get $forms $verb] {
+      if {[string is lower $form] && $word ne $form} {
+        set understood 0
+      }
+    }
+  }
+  if {!$understood} {
     error "eco: $::env(ECO_LIST) line $number not understood: [string trim $line]"
   }
   lappend changes $number $words
@@ -119,6 +132,46 @@ foreach {number words} $changes {
       unlock [$pin getInst]
       $pin connect $net
       dict set touched $third 1
+    }
+    insert {
+      # The sink's net is found from the pin, so that the list holds no net name that repair made up.
+      lassign $words verb spare - sink - name
+      set inst [$block findInst $spare]
+      if {$inst eq "NULL" || ![dict exists $used $spare]} {
+        error "eco: line $number: $spare is no spare cell taken into use by a use line"
+      }
+      set inputs {}
+      set outputs {}
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal]} {
+          lappend inputs $pin
+        } elseif {[$pin isOutputSignal]} {
+          lappend outputs $pin
+        }
+      }
+      if {[llength $inputs] != 1 || [llength $outputs] != 1} {
+        error "eco: line $number: $spare has more than one input or output"
+      }
+      if {[[lindex $inputs 0] getNet] ne "NULL" || [[lindex $outputs 0] getNet] ne "NULL"} {
+        error "eco: line $number: $spare is wired already"
+      }
+      set pin [pin_of $sink]
+      set net [$pin getNet]
+      if {$net eq "NULL"} {
+        error "eco: line $number: $sink is on no net"
+      }
+      if {[$block findNet $name] ne "NULL"} {
+        error "eco: line $number: net $name exists already"
+      }
+      unlock $net
+      unlock [$pin getInst]
+      $pin disconnect
+      [lindex $inputs 0] connect $net
+      set output_net [odb::dbNet_create $block $name]
+      [lindex $outputs 0] connect $output_net
+      $pin connect $output_net
+      dict set touched [$net getName] 1
+      dict set touched $name 1
     }
     move {
       # only for a trial of the checks, which must find the moved cells
@@ -218,6 +271,8 @@ save_stage eco
 write_verilog $results/eco.v
 write_sdc $results/eco.sdc
 
+# the timer sees the extracted wires only once they are read back
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/eco.spef
+read_spef $results/eco.spef
 source flow/report.tcl
