@@ -1,10 +1,14 @@
 include = "signoff/cde_top.limits.toml"
 design = "designs/cde_top.json"
 
+# the layout without its extension, which a metal-only change replaces by its own (make eco-signoff)
+[vars]
+layout = "build/cde_top/final"
+
 [files]
 synth = "build/cde_top/synth.v"
-def = "build/cde_top/final.def"
-gds = "build/cde_top/final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"
