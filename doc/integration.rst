@@ -534,28 +534,45 @@ master, place and orientation, fill included, so only metal and vias differ
 from the start. The result is written to ``build/LEVEL/eco/NAME``, where NAME
 is the change list's file name without its extension::
 
-    make THREADS=4 eco LEVEL=cde_lane ECO=eco/cde_lane_inverter_pair.eco
-    make THREADS=4 eco-signoff LEVEL=cde_lane ECO=eco/cde_lane_inverter_pair.eco
+    make THREADS=4 eco LEVEL=cde_top ECO=eco/cde_top_inverter_pair.eco
+    make THREADS=4 eco-signoff LEVEL=cde_top ECO=eco/cde_top_inverter_pair.eco
+    make THREADS=4 eco-flat-timing LEVEL=cde_top ECO=eco/cde_top_inverter_pair.eco
+
+The stage reads the same views as the level's own layout. For the top these
+are the kit's abstract and timing views of the coefficient banks and the
+lane's LEF and Liberty at the slow and fast corners, and the top's GDS takes
+the lane's layout from ``build/cde_lane/final.gds``. Repair's three modes
+(``func``, ``shift`` and ``capture``) are loaded at both corners.
 
 A change list holds one change a line, applied in order. A ``#`` starts a
 comment. Names are those of the database, without the DEF's escapes (for
 example ``g_multiplier[4].u_cmul.imag_by_imag[10]$_DFF_P_/D``).
 
-================================  =========================================================================
-line                              change
-================================  =========================================================================
-``use SPARE``                     takes a spare cell into use, so that its inputs leave their tie nets
-``net NAME``                      creates a net
-``cut NET from INSTANCE/PIN``     takes the pin off the net
-``join INSTANCE/PIN to NET``      joins a free pin to an existing net
-``move INSTANCE by DX DY``        moves a cell by DX and DY in um, only in trials of the checks
-================================  =========================================================================
+============================================  ====================================================================
+line                                          change
+============================================  ====================================================================
+``use SPARE``                                 takes a spare cell into use, so that its inputs leave their tie nets
+``net NAME``                                  creates a net
+``cut NET from INSTANCE/PIN``                 takes the pin off the net
+``join INSTANCE/PIN to NET``                  joins a free pin to an existing net
+``insert SPARE before INSTANCE/PIN as NET``   puts a spare buffer or inverter ahead of the pin: the spare's
+                                              input takes the pin's net and its output drives the pin through
+                                              the new net NET
+``move INSTANCE by DX DY``                    moves a cell by DX and DY in um, only in trials of the checks
+============================================  ====================================================================
+
+An ``insert`` finds the net from the pin, so a list made of ``use`` and
+``insert`` lines names no net that repair made up. It can be applied again to
+a later layout of the level as long as the register and the spare cluster keep
+their names, although the cluster may then stand farther from the register.
 
 The stage stops at the first line that it cannot apply: an unknown line, a
 missing instance, pin or net, a ``cut`` of a pin that is not on the net, a
-``join`` of a pin that is on a net, a spare joined without its ``use`` line, a
-spare in use already, or a used spare with an open input. Only cells named
-``spare_*`` can be taken into use.
+``join`` of a pin that is on a net, a spare joined or inserted without its
+``use`` line, a spare in use already, an ``insert`` of a spare with more than
+one input or output, or of one that is wired already, a new net that exists
+already, or a used spare with an open input. Only cells named ``spare_*`` can
+be taken into use.
 
 After routing, the stage runs what the final stage runs on a routed layout
 except the fill: the supply connection, the placement and grid checks and the
@@ -575,7 +592,8 @@ file                 contents
 ``eco.v``            changed netlist
 ``eco.sdc``          constraints written from the session
 ``eco.spef``         parasitics of the changed layout
-``eco.log``          log of the stage, with the rerouted nets and the timing report
+``eco.log``          log of the stage, with the rerouted nets and the timing report on the
+                     extracted wires
 ``eco_drc.rpt``      router's violations, empty when clean
 ``final_drc.rpt``    rule check of the whole changed layout, empty when clean
 ``placement.log``    result of the instance comparison (``placement.log.failed`` if it
@@ -584,14 +602,25 @@ file                 contents
 
 ``make eco-signoff`` judges the change with the sign-off's checks ``frozen``,
 ``routing``, ``drc``, ``lvs`` and ``slack`` into
-``build/signoff-eco/NAME``. Its configuration, ``signoff/cde_lane.eco.toml``,
-adds to the lane's configuration a ``[frozen]`` table that keeps
-``base_layers``, ``placement``, ``pins`` and ``outline`` against the start's
-DEF, so the lane's whole sign-off runs without it. The run is no sign-off of
-the level, which still needs a whole run on the changed layout. The stage
-starts from another saved layout with ``ECO_START=build/LEVEL/STAGE`` (both
-its ``.odb`` and ``.def``). Only the lane has an ECO configuration for the
-sign-off so far.
+``build/signoff-eco/NAME``. Each level has its configuration for this,
+``signoff/cde_lane.eco.toml`` and ``signoff/cde_top.eco.toml``. Each adds to the
+level's configuration a ``[frozen]`` table that keeps ``base_layers``,
+``placement``, ``pins`` and ``outline`` against the start's DEF, so the
+level's whole sign-off runs without it. The top's configuration reads the
+lane's GDS, LEF and Liberty from ``build/cde_lane``, as the top's whole
+sign-off does, so the lane there must be the one that the start was routed
+with. The run is no sign-off of the level, which still needs a whole run on
+the changed layout. The stage starts from another saved layout with
+``ECO_START=build/LEVEL/STAGE`` (both its ``.odb`` and ``.def``), and the same
+commands then judge the change against that layout.
+
+``make eco-flat-timing`` runs flat timing across the hierarchy
+(``make flat-timing``) with the changed netlist and its extraction in place
+of the level's routed ones, and writes its logs to
+``build/LEVEL/eco/NAME/checks/flat``. A change of the top must leave every
+lane's block-count decision offset within 2 ps of the routed top's at SS and
+FF, since the offset passes with little to spare and the routes of the core
+spine decide it.
 
 A change of function also needs the equivalence of the changed netlist with
 the changed RTL, which ``eco-signoff`` does not check. If detailed routing
