@@ -76,5 +76,5 @@ Records:
   D10 before them.
 * ``checks.rst``: the project's own checks across the hierarchy on the routed levels.
 * ``scan_muxes.rst``: the flops with a reset put on the scan chains behind a mux, and what that moved.
-* ``metal_eco.rst``: trials of the metal-only ECO stage on the lane, a passing inverter pair and a
-  moved-cell trial that the sign-off's ``frozen`` check fails.
+* ``metal_eco.rst``: trials of the metal-only ECO stage on the lane and the top, a passing inverter
+  pair and a moved-cell trial that the sign-off's ``frozen`` check fails, with the top's flat timing.

@@ -1,12 +1,125 @@
-Metal-only ECO trials on the lane
-=================================
+Metal-only ECO trials
+=====================
 
 The ECO stage was tried on the routed lane with its spare clusters, built from
-commit 78802bd (the spare cells merged into the ECO stage's branch). Two
-change lists were run: a function-neutral change that must pass, and a trial
-that must fail the sign-off's ``frozen`` check. Both are trials of the stage
-and of its checks, not a release, and neither changed layout replaces the
-lane's own.
+commit 78802bd (the spare cells merged into the ECO stage's branch), then on
+the lane L11 and the top D11 of release 1.2. At each level two change lists
+were run: a function-neutral change that must pass, and a trial that must
+fail the sign-off's ``frozen`` check. Both are trials of the stage and of its
+checks, not a release, and no changed layout replaces a level's own.
+
+On the top
+----------
+
+Both kinds of change list were run on the routed top D11, starting from its
+``9_final`` layout with the lane L11's views and GDS. The lists use ``insert``
+lines, which take the net from the register's pin, so they can be run again
+with the same commands on a later layout of the top::
+
+    make THREADS=4 eco LEVEL=cde_top ECO=eco/cde_top_inverter_pair.eco
+    make THREADS=4 eco-signoff LEVEL=cde_top ECO=eco/cde_top_inverter_pair.eco
+    make THREADS=4 eco-flat-timing LEVEL=cde_top ECO=eco/cde_top_inverter_pair.eco
+    make THREADS=4 eco LEVEL=cde_top ECO=eco/cde_top_trial_move.eco
+    make THREADS=4 eco-signoff LEVEL=cde_top ECO=eco/cde_top_trial_move.eco
+
+``eco/cde_top_inverter_pair.eco`` feeds the D input of the east output
+register ``u_merge_x.out_data[32]$_DFF_P_`` through ``spare_13_inv0`` and
+``spare_13_inv1``. Of all merge registers, this one has its D pin nearest to a
+spare inverter pair, 1.0 um from cluster 13 in the east column. Its D net in
+D11 is ``net6440``, a name that repair gave. Timed with the top's extraction in
+a layout session, the pin had +353 ps of setup slack at SS and +20.4 ps of hold
+slack at FF before the change, far more than two inverters take or add.
+
+The stage took 31 s. It rerouted the four nets that the list touches, the
+router ended with no violation and every instance stayed in place::
+
+    eco: 4 nets to reroute: eco_pair_middle eco_pair_out net6440 spare_13_low
+    [INFO DRT-0199]   Number of violations = 0.
+    placement: 103528 instances identical in place, master and orientation
+
+The sign-off run passed the five checks in 23 min 41 s, most of it in
+``drc``, with a setup and hold slack equal to D11's (+37.5 ps, +12.0 ps)::
+
+    PASS  slack        72 of 72 items passed, 65 s
+    PASS  frozen       4 of 4 items passed, 85 s
+    PASS  routing      5 of 5 items passed, 248 s
+    PASS  lvs          7 of 7 items passed, 457 s
+    PASS  drc          3 of 3 items passed, 1418 s
+    SIGNOFF PARTIAL cde_top.eco (not signed off): 5 passed; not run: lock, design, ...
+
+The rule deck ran on 230 of the die's 1,150 windows. One of them, from
+(224.5, 315.3) to (234.9, 326.2) um, holds the inverters, the register's D pin
+and every changed wire, as the window GDS files that the run left show. The
+trial's run below drew the same window.
+
+``eco/cde_top_trial_move.eco`` makes the same change and lets the two
+inverters trade places. The stage's comparison failed after the GDS had been
+written (28 s)::
+
+    placement: only in build/cde_top/eco/cde_top_trial_move/eco.def: - spare_13_inv0 INVx2_ASAP7_75t_R + FIXED ( 229932 317250 ) FS ;
+    placement: only in build/cde_top/eco/cde_top_trial_move/eco.def: - spare_13_inv1 INVx2_ASAP7_75t_R + FIXED ( 229716 317250 ) FS ;
+    placement: FAIL, 2 records of the start differ from 2 of the change
+
+The sign-off's ``frozen`` check failed on ``placement`` and the other four
+passed (19 min 19 s)::
+
+    FAIL  frozen       3 of 4 items passed, 86 s
+            fail placement: 2 changes: spare_13_inv0 (was 229.716 317.25 MX, is 229.932 317.25 MX), spare_13_inv1 (was 229.932 317.25 MX, is 229.716 317.25 MX)
+    SIGNOFF FAIL cde_top.eco (not signed off): 4 passed; failed: frozen; not run: lock, ...
+
+Flat timing across the hierarchy read the changed netlist and its extraction
+in place of D11's (``make eco-flat-timing``) and was compared with a run on
+D11 itself (``make THREADS=4 flat-timing STAGE_cde_lane=final
+STAGE_cde_top=final``). Every line that flat timing prints came out the same
+in both runs at SS and FF, the decision offsets included, so no offset moved
+by the 2 ps that a change of the top may move it. Both runs found
+parasitics on every driver of a load.
+
+.. table:: Block-count decision offsets in ps, flat timing of D11 and of the inverter pair
+
+   ====  ===============  ===============  ==============  ==============
+   lane  SS, D11          SS, pair         FF, D11         FF, pair
+   ====  ===============  ===============  ==============  ==============
+   0     -29.7 to -26.8   -29.7 to -26.8   -0.4 to 7.2     -0.4 to 7.2
+   1     -27.1 to -24.1   -27.1 to -24.1   1.7 to 9.4      1.7 to 9.4
+   2     -23.6 to -20.7   -23.6 to -20.7   3.7 to 11.3     3.7 to 11.3
+   3     -23.6 to -20.7   -23.6 to -20.7   3.6 to 11.2     3.6 to 11.2
+   4     -26.2 to -23.2   -26.2 to -23.2   2.4 to 10.0     2.4 to 10.0
+   5     -25.9 to -23.0   -25.9 to -23.0   2.5 to 10.2     2.5 to 10.2
+   6     -9.3 to -6.3     -9.3 to -6.3     17.2 to 24.8    17.2 to 24.8
+   7     -20.1 to -17.2   -20.1 to -17.2   7.5 to 15.1     7.5 to 15.1
+   ====  ===============  ===============  ==============  ==============
+
+.. table:: The top's change against D11
+
+   =============================  ==========  =============  ================
+   figure                         D11         inverter pair  moved-cell trial
+   =============================  ==========  =============  ================
+   verdict                        --          PARTIAL        FAIL
+   ``frozen`` items passed        --          4 of 4         3 of 4
+   cells added, removed, resized  --          0, 0, 0        0, 0, 0
+   cells moved                    --          0              2
+   nets rerouted                  --          4              4
+   router and DRC violations      --          0, 0           0, 0
+   setup slack, worst scene (ns)  +0.0375     +0.0375        +0.0375
+   hold slack, worst scene (ns)   +0.0120     +0.0120        +0.0120
+   wire length (um)               299,552     299,553.9      299,554.1
+   vias                           177,759     177,763        177,763
+   flat timing, setup SS (ps)     +37.2       +37.2          --
+   flat timing, hold FF (ps)      +2.9        +2.9           --
+   ECO stage, wall time           --          31 s           28 s
+   sign-off run, wall time        --          23 min 41 s    19 min 19 s
+   =============================  ==========  =============  ================
+
+D11's slack and wire length are those that its whole sign-off recorded in
+``signoff.csv``, and its vias come from the final stage's log.
+
+The stage's own timing report now reads the extraction back. Both on D11 and
+on the change, it shows -27.3 ps of setup slack at SS in ``func`` from the
+port ``scan_in[2]`` to ``u_lane1/scan_in[0]``, timed against the lane's
+Liberty view in the layout session. The sign-off's ``slack`` check and flat
+timing pass the same layout (+37.5 ps and +37.2 ps worst setup), and the
+difference between them was not looked into.
 
 On the lane of release 1.2
 --------------------------
@@ -30,6 +143,11 @@ The moved-cell trial failed the stage's own comparison and the sign-off's
 
     FAIL  frozen       3 of 4 items passed, 117 s
             fail placement: 2 changes: spare_13_inv0 (was 73.116 22.95 MX, is 73.332 22.95 MX), spare_13_inv1 (was 73.332 22.95 MX, is 73.116 22.95 MX)
+
+After the stage had been changed for the top (``insert`` lines, the macros'
+views in its key, the extraction read back for its report), the lane's
+inverter pair was run once more on L11. It gave the same DEF, apart from its
+date, and the same netlist as before, in 27 s.
 
 The sections below give the first trials, on the lane of commit 78802bd.
 
@@ -117,10 +235,8 @@ sign-off run, wall time        1 min 22 s  12 min 24 s    11 min 45 s
 Not run or not checked
 ----------------------
 
-* No whole sign-off ran on either changed layout, and no equivalence of the
+* No whole sign-off ran on any changed layout, and no equivalence of the
   changed netlist with the RTL, which a change of function would need.
-* Only the lane was tried. The top has no ECO configuration for the
-  sign-off yet.
 * The retry after ``DRT-1231`` (a pin without access point) never ran, since
   the router did not stop in these trials.
 * Before the spare cells were merged, change lists of the same two kinds ran
