@@ -84,5 +84,5 @@ Records:
 * ``buffers.rst``: the repair buffers of L11 and D11, the hold chains by the check that they pad,
   and the worst hold path of each large class.
 * ``scan_muxes.rst``: the flops with a reset put on the scan chains behind a mux, and what that moved.
-* ``metal_eco.rst``: trials of the metal-only ECO stage on the lane, a passing inverter pair and a
-  moved-cell trial that the sign-off's ``frozen`` check fails.
+* ``metal_eco.rst``: trials of the metal-only ECO stage on the lane and the top, a passing inverter
+  pair and a moved-cell trial that the sign-off's ``frozen`` check fails, with the top's flat timing.
