@@ -13,7 +13,7 @@ endif
 eco: $(ECO_DIR)/placement.log
 
 # the macros' views at the corners of repair: the top's are the lane's own, built from its routed layout
-$(ECO_DIR)/eco.key: $(ECO_START).odb $(ECO_START).def $(ECO) flow/eco.tcl $(call level_inputs,$(LEVEL)) \
+$(ECO_DIR)/eco.key: $(ECO_START).odb $(ECO_START).def $(ECO) flow/eco.tcl $(SPINE_SCRIPT_$(LEVEL)) $(call level_inputs,$(LEVEL)) \
   $(MACRO_LEFS_$(LEVEL)) $(MACRO_LIBS_SLOW_$(LEVEL)) $(MACRO_LIBS_FAST_$(LEVEL))
 	@$(key)
 

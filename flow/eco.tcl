@@ -71,6 +71,14 @@ close $file
 # reports of an earlier run removed, so that none can stand in for this one
 file delete -force $results/eco_drc.rpt $results/final_drc.rpt
 
+# a level with a clock spine holds it as it stands while the change is routed
+set spine [info exists spine_layers]
+if {$spine} {
+  source flow/spine_route.tcl
+  set spine_before [spine_routes]
+  hold_spine 1
+}
+
 # incremental routing, which keeps the routes of every untouched net
 global_route -start_incremental
 
@@ -247,6 +255,11 @@ if {[catch {detailed_route -output_drc $results/eco_drc.rpt -verbose 1} message]
   destroy_wires [lsort -unique $blocked]
   global_route -end_incremental
   detailed_route -output_drc $results/eco_drc.rpt -verbose 1
+}
+
+if {$spine} {
+  hold_spine 0
+  check_spine $spine_before "the change"
 }
 
 # as in the final stage after routing, with the fill left as it was
