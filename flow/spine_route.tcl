@@ -52,11 +52,11 @@ proc route_spine {} {
     puts [format "spine: %s routed, %.2f um" [$net getName] [ord::dbu_to_microns [$wire getLength]]]
   }
 
-  # The rule's spacing does not hold once the spine is marked special, so obstructions on both sides of its
-  # wires on the rule's layers keep the signal nets' wires off the next tracks, whose coupling would move
-  # the spine's delay with every change to the rest of the top. They stand one pitch clear of the wire and
-  # are laid in pieces of a micron, leaving out each piece that would come within a pitch of another of the
-  # spine's shapes, since the router counts the gap between a wire and an obstruction as a rule violation.
+  # The rule's spacing does not hold once the spine is marked special, so obstructions on the two tracks
+  # on each side of its wires on the rule's layers keep the signal nets' wires away, whose coupling would
+  # move the spine's delay with every change to the rest of the top. Each is as wide as the wire, so that
+  # it keeps to the rules as a wire on that track would, and is laid in pieces of a micron, leaving out
+  # each piece that would come within a pitch of another of the spine's shapes.
   set tech [[ord::get_db] getTech]
   lassign [split $::spine_layers -] low high
   set routing [lmap layer [$tech getLayers] { if {[$layer getRoutingLevel] > 0} { set layer } else continue }]
@@ -85,21 +85,24 @@ proc route_spine {} {
   }
   set micron [ord::microns_to_dbu 1.0]
   set obstructions 0
+  set made {}
   foreach wire $wires {
     lassign $wire layer x1 y1 x2 y2
     set pitch [$layer getPitch]
-    set reach [expr {$::spine_keepout_tracks * $pitch}]
     set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
     set others [lsearch -all -inline -not -exact [dict get $shapes_by_layer [$layer getName]] [list $x1 $y1 $x2 $y2]]
     lassign [expr {$vertical ? [list $y1 $y2] : [list $x1 $x2]}] from to
     for {set at [expr {$from + $pitch}]} {$at < $to - $pitch} {incr at $micron} {
       set stop [expr {min($at + $micron, $to - $pitch)}]
-      if {$vertical} {
-        set sides [list [list [expr {$x1 - $pitch - $reach}] $at [expr {$x1 - $pitch}] $stop] \
-          [list [expr {$x2 + $pitch}] $at [expr {$x2 + $pitch + $reach}] $stop]]
-      } else {
-        set sides [list [list $at [expr {$y1 - $pitch - $reach}] $stop [expr {$y1 - $pitch}]] \
-          [list $at [expr {$y2 + $pitch}] $stop [expr {$y2 + $pitch + $reach}]]]
+      set sides {}
+      for {set track 1} {$track <= $::spine_keepout_tracks} {incr track} {
+        foreach step [list [expr {-$track * $pitch}] [expr {$track * $pitch}]] {
+          if {$vertical} {
+            lappend sides [list [expr {$x1 + $step}] $at [expr {$x2 + $step}] $stop]
+          } else {
+            lappend sides [list $at [expr {$y1 + $step}] $stop [expr {$y2 + $step}]]
+          }
+        }
       }
       foreach side $sides {
         lassign $side a1 b1 a2 b2
@@ -112,13 +115,24 @@ proc route_spine {} {
           }
         }
         if {$clear} {
-          odb::dbObstruction_create $block $layer $a1 $b1 $a2 $b2
+          lappend made [odb::dbObstruction_create $block $layer $a1 $b1 $a2 $b2]
           incr obstructions
         }
       }
     }
   }
-  puts "spine: $obstructions obstructions beside the spine's wires on $::spine_layers"
+
+  # the obstructions stand only if the router finds no rule broken between them and the spine
+  detailed_route -check_only -output_drc $::results/spine_obstructions.rpt -verbose 0
+  set violations [expr {[file size $::results/spine_obstructions.rpt] > 0}]
+  if {$violations} {
+    foreach obstruction $made {
+      odb::dbObstruction_destroy $obstruction
+    }
+    puts "spine: the router found rule violations beside the obstructions, listed in $::results/spine_obstructions.rpt; they were taken out"
+  } else {
+    puts "spine: $obstructions obstructions beside the spine's wires on $::spine_layers"
+  }
 }
 
 # length and shape count of each spine net's wire, to show that a stage left the spine as it found it
