@@ -50,10 +50,12 @@ estimate_parasitics -global_routing
 source flow/report.tcl
 run_hook after_global_route
 
+# the spine stays held through the repair rounds on the routed wires, which reroute clock nets too;
+# the extraction still reads its wires
 if {$spine} { hold_spine 1 }
 detailed_route -output_drc $results/route_drc.rpt -verbose 1
-if {$spine} { hold_spine 0 }
 run_hook after_detailed_route
+if {$spine} { hold_spine 0 }
 check_antennas
 if {$spine} { check_spine $spine_before "routing" }
 source flow/report.tcl

@@ -122,14 +122,17 @@ proc route_spine {} {
     }
   }
 
-  # the obstructions stand only if the router finds no rule broken between them and the spine
+  # The obstructions stand only if the router finds no rule broken beside them; the signal nets are not
+  # routed yet, so their opens are left out of the count.
   detailed_route -check_only -output_drc $::results/spine_obstructions.rpt -verbose 0
-  set violations [expr {[file size $::results/spine_obstructions.rpt] > 0}]
+  set report [open $::results/spine_obstructions.rpt]
+  set violations [llength [lsearch -all -regexp -not [lsearch -all -inline [split [read $report] \n] "violation type:*"] {: Open$}]]
+  close $report
   if {$violations} {
     foreach obstruction $made {
       odb::dbObstruction_destroy $obstruction
     }
-    puts "spine: the router found rule violations beside the obstructions, listed in $::results/spine_obstructions.rpt; they were taken out"
+    puts "spine: the router found $violations rule violations beside the obstructions, listed in $::results/spine_obstructions.rpt; they were taken out"
   } else {
     puts "spine: $obstructions obstructions beside the spine's wires on $::spine_layers"
   }
