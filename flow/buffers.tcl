@@ -40,7 +40,7 @@ set name_kinds {
   hold          {^hold[0-9]+$}
   rebuffer      {^rebuffer[0-9]+$}
   load_slew     {^load_slew[0-9]+$}
-  max_length    {^max_length[0-9]+$}
+  max_length    {^(max_length|wire)[0-9]+$}
   remap         {^remap[0-9]+$}
   clone         {^clone_[0-9_]+$}
   port          {^(input|output)[0-9]+$|_input$}

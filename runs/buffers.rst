@@ -28,7 +28,7 @@ prefix                                                       cells
 ``hold``                                                     hold buffers
 ``rebuffer``                                                 setup rebuffers, buffers and inverters
 ``load_slew``                                                slew and load buffers
-``max_length``                                               wire length buffers
+``max_length``, ``wire``                                     wire length buffers
 ``remap``, ``clone_``                                        gates that setup repair rebuilt or copied
 ``input``, ``output``, ``*_input``                           port buffers, ``*_scan_input`` among them
 ``clkbuf_``, ``core_``, ``balance_``, ``output_clock_``      clock tree cells
