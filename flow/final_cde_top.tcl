@@ -6,7 +6,7 @@ set spine_before [spine_routes]
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 hold_spine 1
 global_route -end_incremental

@@ -94,6 +94,8 @@ if {[info exists output_hold_budget]} {
     set_mode func
   }
 }
+# options of hold repair that the tool layer may add
+set hold_repair_options {}
 run_hook after_read
 
 proc save_stage {name} {

@@ -10,7 +10,7 @@ if {[info exists count_delay_length]} {
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 run_hook after_repair
 
 detailed_placement

@@ -31,7 +31,7 @@ if {"setup" in $global_route_repair} {
   repair_timing -setup -setup_margin $setup_margin
 }
 if {"hold" in $global_route_repair} {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 }
 detailed_placement
 check_placement -verbose
