@@ -206,16 +206,17 @@ clock's arrival at the count register plus clock-to-output, wire and matched
 delay, within 30 ps at the slow and the fast corner.
 
 The core clock reaches a lane's pin through the top's mux and spine, about
-370 ps at SS and 225 ps at FF, while the link clock passes only its mux in
+300 ps at SS and 190 ps at FF, while the link clock passes only its mux in
 the top, about 38 ps at SS and 20 ps at FF. The difference is made up by a
-chain of 18 SLVT ``BUFx12f`` buffers and the first stage's scan mux on each
+chain of 14 SLVT ``BUFx12f`` buffers and the first stage's scan mux on each
 count bit, which the layout places beside the first stage and keeps from
-repair, and the count register is an LVT flop. A
-chain of strong SLVT buffers scales between the corners nearly as the spine's
-buffers and long wires do (1.64 against 1.6), which no chain of LVT or weak
-buffers does (1.8 to 1.95), so one chain serves both corners; an RVT count
-register alone would add 20 ps more at SS than at FF. The path carries about
-420 ps at SS and is bounded at 700 ps, well inside one core period.
+repair, and the count register is an SLVT flop. A chain of strong SLVT buffers
+scales between the corners nearly as the spine's buffers do (1.64 against
+1.57), which no chain of LVT or weak buffers does (1.8 to 1.95), so one chain
+serves both corners; an RVT count register alone would add 20 ps more at SS
+than at FF. The spine runs on fixed routes of its own (Clocks), so its delay
+stays the same when the rest of the top is laid out again. The path carries
+about 340 ps at SS and is bounded at 700 ps, well inside one core period.
 
 
 Lane datapath
@@ -605,11 +606,19 @@ tree. Because a lane's leaves and the top's registers stay balanced only to
 within the routed spine's spread, the 258 registers of the east outputs
 take their clock from a leaf buffer of their own below their leaves
 (``output_clock_*``), which launches them about 10 ps later at FF than the
-leaves' other registers. The lane branch stands 5 um from the spine's
-centre towards lanes 0 to 3, which balances the routed wires to the two
-halves. The spine and the lanes' upper levels use LVT buffers, and the hold
-repair of every level sees the ``func``, ``shift`` and ``capture`` modes at
-both corners.
+leaves' other registers. The spine's buffers, the core clock mux among them, stand on fixed sites in
+a column 8 um east of the lane pins, the lane branch midway between the two
+halves, so that the halves' routes mirror each other. The spine is routed
+first, on M6 and M7 at twice the least spacing, before any signal net, and
+the router then treats it as a fixed wire in every later route and in
+metal-only changes; obstructions keep signal wires two tracks away from its
+wires, so that its coupling stays the same. Balance buffers go only on the
+register tap, and the tree stage stops if the top's registers arrive after
+the lanes' leaves. The lane pins' core clock arrivals then lie within 1 ps
+of each other, and a top laid out again at another placement density
+moves them by under 0.5 ps. The spine and the lanes' upper levels use LVT
+buffers, and the hold repair of every level sees the ``func``, ``shift`` and
+``capture`` modes at both corners.
 
 Each ``lnk_clk`` tree is local to its lane's west end: at most 200 ps from the
 block pin to the 66 capture flops, 30 ps of skew among them and 80 ps across

@@ -16,7 +16,7 @@ for {set bit 0} {$bit < 3} {incr bit} {
     set data "[$mux getName]/A1"
   }
 
-  # the count register in LVT: its RVT clock-to-output grows by twice its FF value at SS, far more than the spine
+  # the count register in its own flavour: an RVT clock-to-output grows by twice its FF value at SS, far more than the spine
   set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $data]] -filter "direction == output"]]
   if {[string match INV* [get_property $driver ref_name]]} {
     set input [get_pins -of_objects $driver -filter "direction == input"]
@@ -26,7 +26,7 @@ for {set bit 0} {$bit < 3} {incr bit} {
     error "count delay: bit $bit comes from [get_full_name $driver], not from the count register"
   }
   set register [$block findInst [get_full_name $driver]]
-  set flavour [[ord::get_db] findMaster [regsub {_(R|SL)$} [[$register getMaster] getName] _L]]
+  set flavour [[ord::get_db] findMaster [regsub {_(R|L|SL)$} [[$register getMaster] getName] _$count_register_vt]]
   $register swapMaster $flavour
   set_dont_touch $driver
   set box [[$block findITerm $data] getBBox]
