@@ -208,7 +208,7 @@ delay, within 30 ps at the slow and the fast corner.
 The core clock reaches a lane's pin through the top's mux and spine, about
 300 ps at SS and 190 ps at FF, while the link clock passes only its mux in
 the top, about 38 ps at SS and 20 ps at FF. The difference is made up by a
-chain of 14 SLVT ``BUFx12f`` buffers and the first stage's scan mux on each
+chain of 13 SLVT ``BUFx12f`` buffers and the first stage's scan mux on each
 count bit, which the layout places beside the first stage and keeps from
 repair, and the count register is an SLVT flop. A chain of strong SLVT buffers
 scales between the corners nearly as the spine's buffers do (1.64 against

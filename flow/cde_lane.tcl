@@ -72,8 +72,8 @@ set link_branch_buffer BUFx12f_ASAP7_75t_L
 # FF. The spine's long wires scale by 1.6 between the corners, and of the kit's buffers only the strong SLVT ones
 # come as close (1.64 for a chain of BUFx12f against 1.94 for BUFx4 in LVT)
 set count_delay_cell BUFx12f_ASAP7_75t_SL
-# the first stage's scan mux takes the place of one buffer; 14 since the spine runs on its own M6 and M7 tracks
-set count_delay_length 14
+# the first stage's scan mux takes the place of one buffer; 13 since the spine runs on its own M6 and M7 tracks
+set count_delay_length 13
 # The count register is an SLVT flop: an LVT one put the decision offsets 18 ps lower at SS and 6 ps lower at
 # FF, a spread that one chain buffer (16 ps at SS, 10 ps at FF) could not centre within 8 ps of the limit.
 set count_register_vt SL

@@ -57,13 +57,16 @@ set spare_grid_rows 5
 
 # placement and repair
 set place_density 0.55
-# margin for setup beyond the sign-off's reading, which the repairs now share
-set setup_margin 20
+# no setup margin: at 20 ps the repairs took the top's SLVT share to 8.7% while its worst path stood 124 ps clear
+set setup_margin 0
 # test_mode runs to all eight lanes and the clock muxes, and its slew broke the lanes' pin limit
 set case_port_repair 1
 set hold_margin 5
 # hold that repair keeps at the outputs beyond the constraints' budget (flow/read.tcl)
 set output_hold_budget 10
+# In the test modes flat timing takes the budget from the mean register of both levels too, and the AHB
+# outputs, clocked through the short hclk tree, read hold 16 ps below their budget there at FF
+set test_output_hold_budget 25
 
 # clock trees: LVT buffers; the lanes are sinks with their own latency
 set bank_masters {fakeram7_64x256}
