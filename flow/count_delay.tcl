@@ -41,6 +41,12 @@ for {set bit 0} {$bit < 3} {incr bit} {
       -location [list $x $y]
     incr chained
   }
+  if {[info exists count_delay_trim_cell]} {
+    set name count_delay_${bit}_trim
+    insert_buffer -buffer_cell $count_delay_trim_cell -load_pins $data -buffer_name $name -net_name ${name}_net \
+      -location [list $x $y]
+    incr chained
+  }
   if {$mux ne "NULL"} { $mux setDoNotTouch 1 }
 }
 detailed_placement

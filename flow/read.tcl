@@ -85,8 +85,11 @@ if {[info exists output_hold_budget]} {
     set_mode $mode
     set reference [expr {$mode eq "func" ? $core_outside : [dict get $test_outside $mode]}]
     set outputs [expr {$mode eq "func" ? $beats : [all_outputs]}]
-    set budget [expr {$mode ne "func" && [info exists test_output_hold_budget] ? $test_output_hold_budget : $output_hold_budget}]
-    set_output_delay {*}$reference -min $budget $outputs
+    set_output_delay {*}$reference -min $output_hold_budget $outputs
+    if {$mode ne "func" && [info exists test_output_hold]} {
+      lassign $test_output_hold ports budget
+      set_output_delay {*}$reference -min $budget [get_ports $ports]
+    }
   }
   if {[llength $output_modes] == 0} {
     set_output_delay {*}$core_outside -min $output_hold_budget $beats
