@@ -73,10 +73,11 @@ set link_branch_buffer BUFx12f_ASAP7_75t_L
 # come as close (1.64 for a chain of BUFx12f against 1.94 for BUFx4 in LVT)
 set count_delay_cell BUFx12f_ASAP7_75t_SL
 # the first stage's scan mux takes the place of one buffer; 13 since the spine runs on its own M6 and M7 tracks
-set count_delay_length 13
-# one weaker buffer at the chain's end puts the offsets midway between the limits, which a whole buffer
-# (16 ps at SS, 10 ps at FF) cannot
-set count_delay_trim_cell BUFx4_ASAP7_75t_SL
+set count_delay_length 11
+# The chain ends in two LVT buffers, each about 5 ps slower than an SLVT one at SS and 2 ps at FF, which
+# centres the offsets between the limits, as a whole buffer (16 ps at SS, 10 ps at FF) cannot; an SLVT
+# BUFx4 there moved them by 21 ps at SS.
+set count_delay_trim {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # The count register is an SLVT flop: an LVT one put the decision offsets 18 ps lower at SS and 6 ps lower at
 # FF, a spread that one chain buffer (16 ps at SS, 10 ps at FF) could not centre within 8 ps of the limit.
 set count_register_vt SL

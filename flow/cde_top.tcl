@@ -64,11 +64,6 @@ set case_port_repair 1
 set hold_margin 5
 # hold that repair keeps at the outputs beyond the constraints' budget (flow/read.tcl)
 set output_hold_budget 10
-# In the test modes every domain runs on the scan clock, so the top's own mean register, which takes the
-# budget, falls among the AHB registers' short tree, while flat timing's mean over both levels stays with
-# the lanes' registers, up to 60 ps later at FF. The AHB outputs, which those registers launch, keep that
-# much more.
-set test_output_hold {{hrdata[*] hreadyout hresp} 70}
 
 # clock trees: LVT buffers; the lanes are sinks with their own latency
 set bank_masters {fakeram7_64x256}

@@ -41,10 +41,10 @@ for {set bit 0} {$bit < 3} {incr bit} {
       -location [list $x $y]
     incr chained
   }
-  if {[info exists count_delay_trim_cell]} {
-    set name count_delay_${bit}_trim
-    insert_buffer -buffer_cell $count_delay_trim_cell -load_pins $data -buffer_name $name -net_name ${name}_net \
-      -location [list $x $y]
+  set trim 0
+  foreach cell [expr {[info exists count_delay_trim] ? $count_delay_trim : {}}] {
+    set name count_delay_${bit}_trim[incr trim]
+    insert_buffer -buffer_cell $cell -load_pins $data -buffer_name $name -net_name ${name}_net -location [list $x $y]
     incr chained
   }
   if {$mux ne "NULL"} { $mux setDoNotTouch 1 }

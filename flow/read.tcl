@@ -79,20 +79,17 @@ if {[llength [[ord::get_db_block] getTrackGrids]]} {
 
 # The layout keeps the outputs a little hold beyond the constraints' budget: flat timing takes the
 # budget from the mean register of both levels, which lies up to 10 ps after a level's own mean at FF.
+# A minimum output delay below zero asks for that much more hold.
 if {[info exists output_hold_budget]} {
   set output_modes [expr {[info exists ::env(TEST_SDCS)] ? [list func {*}[dict keys $test_outside]] : {}}]
   foreach mode $output_modes {
     set_mode $mode
     set reference [expr {$mode eq "func" ? $core_outside : [dict get $test_outside $mode]}]
     set outputs [expr {$mode eq "func" ? $beats : [all_outputs]}]
-    set_output_delay {*}$reference -min $output_hold_budget $outputs
-    if {$mode ne "func" && [info exists test_output_hold]} {
-      lassign $test_output_hold ports budget
-      set_output_delay {*}$reference -min $budget [get_ports $ports]
-    }
+    set_output_delay {*}$reference -min [expr {-$output_hold_budget}] $outputs
   }
   if {[llength $output_modes] == 0} {
-    set_output_delay {*}$core_outside -min $output_hold_budget $beats
+    set_output_delay {*}$core_outside -min [expr {-$output_hold_budget}] $beats
   }
   if {[llength $output_modes]} {
     set_mode func
