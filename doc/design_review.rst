@@ -156,10 +156,15 @@ spine and the block count's matched delay).
        decision point of every lane (6 um of spine offset moved it by 35 ps
        in run D6).
      - medium
-     - Flat timing with the decision-offset limit is part of ``make
-       signoff``, so a top that moves the point fails there; the spine is
-       built by script from fixed settings, so a rebuild repeats it.
-     - ``make flat-timing`` in ``make signoff``
+     - The spine's buffers stand on fixed sites and its nets are routed
+       first, on tracks of their own, and held as fixed wires through every
+       later route, metal-only changes included (specification, Clocks).
+       Flat timing with the decision-offset limit is part of ``make
+       signoff``, so a top that moves the point fails there.
+     - ``make flat-timing`` in ``make signoff``; a top built at a placement
+       density 0.02 higher and a metal-only change each left every lane
+       pin's core clock arrival and decision offset within 2 ps
+       (``runs/recovery.rst``)
    * - R12
      - The lane's port budgets do not say which edge they count from; with
        the top's registers clocked with the lanes' leaves, a budget counted

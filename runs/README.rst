@@ -38,8 +38,10 @@ lane   L10       sign-off    see csv   0        see csv  0         0      26,766
 top    D10       sign-off    see csv   0        see csv  0         0      11,396 cells, 65 %
 lane   L11       sign-off    see csv   0        see csv  0         0      26,871 cells, 65 %
 top    D11       sign-off    see csv   0        see csv  0         0      13,269 cells, 65 %
-lane   L12       final       +91       0        +6.6     0         0      26,287 cells, 65 %
-top    D12       final       +5.2      0        +5.1     0         0      11,524 cells, 65 %
+lane   L11r      final       +91       0        +6.6     0         0      26,287 cells, 65 %
+top    D11r      final       +5.2      0        +5.1     0         0      11,524 cells, 65 %
+lane   L12       sign-off    see csv   0        see csv  0         0      24,134 cells, 57 %
+top    D12       sign-off    see csv   0        see csv  0         0      10,633 cells, 65 %
 =====  ========  ==========  ========  =======  =======  ========  =====  ==========================
 
 L1 is the first whole lane run and L2 the one after the fixes of ``lane_route.rst``; A to C2 are in
@@ -61,9 +63,11 @@ capacity, the repair rounds' included, and are the layouts of the whole sign-off
 every flop on a chain, the ``capture`` mode in repair and the spare clusters (``closure.rst``, section
 Scan muxes, capture mode and spares); their sign-off figures are in ``signoff.csv``.
 
-L12 and D12 stitch the scan chains again after the clock tree, in the order of its leaves
+L11r and D11r stitch the scan chains again after the clock tree, in the order of its leaves
 (``scan_restitch.rst``). Their scan hops take a fifth of the hold buffers of L11 and D11, but flat
-timing fails on them.
+timing fails on them. L12 and D12 are the layouts of release 1.3: chains stitched in the tree's order,
+hold repair without the padding that the sign-off does not ask for, and the top's core spine on fixed
+routes of its own (``recovery.rst``, where the trials between them are listed).
 
 Records:
 
@@ -73,6 +77,10 @@ Records:
 * ``sizing.rst``: the cell counts that set W = 9, synthesized and placed.
 * ``release-1.0.rst``, ``release-1.1.rst``, ``release-1.2.rst``: the release runs from a fresh clone
   (L9 and D9, L10 and D10, then L11 and D11), their verdicts and hand-off views.
+* ``buffers.rst``: the repair buffers of each level by kind and by the check they pad, with the worst
+  hold path of each large class, L11 and D11, L12 and D12.
+* ``scan_restitch.rst``: the scan chains stitched again after the clock tree.
+* ``recovery.rst``: the causes of the hold padding, and the core spine on fixed routes (L12, D12).
 * ``closure.rst``: flat timing across the hierarchy at W = 9: forwarded clocks, the core spine, the
   block count's matched delay, hold and congestion.
 * ``latency_phases.rst``: the gate-level latency of every block across forwarded-clock phases.
@@ -81,8 +89,6 @@ Records:
 * ``final_signoff.rst``: the whole sign-off runs of L11 and D11, and those of L3, C4, L9, D9, L10 and
   D10 before them.
 * ``checks.rst``: the project's own checks across the hierarchy on the routed levels.
-* ``buffers.rst``: the repair buffers of L11 and D11, the hold chains by the check that they pad,
-  and the worst hold path of each large class.
 * ``scan_muxes.rst``: the flops with a reset put on the scan chains behind a mux, and what that moved.
 * ``metal_eco.rst``: trials of the metal-only ECO stage on the lane and the top, a passing inverter
   pair and a moved-cell trial that the sign-off's ``frozen`` check fails, with the top's flat timing.

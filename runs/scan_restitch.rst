@@ -49,17 +49,17 @@ late.
 Runs
 ----
 
-L12 and D12 were built with ``make THREADS=4 lane`` and ``make THREADS=4
+L11r and D11r were built with ``make THREADS=4 lane`` and ``make THREADS=4
 top``. The lane's placement is that of L11, and main's flow on 4 threads gives
 L11's routed netlist again, so L11 is the lane's reference. The top was synthesized
 again, because its synthesis reads the lane's timing views, which changed. Its
-reference is therefore main's flow on the new views on 4 threads (called D12
+reference is therefore main's flow on the new views on 4 threads (called D11r
 base), and D11 is given beside it. The first stitching leaves both placed
 levels exactly as main's flow does. The chain figures count the hold buffers of
 the routed netlist whose buffer chain ends on an SI pin or on B1 of a scan mux.
 
 ====================================  =========  =========  =========  =========  =========
-figure                                L11        L12        D11        D12 base   D12
+figure                                L11        L11r       D11        D11r base  D11r
 ====================================  =========  =========  =========  =========  =========
 hold buffers                          3,128      2,442      3,532      2,487      2,039
 hold chains on a scan hop             1,127      251        462        277        66
@@ -80,7 +80,7 @@ The scan hops lose 80% of their hold buffers in the lane and 78% in the top
 against its base (84% against D11). The lane's other hold buffers rose from
 1,897 to 2,190, on paths into flop D pins and logic, where no hop takes part.
 The top's fell from 2,126 to 1,959. The hop wire of the top at the tree stage
-fell from 5.86 to 5.63 mm. The flow's report lines of L12 and D12::
+fell from 5.86 to 5.63 mm. The flow's report lines of L11r and D11r::
 
   cde_lane: scan: chain 0 has 4769 flops on 110 clock leaves, 109 hops between leaves; 2 buffers of the former hops removed
   cde_lane: scan: chain 1 has 103 flops on 6 clock leaves, 6 hops between leaves; 0 buffers of the former hops removed
@@ -130,7 +130,7 @@ needs 8 to 10 ps of hold.
 What failed
 -----------
 
-``make flat-timing`` fails on L12 and D12, where L11 and D11 pass::
+``make flat-timing`` fails on L11r and D11r, where L11 and D11 pass::
 
   flat: slow miss: u_lane0 decision offset -34.6 to -17.9 ps is outside +-30 ps
   flat: slow miss: u_lane1 decision offset -30.4 to -13.8 ps is outside +-30 ps
@@ -146,7 +146,7 @@ spread over 15.8 ps instead of 2.4 ps (``make count-offset``).
 level  bit 0       bit 1       bit 2
 =====  ==========  ==========  ==========
 L11    -309.3 ps   -306.9 ps   -307.2 ps
-L12    -314.8 ps   -304.4 ps   -299.0 ps
+L11r   -314.8 ps   -304.4 ps   -299.0 ps
 =====  ==========  ==========  ==========
 
 The hold miss is at the top's east outputs (``outy_data[7]``, launched by
