@@ -131,7 +131,8 @@ buffers on its way to the ten muxes.
    ============  ========  =============  ====================================================
    clock         period    pin            path inside the block
    ============  ========  =============  ====================================================
-   ``core_clk``  1.000 ns  north          mux, a trunk of four buffers to the root at the
+   ``core_clk``  1.000 ns  north          mux and a buffer beside it, a trunk of three
+                                          buffers down a fixed column to the root at the
                                           middle of the lane column, then one balanced tree
                                           over the lanes and the top's registers
    ``lnkN_clk``  2.500 ns  west, lane N   mux placed beside the lane's clock pin, then the
@@ -145,12 +146,13 @@ buffers on its way to the ten muxes.
    ===================================================  ==============  ============  =====
    figure                                               SS              FF            limit
    ===================================================  ==============  ============  =====
-   ``core_clk``, earliest arrival at a sink             516.6           302.5
-   ``core_clk``, latest arrival at a sink               558.5           345.5         600
-   ``core_clk``, skew over 40,157 sinks                 41.9            43.1          100
-   ``lnkN_clk``, arrival at the 66 capture flops        147.7 to 148.5  83.9 to 84.3  200
-   ``lnkN_clk``, skew among the capture flops           16.3 to 16.4    9.1           30
-   ``lnkN_clk``, skew over the domain's 103 sinks       16.3 to 16.4    9.1           80
+   ``core_clk``, arrival at a lane's pin                301.1 to 301.8  190.3 to 191
+   ``core_clk``, earliest arrival at a sink             451.7           275.6
+   ``core_clk``, latest arrival at a sink               502.5           311.5         600
+   ``core_clk``, skew over 40,157 sinks                 50.8            35.9          100
+   ``lnkN_clk``, arrival at the 66 capture flops        146.5 to 147.1  83.8 to 84.2  200
+   ``lnkN_clk``, skew among the capture flops           17.1            9.5           30
+   ``lnkN_clk``, skew over the domain's 103 sinks       17.1            9.5           80
    ===================================================  ==============  ============  =====
 
 The ranges of ``lnkN_clk`` run over the eight lanes. Flat timing gives no
@@ -531,16 +533,16 @@ Each spare is fixed in place and its outputs are open. The spares are on no
 scan chain and are left out of the scan and cell-count figures of this
 document.
 
-.. table:: Spare cells of each level (``make targets`` on the placed layouts and ``make vt-share`` on the routed netlists, runs L11 and D11)
+.. table:: Spare cells of each level (``make targets`` on the placed layouts and ``make vt-share`` on the routed netlists, runs L12 and D12)
 
    ===============  ========  ===========  ===========  =====================  ============================
    level            clusters  spare cells  logic cells  grid pitch             farthest logic cell from the
                                                                                middle of a cluster
    ===============  ========  ===========  ===========  =====================  ============================
-   ``cde_lane``     33        396          26,871       15.96 x 14.76 um       14.5 um (limit 30 um)
-   ``cde_top``      15        180          13,269       27.0 x 90.4 um in the  46.9 um (limit 50 um)
+   ``cde_lane``     33        396          24,134       15.96 x 14.76 um       14.5 um (limit 30 um)
+   ``cde_top``      15        180          10,633       27.0 x 90.4 um in the  47.1 um (limit 50 um)
                                                         east column
-   whole block      279       3,348        228,237
+   whole block      279       3,348        203,705
    ===============  ========  ===========  ===========  =====================  ============================
 
 The top's west column stands 4.1 um from the die edge, beside the port
@@ -657,8 +659,8 @@ commands then judge the change against that layout.
 of the level's routed ones, and writes its logs to
 ``build/LEVEL/eco/NAME/checks/flat``. A change of the top must leave every
 lane's block-count decision offset within 2 ps of the routed top's at SS and
-FF, since the offset passes with little to spare and the routes of the core
-spine decide it.
+FF. The stage holds the top's core clock spine as a fixed wire while it
+routes the change, and stops if the spine's wires come out changed.
 
 A change of function also needs the equivalence of the changed netlist with
 the changed RTL, which ``eco-signoff`` does not check. If detailed routing
