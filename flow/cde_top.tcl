@@ -62,6 +62,10 @@ set setup_margin 0
 # test_mode runs to all eight lanes and the clock muxes, and its slew broke the lanes' pin limit
 set case_port_repair 1
 set hold_margin 5
+# the test modes are repaired on the routed wires only: on the placement the scan clock's unbuffered wires
+# to the link clock muxes of lanes 5 to 7 read about 300 ps slow in shift, and hold repair padded those lanes'
+# link inputs with four buffers each, which kept 220 ps of hold after routing and took 80 ps of setup in func
+set placement_test_modes 0
 # hold that repair keeps at the outputs beyond the constraints' budget (flow/read.tcl)
 set output_hold_budget 10
 

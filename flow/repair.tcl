@@ -1,4 +1,10 @@
 set clock_tree_built 1
+# A level may leave its test modes to the repairs on routed wires: on the placement the scan clock's long
+# wires to the top's link clock muxes read 300 ps slow, and hold repair padded the link inputs for it.
+source flow/$::env(LEVEL).tcl
+if {[info exists placement_test_modes] && !$placement_test_modes} {
+  unset -nocomplain ::env(TEST_SDCS)
+}
 source flow/read.tcl
 run_hook before_repair
 
