@@ -146,10 +146,10 @@ buffers on its way to the ten muxes.
    ===================================================  ==============  ============  =====
    figure                                               SS              FF            limit
    ===================================================  ==============  ============  =====
-   ``core_clk``, arrival at a lane's pin                301.1 to 301.8  190.3 to 191
-   ``core_clk``, earliest arrival at a sink             451.7           275.6
-   ``core_clk``, latest arrival at a sink               502.5           311.5         600
-   ``core_clk``, skew over 40,157 sinks                 50.8            35.9          100
+   ``core_clk``, arrival at a lane's pin                300.6 to 301.7  190 to 190.8
+   ``core_clk``, earliest arrival at a sink             450.9           273.6
+   ``core_clk``, latest arrival at a sink               499.9           311.4         600
+   ``core_clk``, skew over 40,157 sinks                 49.0            37.8          100
    ``lnkN_clk``, arrival at the 66 capture flops        146.5 to 147.1  83.8 to 84.2  200
    ``lnkN_clk``, skew among the capture flops           17.1            9.5           30
    ``lnkN_clk``, skew over the domain's 103 sinks       17.1            9.5           80
@@ -540,9 +540,9 @@ document.
                                                                                middle of a cluster
    ===============  ========  ===========  ===========  =====================  ============================
    ``cde_lane``     33        396          24,134       15.96 x 14.76 um       14.5 um (limit 30 um)
-   ``cde_top``      15        180          10,633       27.0 x 90.4 um in the  47.1 um (limit 50 um)
+   ``cde_top``      15        180          10,151       27.0 x 90.4 um in the  47.1 um (limit 50 um)
                                                         east column
-   whole block      279       3,348        203,705
+   whole block      279       3,348        203,223
    ===============  ========  ===========  ===========  =====================  ============================
 
 The top's west column stands 4.1 um from the die edge, beside the port

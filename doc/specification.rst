@@ -614,9 +614,9 @@ the router then treats it as a fixed wire in every later route and in
 metal-only changes; obstructions keep signal wires two tracks away from its
 wires, so that its coupling stays the same. Balance buffers go only on the
 register tap, and the tree stage stops if the top's registers arrive after
-the lanes' leaves. The lane pins' core clock arrivals then lie within 1 ps
+the lanes' leaves. The lane pins' core clock arrivals then lie within 1.1 ps
 of each other, and a top laid out again at another placement density
-moves them by under 0.5 ps. The spine and the lanes' upper levels use LVT
+moves them by under 1 ps. The spine and the lanes' upper levels use LVT
 buffers, and the hold repair of every level sees the ``func``, ``shift`` and
 ``capture`` modes at both corners.
 

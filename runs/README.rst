@@ -41,7 +41,7 @@ top    D11       sign-off    see csv   0        see csv  0         0      13,269
 lane   L11r      final       +91       0        +6.6     0         0      26,287 cells, 65 %
 top    D11r      final       +5.2      0        +5.1     0         0      11,524 cells, 65 %
 lane   L12       sign-off    see csv   0        see csv  0         0      24,134 cells, 57 %
-top    D12       sign-off    see csv   0        see csv  0         0      10,633 cells, 65 %
+top    D12       sign-off    see csv   0        see csv  0         0      10,151 cells, 65 %
 =====  ========  ==========  ========  =======  =======  ========  =====  ==========================
 
 L1 is the first whole lane run and L2 the one after the fixes of ``lane_route.rst``; A to C2 are in

@@ -616,13 +616,81 @@ Each time make ended with an error.
 Not checked
 ~~~~~~~~~~~
 
-* The session reads the constraints alone, without the 10 ps of output hold
-  that the layout adds to the top's outputs (``output_hold_budget``), so the
-  output port slacks here are up to 10 ps above those that repair saw.
+* The session reads the constraints alone. Up to L11 and D11 the layout's
+  ``output_hold_budget`` relaxed the top's outputs by 10 ps, so there the
+  output port slacks are up to 10 ps below those that repair saw; from L12
+  and D12 on it asks for 10 ps more, and they are up to 10 ps above.
 * The port budgets count from the register nearest the mean arrival over both
   corners, as in the layout's repair sessions. The sign-off runs one corner a
   session and may pick another register.
 * A load inside logic takes the class of the worst hold path through it,
   although other paths through it may end elsewhere.
 * Why repair left so much hold at the lanes' outputs and the banks was not
-  traced through the stage logs, which the copy does not hold.
+  traced through the stage logs, which the copy does not hold. The record of
+  release 1.3 (``recovery.rst``) found the cause in the setting with which
+  repair reads timing as the sign-off does.
+
+Release 1.3 (L12, D12)
+----------------------
+
+The routed lane L12 and top D12 of release 1.3, read from the build folder
+of the whole sign-off runs::
+
+  make buffers STAGE_cde_lane=final STAGE_cde_top=final
+
+  buffers: cde_lane 24530 standard cells, 649 hold buffers on 354 chains
+  buffers: cde_lane passed
+  buffers: cde_top 10331 standard cells, 157 hold buffers on 44 chains
+  buffers: cde_top passed
+
+======================================================  ======  ======  ======  ======
+figure                                                  L11     L12     D11     D12
+======================================================  ======  ======  ======  ======
+repair buffers                                          4,562   1,972   6,676   3,565
+hold buffers                                            3,128   649     3,532   157
+setup rebuffers                                         1,386   1,286   1,391   1,819
+slew and load buffers                                   48      37      1,743   1,581
+wire length buffers                                     0       0       10      8
+hold chains                                             2,108   354     1,943   44
+ends with setup and hold repair                         209     0       1,023   36
+hold buffers on chains that keep 50 ps or more at FF    1,251   15      2,790   20
+======================================================  ======  ======  ======  ======
+
+Hold chains of L12 by class:
+
+==============================================  ======  =======  =======  ============
+end                                             chains  buffers  longest  hold FF (ps)
+==============================================  ======  =======  =======  ============
+D core_clk->core_clk                            210     376      2        19.1
+scan hop                                        6       6        1        15.8
+through logic to D core_clk->core_clk           17      17       1        23.7
+through logic to macro pin (fakeregfile_32x46)  121     250      3        14.2
+total                                           354     649
+==============================================  ======  =======  =======  ============
+
+Hold chains of D12 by class:
+
+============================================  ======  =======  =======  ============
+end                                           chains  buffers  longest  hold FF (ps)
+============================================  ======  =======  =======  ============
+macro pin (fakeram7_64x256)                   8       15       2        15.9
+output port                                   10      48       7        28.0
+through logic to macro pin (fakeram7_64x256)  7       7        1        13.8
+through logic to output port                  19      87       7        24.9
+total                                         44      157
+============================================  ======  =======  =======  ============
+
+The scan hops of both levels, the merge registers' inputs and the lanes'
+link inputs no longer need padding. In the lane the register file banks' 50
+ps of hold at their write pins and the coefficient store's words behind
+their clock gates remain. In the top the AHB outputs (``hrdata``) remain,
+whose budget in the test modes counts from a core register while the AHB
+registers hang on the short ``hclk`` tree, and a few write pins of the
+coefficient banks, which ask 50 ps of hold. The top's 36 ends with setup and
+hold repair on the same path are these two kinds: the AHB outputs drive
+10 fF at SS under a 1000 ps budget, so setup repair buffers them, and the
+test modes' hold budget pads the same wires; the banks' write data is
+broadcast to both banks through setup rebuffers, and the banks' 50 ps of hold
+pads the ends of the same tree. A first build of D12 repaired the test modes
+on the placement too and kept 396 more hold buffers on the lanes' link inputs
+(``recovery.rst``).

@@ -10,22 +10,22 @@ The top column is the insertion up to the lane's clock pin, and skew is the spre
 ====  ======  ========  ==============  =========  ================  ===================  =============================  ==============================  ======
 lane  corner  top (ps)  insertion (ps)  skew (ps)  domain skew (ps)  fall less rise (ps)  rising edge setup / hold (ps)  falling edge setup / hold (ps)  result
 ====  ======  ========  ==============  =========  ================  ===================  =============================  ==============================  ======
-0     slow    36.9      144.1           18.0       18.6              +3.4 to +5.1         307.0 / 199.1                  309.6 / 176.3                   met
-1     slow    36.6      143.6           18.1       18.6              +3.5 to +5.2         306.4 / 195.2                  309.1 / 173.0                   met
-2     slow    36.9      143.8           18.1       18.6              +3.5 to +5.1         306.6 / 195.1                  309.2 / 173.0                   met
-3     slow    36.7      143.9           18.1       18.6              +3.5 to +5.1         306.7 / 206.2                  309.3 / 182.2                   met
-4     slow    36.9      144.1           18.1       18.6              +3.5 to +5.1         306.9 / 205.7                  309.5 / 181.7                   met
-5     slow    36.7      143.6           18.1       18.6              +3.5 to +5.2         237.9 / 255.1                  240.5 / 226.0                   met
-6     slow    37.0      143.9           18.0       18.6              +3.4 to +5.1         237.2 / 254.2                  239.8 / 225.0                   met
-7     slow    37.0      144.2           18.0       18.6              +3.4 to +5.1         237.5 / 254.6                  240.1 / 225.6                   met
-0     fast    19.2      81.6            9.6        9.8               -1.0 to +1.0         313.4 / 237.5                  313.9 / 231.7                   met
-1     fast    19.1      81.2            9.6        9.8               -1.0 to +1.0         313.1 / 236.6                  313.5 / 231.0                   met
-2     fast    19.2      81.3            9.6        9.8               -1.0 to +1.0         313.2 / 236.6                  313.6 / 230.8                   met
-3     fast    19.1      81.5            9.6        9.8               -1.0 to +1.0         313.3 / 239.6                  313.7 / 233.6                   met
-4     fast    19.2      81.6            9.6        9.8               -1.0 to +1.0         313.4 / 239.4                  313.8 / 233.4                   met
-5     fast    19.2      81.3            9.6        9.8               -1.0 to +1.0         273.5 / 266.2                  273.9 / 259.5                   met
-6     fast    19.3      81.4            9.6        9.8               -1.0 to +1.0         273.2 / 265.9                  273.6 / 259.4                   met
-7     fast    19.3      81.6            9.6        9.8               -1.0 to +1.0         273.4 / 266.1                  273.8 / 259.5                   met
+0     slow    38.4      147.0           17.0       17.0              +3.2 to +4.9         324.0 / 193.7                  326.2 / 171.5                   met
+1     slow    38.2      146.5           17.1       17.1              +3.3 to +4.9         324.0 / 194.4                  326.2 / 172.0                   met
+2     slow    38.4      146.7           17.0       17.0              +3.2 to +4.9         324.1 / 194.2                  326.3 / 171.8                   met
+3     slow    38.4      147.0           17.0       17.0              +3.2 to +4.9         321.0 / 202.0                  323.2 / 178.2                   met
+4     slow    38.5      147.1           17.0       17.0              +3.2 to +4.9         320.6 / 201.8                  322.8 / 177.8                   met
+5     slow    38.2      146.5           17.1       17.1              +3.3 to +4.9         320.6 / 202.2                  322.8 / 178.6                   met
+6     slow    38.4      146.7           17.0       17.0              +3.2 to +4.9         320.8 / 202.4                  323.0 / 178.5                   met
+7     slow    38.4      147.0           17.0       17.0              +3.2 to +4.9         321.0 / 202.0                  323.2 / 178.1                   met
+0     fast    19.9      84.2            9.5        9.5               -1.0 to +1.0         320.7 / 233.9                  321.0 / 228.2                   met
+1     fast    19.9      83.8            9.5        9.5               -1.0 to +1.0         320.6 / 234.2                  321.0 / 228.5                   met
+2     fast    20.0      83.9            9.5        9.5               -1.0 to +1.0         320.7 / 234.2                  321.0 / 228.4                   met
+3     fast    19.9      84.2            9.5        9.5               -1.0 to +1.0         319.8 / 236.5                  320.1 / 230.5                   met
+4     fast    19.9      84.2            9.5        9.5               -1.0 to +1.0         319.6 / 236.4                  319.9 / 230.4                   met
+5     fast    19.9      83.8            9.5        9.5               -1.0 to +1.0         319.5 / 236.9                  319.8 / 230.9                   met
+6     fast    19.9      83.9            9.5        9.5               -1.0 to +1.0         319.6 / 236.8                  319.9 / 230.8                   met
+7     fast    19.9      84.1            9.5        9.5               -1.0 to +1.0         319.8 / 236.6                  320.1 / 230.6                   met
 ====  ======  ========  ==============  =========  ================  ===================  =============================  ==============================  ======
 
 Result

@@ -8,6 +8,26 @@ were run: a function-neutral change that must pass, and a trial that must
 fail the sign-off's ``frozen`` check. Both are trials of the stage and of its
 checks, not a release, and no changed layout replaces a level's own.
 
+On the top of release 1.3
+------------------------
+
+The same commands ran on D12, whose core clock spine the stage holds as a
+fixed wire while it routes the change. The inverter pair took the D net of
+``u_merge_x.out_data[32]$_DFF_P_``, named ``_06420_`` there, rerouted four
+nets with no router violation, left the spine's wires and every instance as
+they were::
+
+    eco: 4 nets to reroute: _06420_ eco_pair_middle eco_pair_out spare_13_low
+    [INFO DRT-0199]   Number of violations = 0.
+    spine: the change left the 13 spine nets' routes as they were
+    placement: 100606 instances identical in place, master and orientation
+
+ECOSIGNOFF
+
+Flat timing with the changed top moved no lane pin's core clock arrival and
+no decision offset by more than 0.1 ps at SS or FF against D12 itself
+(``recovery.rst``, section Trials of the fixed spine on D12).
+
 On the top
 ----------
 

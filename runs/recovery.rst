@@ -115,7 +115,99 @@ SS and 47 ps sooner at FF than in D11, which put the decision offsets near
 LVT one left the offsets spread over 40 ps between the corners, which whole
 buffers could not centre within 8 ps of the limit.
 
+Two more changes came from flat timing on the way to L12 and D12:
+
+* The layout's minimum output delay of +10 ps (``output_hold_budget``), meant
+  as hold kept beyond the constraints' budget, relaxed the outputs' hold by
+  10 ps. Once repair padded only the ends that missed the margin, flat timing
+  read the AHB outputs 6 to 63 ps short of hold in the test modes, where the
+  budget counts from a core register while the AHB registers hang on the
+  short ``hclk`` tree. The delay is now -10 ps, which asks for the 10 ps.
+* The top's 20 ps setup margin raised its SLVT share to 8.7% with its worst
+  path 124 ps clear in the flow's reading; the top has no setup margin
+  again.
+* The first D12 passed its whole sign-off run with +41.3 ps of setup, on
+  the link inputs of lanes 5 to 7, each behind four hold buffers that kept
+  over 220 ps of hold at FF in every mode. On the placement the scan clock's
+  unbuffered wires to those lanes' link clock muxes read about 300 ps slow in
+  ``shift``, and the placement's hold repair padded the link inputs for it.
+  The top now leaves its test modes to the repairs on the routed wires (the
+  shift hops are timed in ``func`` there as before); D12 then holds 157 hold
+  buffers in place of 602.
+
+The count chain then took five rounds (``flow/cde_lane.tcl``), with the lane
+built anew each time and the offsets judged on flat timing::
+
+  chain                                       offset SS (ps)   offset FF (ps)
+  13 SLVT, LVT register                       -22.5 to -13.8   +9.3 to +17.1
+  14 SLVT, SLVT register                      -26.0 to -17.7   +1.7 to +10.8
+  13 SLVT, SLVT register                      -5.4 to +1.0     +14.9 to +22.4
+  13 SLVT and an SLVT BUFx4, SLVT register    -27.1 to -21.4   +0.1 to +9.6
+  11 SLVT and 2 LVT, SLVT register (L12)      -9.6 to -5.0     +13.7 to +20.5
+  the same lane with the final D12            -10.1 to -5.1    +13.4 to +20.4
+
+Trials of the fixed spine on D12
+--------------------------------
+
+Two changes to the top that leave the lane and the spine's design as they
+are: the top built again from the same commit with the placement density at
+0.57 in place of 0.55 (``flow/cde_top.tcl``), and the metal-only ECO dry run
+of ``metal_eco.rst`` on D12. Flat timing of each against D12, the largest
+change over the eight lanes and both corners::
+
+  figure                              density 0.57      metal-only change
+  core clock at a lane pin, late      0.7 ps            0.0 ps
+  core clock at a lane pin, early     0.6 ps            0.1 ps
+  decision offset, either end         0.6 ps            0.1 ps
+
+Both stay well within the 2 ps asked. The spine's 13 nets kept their routes
+in every stage of both builds (``spine: ... left the 13 spine nets' routes as
+they were``).
+
 Results
 -------
 
-Filled in below from the runs of L12 and D12.
+==========================================  ===============  ===============  ===============  ===============
+figure                                      L11              L12              D11              D12
+==========================================  ===============  ===============  ===============  ===============
+logic cells, routed                         26,871           24,134           13,269           10,151
+hold buffers                                3,128            649              3,532            157
+setup rebuffers                             1,386            1,286            1,391            1,819
+SLVT share                                  17.1%            12.9%            14.5%            2.9%
+setup / hold, sign-off                      +81.2 / +11.2    +77.2 / +2.5     +37.5 / +12.0    +119.9 / +7.0  
+power, sign-off                             61.98 mW         61.34 mW         521.78 mW        515.65 mW
+cell area over the lane's core              4,213 um2        3,979 um2
+                                            (54.2%)          (51.2%)
+==========================================  ===============  ===============  ===============  ===============
+
+The whole design holds 203,223 logic cells in L12 and D12 against 228,237
+in L11 and D11 and the estimate of about 226,000. The difference is repair's
+hold padding that the sign-off does not ask for; W stays 9 and no logic was
+added. The decision offsets keep 9.6 ps of the 30 ps limit (0.3 ps in D11),
+with every lane pin's core clock within 1.1 ps of the others.
+
+The aims of this release against L11 and D11:
+
+=================================================  ==============  ==============
+aim                                                asked           reached
+=================================================  ==============  ==============
+hold buffers, lane                                 at most 1,560   649
+hold buffers, top                                  at most 1,760   157
+top setup slack, sign-off                          at least +80    +119.9 ps
+top SLVT share                                     at most 8%      2.9%
+decision offset margin                             at least 8 ps   9.6 ps
+=================================================  ==============  ==============
+
+Not checked, or weak
+--------------------
+
+* The lane's hold slack in its sign-off run is +2.5 ps. The flow's reading
+  of the same paths, at 5 ps of margin, lies up to 2.5 ps above the
+  sign-off's.
+* Crosstalk is timed by neither the flow nor the sign-off, and the flow no
+  longer pads for it.
+* Flat timing reads the AHB output ``hrdata[13]`` at +0.8 ps of hold at FF
+  in the test modes: the top's own repair takes the outputs' budget from its
+  own mean register, which lies up to 14 ps before the mean over both levels.
+* The trials on 4 threads are judged against each other, not against the
+  8-thread builds of main, which give other layouts from the same files.
