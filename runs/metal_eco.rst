@@ -9,7 +9,7 @@ fail the sign-off's ``frozen`` check. Both are trials of the stage and of its
 checks, not a release, and no changed layout replaces a level's own.
 
 On the top of release 1.3
-------------------------
+-------------------------
 
 The same commands ran on D12, whose core clock spine the stage holds as a
 fixed wire while it routes the change. The inverter pair took the D net of
@@ -22,7 +22,20 @@ they were::
     spine: the change left the 13 spine nets' routes as they were
     placement: 100606 instances identical in place, master and orientation
 
-ECOSIGNOFF
+The sign-off run of the pair passed the five checks, with the top's setup
+and hold slack as in D12's whole run (+119.9 ps, +7.0 ps)::
+
+    PASS  slack        72 of 72 items passed, 48 s
+    PASS  frozen       4 of 4 items passed, 67 s
+    PASS  routing      5 of 5 items passed, 231 s
+    PASS  lvs          7 of 7 items passed, 370 s
+    PASS  drc          3 of 3 items passed, 1236 s
+
+The trial that lets the inverters trade places failed the stage's own
+comparison and the sign-off's ``frozen`` check, and passed the other four::
+
+    FAIL  frozen       3 of 4 items passed, 84 s
+            fail placement: 2 changes: spare_13_inv0 (was 229.716 317.25 MX, is 229.932 317.25 MX), spare_13_inv1 (was 229.932 317.25 MX, is 229.716 317.25 MX)
 
 Flat timing with the changed top moved no lane pin's core clock arrival and
 no decision offset by more than 0.1 ps at SS or FF against D12 itself
