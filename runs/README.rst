@@ -75,8 +75,8 @@ Records:
 * ``top_route.rst``: the congestion beside the coefficient banks and the last hold repair of the top.
 * ``ir.rst``: the static drop of both levels, their power grids and the bump map.
 * ``sizing.rst``: the cell counts that set W = 9, synthesized and placed.
-* ``release-1.0.rst``, ``release-1.1.rst``, ``release-1.2.rst``: the release runs from a fresh clone
-  (L9 and D9, L10 and D10, then L11 and D11), their verdicts and hand-off views.
+* ``release-1.0.rst`` to ``release-1.3.rst``: the release runs from a fresh clone (L9 and D9, L10
+  and D10, L11 and D11, then L12 and D12), their verdicts and hand-off views.
 * ``buffers.rst``: the repair buffers of each level by kind and by the check they pad, with the worst
   hold path of each large class, L11 and D11, L12 and D12.
 * ``scan_restitch.rst``: the scan chains stitched again after the clock tree.
