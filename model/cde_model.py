@@ -10,7 +10,7 @@ TABLE_DELAY = 8
 PASS_SHIFTS = (1, 2, 1, 2)
 WIDTHS = (8, 9, 10)
 # the lane's W, set by the placed cell count against the design's planned size
-LANE_WIDTH = 9
+LANE_WIDTH = 10
 
 SAMPLE_RATE = 38.4e9
 WAVELENGTH = 1550e-9

@@ -1,5 +1,5 @@
 module cde_lane #(
-  parameter int W = 9
+  parameter int W = 10
 ) (
   input  logic         lnk_clk,
   input  logic         lnk_rst_n,

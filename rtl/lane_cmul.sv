@@ -1,5 +1,5 @@
 module lane_cmul #(
-  parameter int W = 9,
+  parameter int W = 10,
   parameter int DATA_WIDTH = W + 4
 ) (
   input  logic                         clk,

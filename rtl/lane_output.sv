@@ -1,5 +1,5 @@
 module lane_output #(
-  parameter int W = 9
+  parameter int W = 10
 ) (
   input  logic                clk,
   input  logic                rst_n,
