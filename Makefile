@@ -48,7 +48,8 @@ SYNTH_SETTINGS_cde_lane = $(LANE_RTL) $(W)
 SYNTH_INPUTS_cde_top    = $(TOP_RTL) constraints/cde_top.func.sdc $(BUILD)/cde_lane/cde_lane_slow.lib
 SYNTH_SETTINGS_cde_top  = $(TOP_RTL)
 
-$(BUILD)/cde_top/synth.key: $(foreach corner,slow typical fast,$(BUILD)/cde_lane/cde_lane_$(corner).lib) $(BUILD)/cde_lane/cde_lane.lef
+$(BUILD)/cde_top/synth.key: $(foreach corner,slow typical fast,$(BUILD)/cde_lane/cde_lane_$(corner).lib) $(BUILD)/cde_lane/cde_lane.lef \
+  $(LANE_SINKS_cde_top)
 $(BUILD)/%/synth.key: FORCE
 	@mkdir -p $(@D)
 	@{ cat $(SYNTH_INPUTS_$*) constraints/cde_common.sdc $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk; \
@@ -79,9 +80,12 @@ MACRO_LIBS_FAST_cde_top     = $(LIB_DIR)/$(COEF_RAM).lib $(BUILD)/cde_lane/cde_l
 MACRO_GDS_cde_lane          =
 MACRO_GDS_cde_top           = $(BUILD)/cde_lane/final.gds
 
+# the lane's registers behind each clock pin, which the top's output budgets count as flat timing does
+LANE_SINKS_cde_top          = $(foreach corner,slow fast,$(BUILD)/cde_lane/cde_lane_$(corner).sinks)
+
 pnr_env = LEVEL=$(1) RESULTS=$(BUILD)/$(1) SDC=constraints/$(1).func.sdc MACRO_LEFS="$(MACRO_LEFS_$(1))" \
   MACRO_LIBS_SLOW="$(MACRO_LIBS_SLOW_$(1))" MACRO_LIBS_TYPICAL="$(MACRO_LIBS_TYPICAL_$(1))" \
-  MACRO_LIBS_FAST="$(MACRO_LIBS_FAST_$(1))"
+  MACRO_LIBS_FAST="$(MACRO_LIBS_FAST_$(1))" LANE_SINKS="$(LANE_SINKS_$(1))"
 level_inputs = flow/read.tcl flow/$(1).tcl $(wildcard $(PNR_HOOKS)/*.tcl) constraints/$(1).func.sdc constraints/$(1).test.sdc \
   $(foreach mode,$(TEST_MODES),constraints/$(1).$(mode).sdc) constraints/cde_common.sdc
 
@@ -146,6 +150,8 @@ $(BUILD)/cde_lane/cde_lane_%.lib: $(BUILD)/cde_lane/9_final.odb flow/views.tcl
 	$(call pnr_env,cde_lane) CORNER=$* SDC_IDEAL_DRIVERS=1 INPUT=$< $(PNR) flow/views.tcl \
 	  > $(BUILD)/cde_lane/views_$*.log 2>&1 || { tail -40 $(BUILD)/cde_lane/views_$*.log; exit 1; }
 $(BUILD)/cde_lane/cde_lane.lef: $(BUILD)/cde_lane/cde_lane_slow.lib
+$(BUILD)/cde_lane/cde_lane_%.sinks: $(BUILD)/cde_lane/cde_lane_%.lib
+	@test -f $@
 
 # pictures of the placed and the routed levels
 pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.png $(BUILD)/$(level)/final.png)

@@ -67,19 +67,21 @@ set capture_flops {^u_link_rx\.(rise|fall)_(data|frame)}
 set link_capture_buffer BUFx16f_ASAP7_75t_L
 set link_capture_inverter INVx6_ASAP7_75t_L
 set link_branch_buffer BUFx12f_ASAP7_75t_L
+# the top's spine drives each pair of lanes' core clock pins with this buffer
+set clock_port_driver BUFx12f_ASAP7_75t_L
 
 # matched delay on the block count: the top's core spine less its link clock mux, about 310 ps at SS and 190 ps at
 # FF. The spine's long wires scale by 1.6 between the corners, and of the kit's buffers only the strong SLVT ones
 # come as close (1.64 for a chain of BUFx12f against 1.94 for BUFx4 in LVT)
 set count_delay_cell BUFx12f_ASAP7_75t_SL
-# the first stage's scan mux takes the place of one buffer; 13 since the spine runs on its own M6 and M7 tracks
-set count_delay_length 11
-# The chain ends in two LVT buffers, each about 5 ps slower than an SLVT one at SS and 2 ps at FF, which
-# centres the offsets between the limits, as a whole buffer (16 ps at SS, 10 ps at FF) cannot; an SLVT
-# BUFx4 there moved them by 21 ps at SS.
-set count_delay_trim {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Set in one step from flat timing of the lanes and top built with 11 of these and two LVT ones: offsets
+# +11.0 to +17.8 ps at SS and +24.7 to +33.5 ps at FF, a chain buffer 15.4 ps at SS and 9.5 ps at FF, an LVT
+# one 1.6 ps slower at SS. Each added buffer moves the offsets down by its delay at each corner; two more,
+# and the two LVT ones in SLVT, put them at -16.6 to -9.8 ps and +6.1 to +14.9 ps, the least largest offset
+# that whole buffers give. The first stage's scan mux stands in the chain too.
+set count_delay_length 15
 # The count register is an SLVT flop: an LVT one put the decision offsets 18 ps lower at SS and 6 ps lower at
-# FF, a spread that one chain buffer (16 ps at SS, 10 ps at FF) could not centre within 8 ps of the limit.
+# FF, a spread that one chain buffer could not centre within 8 ps of the limit.
 set count_register_vt SL
 
 # routing and fill

@@ -66,8 +66,6 @@ set hold_margin 5
 # to the link clock muxes of lanes 5 to 7 read about 300 ps slow in shift, and hold repair padded those lanes'
 # link inputs with four buffers each, which kept 220 ps of hold after routing and took 80 ps of setup in func
 set placement_test_modes 0
-# hold that repair keeps at the outputs beyond the constraints' budget (flow/read.tcl)
-set output_hold_budget 10
 
 # clock trees: LVT buffers; the lanes are sinks with their own latency
 set bank_masters {fakeram7_64x256}

@@ -4,6 +4,7 @@
 source flow/spine_route.tcl
 set spine_before [spine_routes]
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+flat_output_budgets
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options

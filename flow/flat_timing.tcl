@@ -97,6 +97,13 @@ if {[llength $count_stages] != 3 * $lanes} {
   set_max_delay 700 -ignore_clock_latency -to $count_stages
 }
 
+# the mean register arrival from which the output budgets count, by which the top's layout is compared (not judged)
+foreach mode $modes clock {core_clk scan_clk scan_clk} {
+  set_mode $mode
+  puts [format "flat: %s %s %s mean register arrival %.1f ps (not judged)" $corner $mode $clock [mean_clock_arrival $clock $mode]]
+}
+set_mode func
+
 # slack by mode
 foreach mode $modes {
   set figures {}
@@ -292,6 +299,29 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   if {abs($low) > $decision_offset_limit || abs($high) > $decision_offset_limit} {
     lappend misses [format "u_lane%d decision offset %.1f to %.1f ps is outside +-%d ps" $lane $low $high $decision_offset_limit]
   }
+}
+
+# delay of one count chain buffer in lane 0, by master, from which the chain is set (not judged)
+set chain_delays {}
+foreach cell [get_cells -quiet u_lane0/count_delay_0_*] {
+  set figures {}
+  foreach direction {input output} {
+    set pin [get_pins -of_objects $cell -filter "direction == $direction"]
+    with_output_to_variable text [list report_arrival -scene func -digits 3 $pin]
+    if {[regexp -line "^\\(lnk0_clk v\\) r (\\S+):(\\S+) f (\\S+):(\\S+)" $text -> - rise - fall]} {
+      lappend figures [expr {($rise + $fall) / 2}]
+    }
+  }
+  if {[llength $figures] == 2} {
+    dict lappend chain_delays [get_property $cell ref_name] [expr {[lindex $figures 1] - [lindex $figures 0]}]
+  }
+}
+if {[dict size $chain_delays] == 0} {
+  lappend misses "u_lane0 has no timed count chain buffer"
+}
+dict for {master delays} $chain_delays {
+  puts [format "flat: %s count chain %s %.1f ps, mean of %d" $corner $master \
+    [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}] [llength $delays]]
 }
 
 if {[llength $misses]} {

@@ -77,23 +77,98 @@ if {[llength [[ord::get_db_block] getTrackGrids]]} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
-# The layout keeps the outputs a little hold beyond the constraints' budget: flat timing takes the
-# budget from the mean register of both levels, which lies up to 10 ps after a level's own mean at FF.
-# A minimum output delay below zero asks for that much more hold.
-if {[info exists output_hold_budget]} {
-  set output_modes [expr {[info exists ::env(TEST_SDCS)] ? [list func {*}[dict keys $test_outside]] : {}}]
-  foreach mode $output_modes {
-    set_mode $mode
-    set reference [expr {$mode eq "func" ? $core_outside : [dict get $test_outside $mode]}]
-    set outputs [expr {$mode eq "func" ? $beats : [all_outputs]}]
-    set_output_delay {*}$reference -min [expr {-$output_hold_budget}] $outputs
+# Flat timing takes the output budgets from the mean register of both levels, and the lanes' registers
+# arrive well after the top's own. Each lane's registers join the mean at their clock pin's arrival plus the
+# lane's own mean behind that pin (flow/views.tcl), and the minimum output delay moves by the difference
+# between that mean and the reference register, at the corner where it is largest. The reference register
+# is chosen as the constraints are read, before any wire is estimated, so only the difference counts.
+if {[info exists ::env(LANE_SINKS)] && $::env(LANE_SINKS) ne ""} {
+  set lane_sinks {}
+  foreach file $::env(LANE_SINKS) {
+    set name [lindex [split [file rootname [file tail $file]] _] end]
+    set channel [open $file]
+    foreach line [split [string trim [read $channel]] \n] {
+      lassign $line port count mean
+      dict set lane_sinks $name $port [list $count $mean]
+    }
+    close $channel
   }
-  if {[llength $output_modes] == 0} {
-    set_output_delay {*}$core_outside -min [expr {-$output_hold_budget}] $beats
+  proc midway_arrival {pin clock scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+      return ""
+    }
+    expr {($early + $late) / 2}
   }
-  if {[llength $output_modes]} {
-    set_mode func
+  # the reference as {-clock CLOCK -reference_pin PIN}, and the mode's scenes with their corners
+  proc flat_reference_shift {reference scenes} {
+    set clock [lindex $reference [lsearch $reference -clock]+1]
+    set at [lsearch $reference -reference_pin]
+    if {$at < 0} { return 0.0 }
+    set reference_pin [get_full_name [lindex $reference $at+1]]
+    set found [::clock_arrival::sinks $clock]
+    set shift ""
+    dict for {scene corner} $scenes {
+      if {![dict exists $found $scene]} { error "read: no sinks of $clock in scene $scene" }
+      set total 0.0
+      set count 0
+      set reference_latency ""
+      dict for {pin latency} [dict get $found $scene] {
+        set total [expr {$total + $latency}]
+        incr count
+        if {[get_full_name $pin] eq $reference_pin} { set reference_latency $latency }
+      }
+      if {$reference_latency eq ""} { error "read: $reference_pin is no sink of $clock in scene $scene" }
+      set own_mean [expr {$total / $count}]
+      set rise [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
+      set pins {}
+      foreach lane [get_cells -filter "ref_name == cde_lane" *] {
+        dict for {port figures} [dict get $::lane_sinks $corner] {
+          set arrival [midway_arrival [get_pins [get_full_name $lane]/$port] $clock $scene]
+          if {$arrival eq ""} continue
+          lassign $figures lane_count lane_mean
+          set total [expr {$total + $lane_count * ($arrival - $rise + $lane_mean)}]
+          incr count $lane_count
+          if {$port eq "core_clk"} { lappend pins [expr {$arrival - $rise}] }
+        }
+      }
+      set scene_shift [expr {$total / $count - $reference_latency}]
+      puts [format "read: %s mean of %d %s registers of both levels %.1f ps, %.1f ps after %s (own %.1f ps, lane pins %.1f ps)" \
+        $scene $count $clock [expr {$total / $count}] $scene_shift $reference_pin $own_mean \
+        [expr {[llength $pins] ? [tcl::mathop::+ {*}$pins] / [llength $pins] : 0}]]
+      if {$shift eq "" || $scene_shift > $shift} { set shift $scene_shift }
+    }
+    return $shift
   }
+  # Each stage sets the budgets again once its wires are extracted or estimated, since the clock wires count
+  # in the means as they do at sign-off.
+  proc flat_output_budgets {} {
+    set test_modes [expr {[info exists ::env(TEST_SDCS)] ? [dict keys $::test_outside] : {}}]
+    foreach mode [list func {*}$test_modes] {
+      set scenes {}
+      foreach scene [lmap scene [sta::scenes] { $scene name }] {
+        set name [lindex [split $scene _] end]
+        if {$mode eq "func" && [lsearch -glob $test_modes [lindex [split $scene _] 0]] < 0} {
+          dict set scenes $scene [expr {$name in $::corners ? $name : $::corner}]
+        } elseif {[string match ${mode}_* $scene]} {
+          dict set scenes $scene $name
+        }
+      }
+      if {[llength $test_modes]} { set_mode $mode }
+      set reference [expr {$mode eq "func" ? $::core_outside : [dict get $::test_outside $mode]}]
+      set outputs [expr {$mode eq "func" ? $::beats : [all_outputs]}]
+      set_output_delay {*}$reference -min [expr {-[flat_reference_shift $reference $scenes]}] $outputs
+    }
+    if {[llength $test_modes]} { set_mode func }
+  }
+  if {$clock_tree_built} {
+    estimate_parasitics -placement
+  }
+  flat_output_budgets
+} else {
+  proc flat_output_budgets {} {}
 }
 # options of hold repair that the tool layer may add
 set hold_repair_options {}

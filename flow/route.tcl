@@ -47,6 +47,7 @@ if {[file exists $results/congestion.rpt]} {
 close [open $results/congestion.rpt w]
 if {$spine} { hold_spine 0 }
 estimate_parasitics -global_routing
+flat_output_budgets
 source flow/report.tcl
 run_hook after_global_route
 

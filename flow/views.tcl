@@ -5,6 +5,31 @@ run_hook before_views
 # the routed block as a macro of the top: one timing view a session, and the abstract once
 read_spef $results/final.spef
 write_timing_model -library_name ${level}_$corner -cell_name $level $results/${level}_$corner.lib
+
+# Flat timing takes a port budget from the mean register of both levels, so the top adds the block's own
+# registers to its mean: for each clock port, the count of rising-edge registers behind it and their mean
+# arrival after the port's own. The ports are driven here as the top drives them, since the slew at the pin
+# moves every register behind it.
+set_driving_cell -lib_cell $clock_port_driver [get_ports {core_clk lnk_clk}]
+proc midway_arrival {pin clock} {
+  with_output_to_variable text [list report_arrival -digits 6 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+    error "views: no arrival of $clock at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+set sinks_file [open $results/${level}_$corner.sinks w]
+foreach clock [lmap clock [all_clocks] { get_name $clock }] {
+  set found [::clock_arrival::sinks $clock]
+  if {[dict size $found] != 1} { error "views: $clock has sinks in [dict size $found] scenes" }
+  set latencies [dict values [lindex $found 1]]
+  set port [lindex [get_property [get_clocks $clock] sources] 0]
+  set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies] - [midway_arrival $port $clock]}]
+  puts $sinks_file [format "%s %d %.3f" [get_full_name $port] [llength $latencies] $mean]
+}
+close $sinks_file
 if {$corner eq "slow"} {
   # supply pins in pieces of one strap pitch: the top's drop analysis draws a block's current from the middle
   # of each pin shape, and whole straps put all of the lane's current at its centre line
