@@ -235,6 +235,7 @@ include exceptions.mk
 include buffers.mk
 include handoff.mk
 include eco.mk
+include $(TOOLS_DIR)/eco_equiv.mk
 include latency.mk
 include tb/proofs/proofs.mk
 include test.mk

@@ -1,9 +1,12 @@
 # metal-only change of a routed level from a change list: make eco LEVEL=cde_top ECO=eco/NAME.eco
-LEVEL     ?= cde_lane
-ECO_START ?= $(BUILD)/$(LEVEL)/9_final
-ECO_DIR    = $(BUILD)/$(LEVEL)/eco/$(basename $(notdir $(ECO)))
+LEVEL             ?= cde_lane
+ECO_START         ?= $(BUILD)/$(LEVEL)/9_final
+ECO_DIR            = $(BUILD)/$(LEVEL)/eco/$(basename $(notdir $(ECO)))
 
-ifneq ($(filter eco eco-signoff eco-flat-timing,$(MAKECMDGOALS)),)
+# the start's netlist, which the final stage writes beside its database; another ECO_START needs its own
+ECO_START_NETLIST ?= $(BUILD)/$(LEVEL)/final.v
+
+ifneq ($(filter eco eco-equiv eco-signoff eco-flat-timing,$(MAKECMDGOALS)),)
 ifeq ($(ECO),)
 $(error eco: name the change list, as ECO=FILE)
 endif
@@ -22,6 +25,10 @@ $(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.key
 	  INPUT=$(ECO_START).odb ECO_LIST=$(ECO) $(PNR) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
 	  || { tail -40 $(ECO_DIR)/eco.log; exit 1; }
 
+# the stage writes the changed netlist just after its database
+$(ECO_DIR)/eco.v: $(ECO_DIR)/eco.odb
+	@test -f $@ -a ! $< -nt $@ || { echo "eco: $@ is missing or older than $<"; exit 1; }
+
 $(ECO_DIR)/klayout.lyt: $(KLAYOUT_TECH)
 	$(call layer_file,$(LEVEL),$@)
 $(ECO_DIR)/eco.gds: $(ECO_DIR)/eco.odb $(ECO_DIR)/klayout.lyt $(MACRO_GDS_$(LEVEL))
@@ -32,8 +39,9 @@ $(ECO_DIR)/placement.log: $(ECO_DIR)/eco.gds flow/eco_placement.py
 	$(PYTHON) flow/eco_placement.py $(ECO_START).def $(ECO_DIR)/eco.def > $@.new; \
 	  status=$$?; tail -4 $@.new; if [ $$status -ne 0 ]; then mv $@.new $@.failed; exit 1; fi; mv $@.new $@
 
-# the sign-off's checks of a metal-only change, against the layout it started from
-eco-signoff: $(ECO_DIR)/eco.gds
+# the sign-off's checks of a metal-only change, against the layout it started from, after the proof that
+# the changed netlist keeps the start's function
+eco-signoff: eco-equiv $(ECO_DIR)/eco.gds
 	$(SIGNOFF) run signoff/$(LEVEL).eco.toml -D layout=$(ECO_DIR)/eco -D start=$(ECO_START).def \
 	  --only frozen,routing,drc,lvs,slack --out $(BUILD)/signoff-eco/$(basename $(notdir $(ECO)))
 
