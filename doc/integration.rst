@@ -640,9 +640,14 @@ file                 contents
                      failed)
 ===================  ==================================================================
 
-``make eco-signoff`` judges the change with the sign-off's checks ``frozen``,
-``routing``, ``drc``, ``lvs`` and ``slack`` into
-``build/signoff-eco/NAME``. Each level has its configuration for this,
+``make eco-signoff`` first proves the changed netlist equal to the netlist
+that the change started from (``build/LEVEL/final.v``) with the equivalence
+checker, in ``build/LEVEL/eco/NAME/equiv`` (``make eco-equiv``, a target of its
+own). Registers are paired by name and every register input, output port and
+macro pin is compared, with no input held, so scan and test mode are covered.
+Any result but a proof stops the target there. It then judges the change with
+the sign-off's checks ``frozen``, ``routing``, ``drc``, ``lvs`` and ``slack``
+into ``build/signoff-eco/NAME``. Each level has its configuration for this,
 ``signoff/cde_lane.eco.toml`` and ``signoff/cde_top.eco.toml``. Each adds to the
 level's configuration a ``[frozen]`` table that keeps ``base_layers``,
 ``placement``, ``pins`` and ``outline`` against the start's DEF, so the
@@ -652,7 +657,8 @@ sign-off does, so the lane there must be the one that the start was routed
 with. The run is no sign-off of the level, which still needs a whole run on
 the changed layout. The stage starts from another saved layout with
 ``ECO_START=build/LEVEL/STAGE`` (both its ``.odb`` and ``.def``), and the same
-commands then judge the change against that layout.
+commands then judge the change against that layout. The proof then needs that
+layout's netlist as ``ECO_START_NETLIST``.
 
 ``make eco-flat-timing`` runs flat timing across the hierarchy
 (``make flat-timing``) with the changed netlist and its extraction in place
@@ -662,11 +668,11 @@ lane's block-count decision offset within 2 ps of the routed top's at SS and
 FF. The stage holds the top's core clock spine as a fixed wire while it
 routes the change, and stops if the spine's wires come out changed.
 
-A change of function also needs the equivalence of the changed netlist with
-the changed RTL, which ``eco-signoff`` does not check. If detailed routing
-stops on a pin without access point (``DRT-1231``) on a net that the change
-did not touch, the stage takes the wires off the nets named in the message
-and routes once more.
+A change of function fails the proof against the start by design. It needs
+the equivalence of the changed netlist with the changed RTL instead, which
+``eco-signoff`` does not check. If detailed routing stops on a pin without
+access point (``DRT-1231``) on a net that the change did not touch, the stage
+takes the wires off the nets named in the message and routes once more.
 
 Known limits
 ------------
