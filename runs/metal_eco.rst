@@ -41,6 +41,76 @@ Flat timing with the changed top moved no lane pin's core clock arrival and
 no decision offset by more than 0.1 ps at SS or FF against D12 itself
 (``recovery.rst``, section Trials of the fixed spine on D12).
 
+Equivalence with the start on L12 and D12
+-----------------------------------------
+
+``make eco-signoff`` now proves the changed netlist (``eco.v``) equal to the
+routed netlist that the change started from (``build/LEVEL/final.v``) before
+it starts the sign-off command, as a target of its own, ``make eco-equiv``.
+The equivalence checker pairs the registers by name and compares every
+register input, output port and macro pin from the first cycle. The macros
+are boxes compared at their pins: the lane's eight register files, and the
+top's two coefficient banks and eight lanes. No input is held, so scan and
+test mode are proven too. The fill, tap and decap cells, which have no pins,
+are left out of both netlists, and any other cell without a library view
+stops the proof. A difference, no answer, a crash or the time-out fails the
+target (Tools, section Equivalence of a metal-only change).
+
+The pairs were proven on L12 and D12, and each level got a change list that
+must fail: ``eco/cde_lane_single_inverter.eco`` and
+``eco/cde_top_single_inverter.eco`` put ``spare_13_inv0`` alone ahead of the D
+pin that the pair feeds, so the register stores the complement. Both are
+kept as deliberate bad inputs. ::
+
+    make THREADS=8 eco LEVEL=cde_lane ECO=eco/cde_lane_inverter_pair.eco
+    make THREADS=8 eco-equiv LEVEL=cde_lane ECO=eco/cde_lane_inverter_pair.eco
+    make THREADS=8 eco LEVEL=cde_lane ECO=eco/cde_lane_single_inverter.eco
+    make THREADS=8 eco-equiv LEVEL=cde_lane ECO=eco/cde_lane_single_inverter.eco
+
+and the same four with ``LEVEL=cde_top`` and the top's lists. The lane's pair
+was routed again on L12, since its earlier result was older than L12's final
+layout, and rerouted the same four nets as on L11 with no router violation.
+The top's pair is the result of the D12 run above, which was up to date. The
+single inverters were routed as cleanly, with three nets rerouted and every
+instance in place, so the stage's own comparison passed them as it passes
+the pairs::
+
+    eco: 3 nets to reroute: _10567_ eco_single_out spare_13_low
+    eco: 3 nets to reroute: _06420_ eco_single_out spare_13_low
+    placement: 49314 instances identical in place, master and orientation
+    placement: 100606 instances identical in place, master and orientation
+
+Both pairs were proven equal, and both single inverters failed on exactly one
+point, the D input of the changed register, with the inverter named among the
+suspects. The checker's verdicts are kept with the other log excerpts (Log
+excerpts, proofs of metal-only changes). The target's own lines::
+
+    eco-equiv: build/cde_lane/eco/cde_lane_inverter_pair/eco.v is equivalent to build/cde_lane/final.v
+    eco-equiv: build/cde_top/eco/cde_top_inverter_pair/eco.v is equivalent to build/cde_top/final.v
+    eco-equiv: the checker ended with status 1, and only 0 is a proof
+
+.. table:: Proofs of the metal-only changes against L12 and D12
+
+   ============================  =========  ===============  =====  ======  ============
+   change list                   ECO stage  points compared  proof  target  verdict
+   ============================  =========  ===============  =====  ======  ============
+   ``cde_lane_inverter_pair``    22 s       20,614           1.7 s  2.5 s   equal
+   ``cde_lane_single_inverter``  24 s       20,614           1.5 s  2.1 s   1 difference
+   ``cde_top_inverter_pair``     --         12,680           1.2 s  3.5 s   equal
+   ``cde_top_single_inverter``   32 s       12,680           0.9 s  3.3 s   1 difference
+   ============================  =========  ===============  =====  ======  ============
+
+The lane has 4,909 registers and 134 outputs, the top 2,360 registers and 310
+outputs, the spare flops included. The stage's time is that of ``make eco``,
+the proof's that of the checker and the target's that of ``make eco-equiv``,
+copies of the netlists included, on a machine shared with other runs (load
+average 5 to 9 on 15 cores). ``make eco-signoff`` on either single inverter
+stopped at the proof, before the sign-off command, which was replaced by
+``echo`` in these two calls (``SIGNOFF=...``) so that it could not start a
+whole run. The job also failed, as it must, with the macros' views left
+out (the checker refused the coefficient bank as a cell that no library
+defines) and with the checker missing (status 127).
+
 On the top
 ----------
 
@@ -269,7 +339,10 @@ Not run or not checked
 ----------------------
 
 * No whole sign-off ran on any changed layout, and no equivalence of the
-  changed netlist with the RTL, which a change of function would need.
+  changed netlist with the RTL, which a change of function would need. A
+  change of function fails the proof against the start by design.
+* The sign-off's checks of a metal-only change were not run on L12's pair or
+  on either single inverter, and the proof's time-out was never reached.
 * The retry after ``DRT-1231`` (a pin without access point) never ran, since
   the router did not stop in these trials.
 * Before the spare cells were merged, change lists of the same two kinds ran
