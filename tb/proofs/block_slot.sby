@@ -19,16 +19,17 @@ multiclock on
 smtbmc yices
 
 [script]
-prove: read_slang -C golden.cu -C mutant.cu --blackboxed-module cde_regfile_32x46 block_slot_miter.sv --top block_slot_proof
-reach: read_slang -C golden.cu -C mutant.cu --blackboxed-module cde_regfile_32x46 block_slot_miter.sv --top block_slot_proof
-bank: read_slang -C golden.cu block_slot_miter.sv --top block_slot_bank_proof
-bank_reach: read_slang -C golden.cu block_slot_miter.sv --top block_slot_bank_proof
+prove: read_slang -f parameters.f -C golden.cu -C mutant.cu --blackboxed-module cde_regfile_32x46 block_slot_miter.sv --top block_slot_proof
+reach: read_slang -f parameters.f -C golden.cu -C mutant.cu --blackboxed-module cde_regfile_32x46 block_slot_miter.sv --top block_slot_proof
+bank: read_slang -f parameters.f -C golden.cu block_slot_miter.sv --top block_slot_bank_proof
+bank_reach: read_slang -f parameters.f -C golden.cu block_slot_miter.sv --top block_slot_bank_proof
 prove: prep -top block_slot_miter
 reach: prep -top block_slot_miter
 bank: prep -top block_slot_bank_miter
 bank_reach: prep -top block_slot_bank_miter
 
 [files]
+parameters.f
 golden.cu
 mutant.cu
 golden

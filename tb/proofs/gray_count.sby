@@ -13,10 +13,11 @@ multiclock on
 smtbmc yices
 
 [script]
-read_slang -C golden.cu -C mutant.cu gray_count_miter.sv --top gray_count_proof
+read_slang -f parameters.f -C golden.cu -C mutant.cu gray_count_miter.sv --top gray_count_proof
 prep -top gray_count_miter
 
 [files]
+parameters.f
 golden.cu
 mutant.cu
 golden

@@ -6,6 +6,10 @@ PROOF_TIMEOUT ?= 600
 PROOF_JOBS     = 4
 SBY           ?= sby
 
+# The units are built at the lane's width, the default of W in cde_lane, which the top keeps. The
+# units that hold W give it no default, so neither proof can elaborate them at another width.
+LANE_WIDTH := $(shell sed -n -E 's/^ *parameter int W *= *([0-9]+) *$$/\1/p' rtl/cde_lane.sv)
+
 # Each mutant is proven on the smallest unit that holds the mutated register, its readers up to
 # registers that agree, and what those readers need of their surroundings (mutant_units.sv).
 mutant_unit_gray_count    = unit_link_count
@@ -51,6 +55,7 @@ mutant_edit = $(mutant_edit_$(1)$(MUTANT_VARIANT:%=_%))
 
 # the changed file must differ from the RTL, so that an edit that matched nothing is never proved
 $(MUTANT_DIR)/%/rtl/files: FORCE
+	@case "$(LANE_WIDTH)" in ''|*[!0-9]*) echo "mutant: no single width W = N found in rtl/cde_lane.sv"; exit 1;; esac
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@perl -0pe '$(call mutant_edit,$*)' rtl/$(mutant_file_$*) > $(@D)/$(mutant_file_$*) \
 	  || { echo "mutant: the edit of $* did not match rtl/$(mutant_file_$*)"; exit 1; }
@@ -74,7 +79,8 @@ $(addprefix mutant-proof-,$(MUTANT_PROOF_CASES)): mutant-proof-%: $(MUTANT_DIR)/
 	@dir=$(MUTANT_DIR)/$*/proof; rm -rf $$dir && mkdir -p $$dir/golden $$dir/mutant && \
 	cp $(MUTANT_SOURCES) $$dir/golden/ && cp $(MUTANT_SOURCES) $$dir/mutant/ && \
 	cp $(MUTANT_DIR)/$*/rtl/$(mutant_file_$*) $$dir/mutant/ && cp tb/proofs/$*.sby tb/proofs/$*_miter.sv $$dir/ && \
-	cd $$dir && echo --library golden golden/*.sv > golden.cu && echo --library mutant mutant/*.sv > mutant.cu || exit 1; \
+	cd $$dir && echo --library golden golden/*.sv > golden.cu && echo --library mutant mutant/*.sv > mutant.cu && \
+	echo -G W=$(LANE_WIDTH) > parameters.f || exit 1; \
 	start=$$(date +%s); \
 	timeout $(PROOF_TIMEOUT) $(SBY) -j $(PROOF_JOBS) -f $*.sby > proof.log 2>&1; status=$$?; \
 	grep -E '(DONE|ERROR|failed assertion|unreached cover|successful proof)' proof.log | sed -e 's/^SBY [0-9:]* \[/mutant-proof: [/'; \
