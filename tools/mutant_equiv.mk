@@ -36,9 +36,10 @@ MUTANT_EQUIV_JOBS = $(MUTANT_EQUIV_CASES) $(MUTANT_TEST_MODE_CASES:%=%-test-mode
 mutant-equiv: $(addprefix mutant-equiv-,$(MUTANT_EQUIV_JOBS))
 
 # Both designs are elaborated the same way, into Yosys's gate cells with no optimisation, so that
-# every register keeps its name and only the mutated one is left to pair.
+# every register keeps its name and only the mutated one is left to pair. The units take the
+# lane's width (LANE_WIDTH, tb/proofs/proofs.mk).
 mutant_elaborate = $(YOSYS) -q -l $(3).log -p "$(foreach lib,$(MUTANT_EQUIV_LIBS),read_liberty -lib $(lib);) \
-  read_slang $(1) --top $(2); hierarchy -top $(2); proc; flatten; memory; opt_dff -nodffe -nosdff; techmap; \
+  read_slang -G W=$(LANE_WIDTH) $(1) --top $(2); hierarchy -top $(2); proc; flatten; memory; opt_dff -nodffe -nosdff; techmap; \
   setundef -zero; opt_clean; write_verilog -noattr -noexpr $(3)" > /dev/null 2>&1 || { tail -20 $(3).log; exit 1; }
 
 # One job of mutant $(1) in folder $(2) on unit $(3) with the inputs $(4) held. The checker refuses
