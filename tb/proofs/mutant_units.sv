@@ -272,7 +272,7 @@ endmodule
 // the top's core reset and one merge, with the core reset and output stage of each of its four lanes,
 // wired as in cde_top and cde_lane
 module unit_merge #(
-  parameter int W = 9
+  parameter int W
 ) (
   input  logic                core_clk,
   input  logic                core_rst_n,
@@ -336,7 +336,7 @@ endmodule
 
 // unit_merge behind a core reset that spans at least two core edges
 module unit_merge_held_reset #(
-  parameter int W = 9
+  parameter int W
 ) (
   input  logic                core_clk,
   input  logic                core_rst_n,
