@@ -24,12 +24,12 @@ Sizes
 W is the width of the real and of the imaginary part of every internal value.
 It is a parameter of ``cde_lane`` (8 to 10 allowed) and is set to the value
 that brings the placed design nearest 226,000 cells, provided that the lane
-still serves its function. W = 9. Against the unquantized transform of the
+still serves its function. W = 10. Against the unquantized transform of the
 same blocks, the reference model's bit-exact output has an equalized
-signal-to-noise ratio of 35.0 dB at W = 9 (28.2 dB at W = 8 and 35.0 dB at
-W = 10), measured over 200 blocks of a 16-QAM signal after 40 km of fibre with
-table 31. The output samples are 8-bit, so a wider W gains nothing. The cell
-counts are recorded in the run records.
+signal-to-noise ratio of 35.0 dB at W = 10, measured over 200 blocks of a
+16-QAM signal after 40 km of fibre with table 31. The output samples are 8-bit,
+and on these blocks W = 9 gives the same samples, so the same 35.0 dB (28.2 dB
+at W = 8). The cell counts are recorded in the run records.
 
 =====================================  =========================================
 item                                   size
