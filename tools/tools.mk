@@ -4,6 +4,7 @@ LAYOUT      ?= laypnr
 SIMULATOR   ?= poppy
 EQUIVALENCE ?= eqcheck
 VIEWER      ?= openroad
+EXTRACTOR   ?= openroad
 SIGNOFF     ?= signoff
 
 THREADS ?= 8
@@ -11,6 +12,7 @@ THREADS ?= 8
 SYNTHESIZE = $(SYNTHESIS) $(TOOLS_DIR)/synth.tcl
 PNR        = $(LAYOUT) -threads $(THREADS) -no_init -no_splash -exit
 PICTURE    = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
+EXTRACT    = $(EXTRACTOR) -threads $(THREADS) -no_init -no_splash -exit
 PNR_HOOKS  = $(TOOLS_DIR)/hooks
 
 # flops without a scan twin stay out, and so do the cells that the layout keeps to itself
