@@ -35,7 +35,7 @@ LEVELS       := cde_lane cde_top
 .PHONY: all lane top pictures run_pictures count-offset ci early targets signoff-cde_lane signoff-cde_top clean FORCE
 all: lane top
 lane: $(BUILD)/cde_lane/final.def $(BUILD)/cde_lane/final.gds $(BUILD)/cde_lane/cde_lane.lef \
-  $(foreach corner,slow typical fast,$(BUILD)/cde_lane/cde_lane_$(corner).lib)
+  $(foreach corner,slow typical fast,$(BUILD)/cde_lane/cde_lane_$(corner).lib) $(BUILD)/cde_lane/final_timing.log
 top: $(BUILD)/cde_top/final.def $(BUILD)/cde_top/final.gds
 
 # A stage runs again only when the text of its inputs changed: each key holds the sums of its
@@ -99,6 +99,10 @@ TEST_MODE_STAGES := 7_repair 8_route 9_final
 # the top routes its core clock spine ahead of the signal nets
 SPINE_SCRIPT_cde_top := flow/spine_route.tcl
 
+# The lane's last hold repair and its final report read the routed layout as the sign-off extracts it
+# (flow/extract.tcl): the layout tool's own extraction passed its bank inputs up to 3.8 ps short of hold.
+SIGNOFF_RC_LEVELS := cde_lane
+
 # layout stages, each saved as .odb and .def: level, stage, stage before, its input, scripts
 define stage
 $(BUILD)/$(1)/$(2).key: $(BUILD)/$(1)/$(3).key $(5) $(call level_inputs,$(1))
@@ -106,6 +110,7 @@ $(BUILD)/$(1)/$(2).key: $(BUILD)/$(1)/$(3).key $(5) $(call level_inputs,$(1))
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key $(BUILD)/$(1)/$(4)
 	$(call pnr_env,$(1)) $(if $(filter $(2),$(TREE_STAGES)),CORNERS="$(REPAIR_CORNERS)") \
 	  $(if $(filter $(2),$(TEST_MODE_STAGES)),TEST_SDCS="$(foreach mode,$(TEST_MODES),constraints/$(1).$(mode).sdc)") INPUT=$(BUILD)/$(1)/$(4) \
+	  $(if $(and $(filter $(2),9_final),$(filter $(1),$(SIGNOFF_RC_LEVELS))),PARASITICS=$(BUILD)/$(1)/8_route.spef) \
 	  $(PNR) $(firstword $(5)) > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -40 $(BUILD)/$(1)/$(2).log; exit 1; }
 endef
 
@@ -124,11 +129,29 @@ $(BUILD)/%/placed.def: $(BUILD)/%/5_placed.odb
 	cp $(BUILD)/$*/5_placed.def $@
 
 # the routed and filled layout, copied only when it changed, since the GDS written from it carries the date;
-# 9_final also leaves final.v, final.sdc and final.spef
+# 9_final also leaves final.v, final.sdc and, where the layout tool extracts it, final.spef
 $(BUILD)/%/final.def: $(BUILD)/%/9_final.odb
 	cmp -s $(BUILD)/$*/9_final.def $@ || cp $(BUILD)/$*/9_final.def $@
 $(BUILD)/%/final.v $(BUILD)/%/final.sdc $(BUILD)/%/final.spef: $(BUILD)/%/9_final.odb
 	@test -f $@
+
+# a level on the sign-off's extraction: the routed layout extracted for its last hold repair, the final
+# layout for final.spef, and the final report in a session of its own
+# (level, DEF, SPEF, log)
+extract = $(call pnr_env,$(1)) INPUT=$(2) SPEF=$(3) $(EXTRACT) flow/extract.tcl > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+define signoff_rc
+$(BUILD)/$(1)/8_route.spef: $(BUILD)/$(1)/8_route.odb flow/extract.tcl
+	$$(call extract,$(1),$(BUILD)/$(1)/8_route.def,$$@,$(BUILD)/$(1)/8_route_extract.log)
+$(BUILD)/$(1)/9_final.odb: $(BUILD)/$(1)/8_route.spef
+$(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/9_final.odb flow/extract.tcl
+	$$(call extract,$(1),$(BUILD)/$(1)/9_final.def,$$@,$(BUILD)/$(1)/final_extract.log)
+$(BUILD)/$(1)/final_timing.log: $(BUILD)/$(1)/final.spef flow/final_timing.tcl flow/read.tcl flow/report.tcl
+	$(call pnr_env,$(1)) CORNERS="$(REPAIR_CORNERS)" TEST_SDCS="$(foreach mode,$(TEST_MODES),constraints/$(1).$(mode).sdc)" \
+	  INPUT=$(BUILD)/$(1)/9_final.odb PARASITICS=$(BUILD)/$(1)/final.spef $(PNR) flow/final_timing.tcl > $$@.new 2>&1 \
+	  || { tail -40 $$@.new; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach level,$(SIGNOFF_RC_LEVELS),$(eval $(call signoff_rc,$(level))))
 
 # GDS by the platform's stream-out, whose layer file finds its LEFs from the DEF's folder;
 # the fake memories have no layout
@@ -146,7 +169,7 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.def $(BUILD)/%/klayout.lyt
 	$(call stream,$*,$(BUILD)/$*/final.def,$(BUILD)/$*/klayout.lyt,$@,$(BUILD)/$*/gds.log)
 
 # views of the routed lane for the top, one corner a session, from the SDC without port drivers
-$(BUILD)/cde_lane/cde_lane_%.lib: $(BUILD)/cde_lane/9_final.odb flow/views.tcl
+$(BUILD)/cde_lane/cde_lane_%.lib: $(BUILD)/cde_lane/9_final.odb $(BUILD)/cde_lane/final.spef flow/views.tcl
 	$(call pnr_env,cde_lane) CORNER=$* SDC_IDEAL_DRIVERS=1 INPUT=$< $(PNR) flow/views.tcl \
 	  > $(BUILD)/cde_lane/views_$*.log 2>&1 || { tail -40 $(BUILD)/cde_lane/views_$*.log; exit 1; }
 $(BUILD)/cde_lane/cde_lane.lef: $(BUILD)/cde_lane/cde_lane_slow.lib
@@ -181,7 +204,7 @@ power-sources: $(BUILD)/cde_lane/final.def $(BUILD)/cde_top/final.def flow/power
 	$(PYTHON) flow/power_sources.py $(BUILD)/cde_lane/final.def $(BUILD)/cde_top/final.def signoff/cde_lane.toml
 
 # how far the first stage of the block count synchronizer decides after the count arrives, at each corner
-count-offset: $(BUILD)/cde_lane/9_final.odb flow/count_offset.tcl
+count-offset: $(BUILD)/cde_lane/9_final.odb $(BUILD)/cde_lane/final.spef flow/count_offset.tcl
 	@for corner in slow fast; do $(call pnr_env,cde_lane) CORNER=$$corner INPUT=$< $(PNR) flow/count_offset.tcl \
 	  2>&1 | grep '^count offset' || exit 1; done
 

@@ -20,8 +20,12 @@ save_stage 9_final
 write_verilog $results/final.v
 write_sdc $results/final.sdc
 
-# the report reads the extracted wires: without -for_timing, timing sees none of them
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-write_spef $results/final.spef
-source flow/report.tcl
+# the report reads the extracted wires: without -for_timing, timing sees none of them. A level that
+# repairs on the sign-off's extraction (PARASITICS, flow/extract.tcl) is reported in a session of its own
+# once the final layout is extracted so (flow/final_timing.tcl).
+if {![info exists ::env(PARASITICS)]} {
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  write_spef $results/final.spef
+  source flow/report.tcl
+}
 run_hook after_final

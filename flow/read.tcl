@@ -39,6 +39,12 @@ if {[file extension $::env(INPUT)] eq ".odb"} {
   read_verilog $::env(INPUT)
   link_design $level
 }
+# Given parasitics are read ahead of each mode's constraints, as the sign-off reads them. A port budget
+# counts from the register that at_mean_arrival finds at the mean clock arrival when the constraints are
+# read, and one found without wires put the cfb inputs' hold up to 7.4 ps below the sign-off's reading.
+if {[info exists ::env(PARASITICS)]} {
+  read_spef $::env(PARASITICS)
+}
 
 # port budgets follow the tree once it stands (at_mean_arrival of the sign-off's SDC procedures)
 if {![info exists clock_tree_built]} {
@@ -58,6 +64,9 @@ if {[info exists ::env(TEST_SDCS)]} {
     foreach name $corners {
       set upper [string toupper $name]
       define_scene ${mode}_$name -mode $mode -liberty [concat $::env(${upper}_LIBS) $::env(MACRO_LIBS_${upper})]
+      if {[info exists ::env(PARASITICS)]} {
+        read_spef -corner ${mode}_$name $::env(PARASITICS)
+      }
     }
     read_sdc -mode $mode $sdc
     set_propagated_clock [all_clocks]

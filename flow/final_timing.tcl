@@ -1,0 +1,3 @@
+set clock_tree_built 1
+source flow/read.tcl
+source flow/report.tcl
