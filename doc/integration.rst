@@ -432,7 +432,10 @@ The timing views come at the kit's three library corners (slow, typical and
 fast), each written in a timing session of its own. The kit has one set of
 extraction rules, so the wires have the same resistance and capacitance at
 every corner. Each level therefore has a single parasitics file, which serves
-all three corners.
+all three corners. The lane's file is extracted as the sign-off extracts it,
+with the platform's via resistances. The top's comes from the layout tool's
+own extraction, which on the lane gave signal nets about 16% more capacitance
+and the clock trunks less than the sign-off's.
 
 Layout and abstracts
 ~~~~~~~~~~~~~~~~~~~~

@@ -203,7 +203,8 @@ Not checked, or weak
 
 * The lane's hold slack in its sign-off run is +2.5 ps. The flow's reading
   of the same paths, at 5 ps of margin, lies up to 2.5 ps above the
-  sign-off's.
+  sign-off's. The cause and its fix follow in the section Hold on the
+  sign-off's extraction.
 * Crosstalk is timed by neither the flow nor the sign-off, and the flow no
   longer pads for it.
 * Flat timing reads the AHB output ``hrdata[13]`` at +0.8 ps of hold at FF
@@ -211,3 +212,115 @@ Not checked, or weak
   own mean register, which lies up to 14 ps before the mean over both levels.
 * The trials on 4 threads are judged against each other, not against the
   8-thread builds of main, which give other layouts from the same files.
+
+Hold on the sign-off's extraction
+---------------------------------
+
+L12 passed its whole sign-off run with +2.5 ps of hold at FF, where the
+flow's final report read +5.1 ps. Compared end by end at FF, the flow read
+each register file input that the sign-off reads under 15 ps (45 of them)
+1.2 to 3.9 ps higher than the sign-off, and the paths between registers
+0.7 ps higher on average. The three modes read alike, because the worst ends
+are paths of the func mode that every mode times. No end came near the
+margin at SS.
+
+The difference follows the parasitics. L12 was timed in one session with the
+flow's constraints, both corners and all three modes, once on the layout
+tool's extraction and once on the sign-off's SPEF. On the sign-off's SPEF
+every end that the sign-off reads under 15 ps read the sign-off's slack to
+0.1 ps, the ``cfb`` inputs of the port budgets below aside. The derates,
+uncertainties, corners and the removal of common clock pessimism are
+therefore the same in both, and the two extractions of the same DEF with the
+same rules file are not. The layout tool gives the signal nets a median 16%
+more capacitance and the clock trunks less (``core_clk`` 8.85 fF against
+10.06 fF), with resistances about 2% lower. The worst end of L12,
+``u_work_bank0.u_bank/wdata_in[38]`` at FF, shows what that does at a bank
+input:
+
+==========================================  =========  =============
+figure                                      flow (ps)  sign-off (ps)
+==========================================  =========  =============
+launch clock at ``work_write_value[33]``    93.8       95.7
+clock to output, 4.0 and 3.5 fF of load     49.3       47.4
+inverter and wire to the pin                30.4       28.9
+capture clock at the bank's ``wclk``        111.8      114.3
+common clock pessimism removed              4.6        4.8
+hold slack                                  +6.3       +2.5
+==========================================  =========  =============
+
+Launch and capture share only the root buffer here. The lighter trunks
+hasten the capture branch to the bank's clock buffer by more than the launch
+branch, and the heavier data nets slow the data. Between registers, whose
+branches are alike, the two errors mostly cancel.
+
+A second difference lay in the port budgets. ``at_mean_arrival`` takes the
+register at the mean clock arrival when the constraints are read, and the
+final stage read them before any wires. At W = 10 that put the ``cfb``
+inputs up to 7.4 ps below the sign-off's reading in the func mode, which
+costs padding rather than sign-off slack.
+
+The lane's routed layout is now extracted as the sign-off extracts it, with
+the platform's rules and via resistances (``flow/extract.tcl``), and the
+SPEF equals the sign-off's. The final stage reads it ahead of the
+constraints, mends hold once more at the 5 ps margin and routes the change
+incrementally (``flow/final_cde_lane.tcl``). The final layout is extracted
+the same way for ``final.spef`` and the timing views, and a session of its
+own writes the final report (``final_timing.log``). Parasitics that a stage
+is given are read ahead of each mode's constraints, as in the sign-off. The
+repair rounds on the routed wires still read the layout tool's extraction,
+and the last repair mends what they pass.
+
+The lane was built at W = 10 with ``make THREADS=8 lane`` before and after
+the change, and the sign-off's timing group was run on each
+(``signoff run signoff/cde_lane.toml --only timing``). Both builds give the
+same layout up to routing. The last repair found 4 bank inputs under the
+margin and added 5 buffers. The final reports and the sign-off read::
+
+  before, 9_final.log:       corner fast: worst slack max 112.10 min 5.52, tns max 0.0 min 0.0
+  before, sign-off:          figures: period_ns=1 setup_slack_ns=0.075047 hold_slack_ns=0.004198
+  after, final_timing.log:   corner fast: worst slack max 111.94 min 5.51, tns max 0.0 min 0.0
+  after, sign-off:           figures: period_ns=1 setup_slack_ns=0.075047 hold_slack_ns=0.005488
+
+Worst slack in ps, in the flow's final report and in the sign-off, with the
+hold buffers counted by ``make buffers``:
+
+==================================  ===============  ===============  ===============
+figure                              L12, W = 9       W = 10, before   W = 10, after
+==================================  ===============  ===============  ===============
+hold, func, SS, flow / sign-off     +11.2 / +13.5    +6.7 / +15.9     +15.9 / +15.9
+hold, func, FF, flow / sign-off     +5.1 / +2.5      +5.5 / +4.2      +5.5 / +5.5
+hold, shift, SS, flow / sign-off    +13.3 / +13.5    +18.1 / +18.0    +18.1 / +18.0
+hold, shift, FF, flow / sign-off    +5.1 / +2.5      +5.5 / +4.2      +5.5 / +5.5
+hold, capture, SS, flow / sign-off  +13.3 / +13.5    +18.1 / +18.0    +18.1 / +18.0
+hold, capture, FF, flow / sign-off  +5.1 / +2.5      +5.5 / +4.2      +5.5 / +5.5
+hold, every mode, TT, sign-off      +9.6             +11.2            +11.2
+setup, SS, flow / sign-off          +41.6 / +77.2    +40.5 / +75.0    +49.8 / +75.0
+hold buffers                        649              784              789
+==================================  ===============  ===============  ===============
+
+After the change, every end that the sign-off reads under 20 ps of hold
+reads the same in the flow to 0.5 ps, in every mode at both corners. The
+lane at W = 10 carries 784 hold buffers before the change, against 649 in
+L12 at W = 9, and the last repair adds 5. ``make THREADS=8 lane`` took
+2 min 19 s from synthesis before the change and 3 min 11 s after it, on a
+shared machine. The two extractions, the last repair and the report session
+add under a minute. Each run of the timing group took 4 to 5 minutes.
+
+Not checked, or weak:
+
+* The top is unchanged. Its final stage still extracts with the layout
+  tool, and it was neither rebuilt nor timed flat on the lane's new
+  parasitics and views, which now come from the sign-off's extraction.
+* The flow times no TT corner.
+* Ends that the sign-off reads over 20 ps of hold read up to 8 ps lower in
+  the flow below 50 ps, and up to 30 ps lower beyond, in the multipliers.
+  Hold repair pads no end that meets the margin, so this costs no buffers.
+  Its cause was not looked into.
+* Under the layout tool's aim at sign-off (``tools/hooks/before_repair.tcl``)
+  the flow reads setup 25 ps below the sign-off at SS. Without that setting
+  the final report reads +75.0 ps, as the sign-off does. It was left as it
+  is.
+* The ``cfb`` inputs keep 18 to 28 ps of hold in the sign-off's reading, far
+  above the margin, on 455 hold buffers of port chains. Why they are padded
+  that far was not looked into.
+* Only the timing group of the sign-off was run, not the whole sign-off.
