@@ -323,4 +323,6 @@ Not checked, or weak:
 * The ``cfb`` inputs keep 18 to 28 ps of hold in the sign-off's reading, far
   above the margin, on 455 hold buffers of port chains. Why they are padded
   that far was not looked into.
-* Only the timing group of the sign-off was run, not the whole sign-off.
+* Of the sign-off, only the timing group and the placement and routing
+  checks were run on the lane after the change, and they passed. The whole
+  sign-off was not run.
