@@ -1,11 +1,6 @@
-# one product register's D input through the two inverters of spare cluster 13, which leaves the function as it was
+# one product register's D input through the two inverters of spare cluster 13, which leaves the function
+# as it was; the D net is taken from the pin, since synthesis names it
 use spare_13_inv0
 use spare_13_inv1
-net eco_pair_middle
-net eco_pair_out
-cut _10567_ from g_multiplier[3].u_cmul.imag_by_imag[17]$_DFF_P_/D
-join spare_13_inv0/A to _10567_
-join spare_13_inv0/Y to eco_pair_middle
-join spare_13_inv1/A to eco_pair_middle
-join spare_13_inv1/Y to eco_pair_out
-join g_multiplier[3].u_cmul.imag_by_imag[17]$_DFF_P_/D to eco_pair_out
+insert spare_13_inv1 before g_multiplier[3].u_cmul.imag_by_imag[17]$_DFF_P_/D as eco_pair_out
+insert spare_13_inv0 before spare_13_inv1/A as eco_pair_middle
