@@ -120,9 +120,11 @@ foreach mode $modes {
     lappend figures [format "%s wns %.1f ps tns %.1f ps" $check $worst $total]
   }
   puts "flat: $corner $mode [join $figures {, }]"
-  set ends [sta::find_timing_paths -to [get_ports {outx_* outy_*}] -path_delay min -scenes $mode -group_path_count 1]
-  if {[llength $ends]} {
-    puts [format "flat: %s %s east outputs hold %.1f ps (not judged apart)" $corner $mode [sta::time_sta_ui [[lindex $ends 0] slack]]]
+  foreach {name ports} {"east outputs" {outx_* outy_*} "AHB outputs" {hrdata* hreadyout hresp}} {
+    set ends [sta::find_timing_paths -to [get_ports $ports] -path_delay min -scenes $mode -group_path_count 1]
+    if {[llength $ends]} {
+      puts [format "flat: %s %s %s hold %.1f ps (not judged apart)" $corner $mode $name [sta::time_sta_ui [[lindex $ends 0] slack]]]
+    }
   }
   report_checks -scenes $mode -path_delay max -format end -group_path_count 5
   report_checks -scenes $mode -path_delay min -format end -group_path_count 5

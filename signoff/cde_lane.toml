@@ -121,15 +121,15 @@ reason = "scan flops and chains are put in after synthesis"
 # (the sources are written by flow/power_sources.py from the routed layouts: make power-sources)
 [power]
 sources.VDD = [
-  ["M6", 4.788, 1.977], ["M6", 10.188, 1.977], ["M6", 15.588, 1.977], ["M6", 20.988, 1.977], ["M6", 26.388, 1.977], ["M6", 31.788, 1.977], ["M6", 37.188, 1.977], ["M6", 42.588, 1.977], ["M6", 47.988, 1.977], ["M6", 53.388, 1.977], ["M6", 58.788, 1.977], ["M6", 64.188, 1.977], ["M6", 69.588, 1.977], ["M6", 74.988, 1.977], ["M6", 80.388, 1.977], ["M6", 85.788, 1.977], ["M6", 91.188, 1.977], ["M6", 96.588, 1.977], ["M6", 101.988, 1.977], ["M6", 107.388, 1.977], ["M6", 112.788, 1.977], ["M6", 118.188, 1.977], ["M6", 123.588, 1.977], ["M6", 128.988, 1.977], ["M6", 134.388, 1.977], ["M6", 139.788, 1.977], ["M6", 145.188, 1.977], ["M6", 150.588, 1.977], ["M6", 155.988, 1.977], ["M6", 161.388, 1.977], ["M6", 166.788, 1.977], ["M6", 172.188, 1.977],
-  ["M6", 4.788, 7.377], ["M6", 10.188, 7.377], ["M6", 15.588, 7.377], ["M6", 20.988, 7.377], ["M6", 26.388, 7.377], ["M6", 31.788, 7.377], ["M6", 37.188, 7.377], ["M6", 42.588, 7.377], ["M6", 47.988, 7.377], ["M6", 53.388, 7.377], ["M6", 58.788, 7.377], ["M6", 64.188, 7.377], ["M6", 69.588, 7.377], ["M6", 74.988, 7.377], ["M6", 80.388, 7.377], ["M6", 85.788, 7.377], ["M6", 91.188, 7.377], ["M6", 96.588, 7.377], ["M6", 101.988, 7.377], ["M6", 107.388, 7.377], ["M6", 112.788, 7.377], ["M6", 118.188, 7.377], ["M6", 123.588, 7.377], ["M6", 128.988, 7.377], ["M6", 134.388, 7.377], ["M6", 139.788, 7.377], ["M6", 145.188, 7.377], ["M6", 150.588, 7.377], ["M6", 155.988, 7.377], ["M6", 161.388, 7.377], ["M6", 166.788, 7.377], ["M6", 172.188, 7.377],
-  ["M6", 4.788, 12.777], ["M6", 10.188, 12.777], ["M6", 15.588, 12.777], ["M6", 20.988, 12.777], ["M6", 26.388, 12.777], ["M6", 31.788, 12.777], ["M6", 37.188, 12.777], ["M6", 42.588, 12.777], ["M6", 47.988, 12.777], ["M6", 53.388, 12.777], ["M6", 58.788, 12.777], ["M6", 64.188, 12.777], ["M6", 69.588, 12.777], ["M6", 74.988, 12.777], ["M6", 80.388, 12.777], ["M6", 85.788, 12.777], ["M6", 91.188, 12.777], ["M6", 96.588, 12.777], ["M6", 101.988, 12.777], ["M6", 107.388, 12.777], ["M6", 112.788, 12.777], ["M6", 118.188, 12.777], ["M6", 123.588, 12.777], ["M6", 128.988, 12.777], ["M6", 134.388, 12.777], ["M6", 139.788, 12.777], ["M6", 145.188, 12.777], ["M6", 150.588, 12.777], ["M6", 155.988, 12.777], ["M6", 161.388, 12.777], ["M6", 166.788, 12.777], ["M6", 172.188, 12.777],
-  ["M6", 4.788, 18.177], ["M6", 10.188, 18.177], ["M6", 15.588, 18.177], ["M6", 20.988, 18.177], ["M6", 26.388, 18.177], ["M6", 31.788, 18.177], ["M6", 37.188, 18.177], ["M6", 42.588, 18.177], ["M6", 47.988, 18.177], ["M6", 53.388, 18.177], ["M6", 58.788, 18.177], ["M6", 64.188, 18.177], ["M6", 69.588, 18.177], ["M6", 74.988, 18.177], ["M6", 80.388, 18.177], ["M6", 85.788, 18.177], ["M6", 91.188, 18.177], ["M6", 96.588, 18.177], ["M6", 101.988, 18.177], ["M6", 107.388, 18.177], ["M6", 112.788, 18.177], ["M6", 118.188, 18.177], ["M6", 123.588, 18.177], ["M6", 128.988, 18.177], ["M6", 134.388, 18.177], ["M6", 139.788, 18.177], ["M6", 145.188, 18.177], ["M6", 150.588, 18.177], ["M6", 155.988, 18.177], ["M6", 161.388, 18.177], ["M6", 166.788, 18.177], ["M6", 172.188, 18.177],
-  ["M6", 4.788, 23.577], ["M6", 10.188, 23.577], ["M6", 15.588, 23.577], ["M6", 20.988, 23.577], ["M6", 26.388, 23.577], ["M6", 31.788, 23.577], ["M6", 37.188, 23.577], ["M6", 42.588, 23.577], ["M6", 47.988, 23.577], ["M6", 53.388, 23.577], ["M6", 58.788, 23.577], ["M6", 64.188, 23.577], ["M6", 69.588, 23.577], ["M6", 74.988, 23.577], ["M6", 80.388, 23.577], ["M6", 85.788, 23.577], ["M6", 91.188, 23.577], ["M6", 96.588, 23.577], ["M6", 101.988, 23.577], ["M6", 107.388, 23.577], ["M6", 112.788, 23.577], ["M6", 118.188, 23.577], ["M6", 123.588, 23.577], ["M6", 128.988, 23.577], ["M6", 134.388, 23.577], ["M6", 139.788, 23.577], ["M6", 145.188, 23.577], ["M6", 150.588, 23.577], ["M6", 155.988, 23.577], ["M6", 161.388, 23.577], ["M6", 166.788, 23.577], ["M6", 172.188, 23.577],
-  ["M6", 4.788, 28.977], ["M6", 10.188, 28.977], ["M6", 15.588, 28.977], ["M6", 20.988, 28.977], ["M6", 26.388, 28.977], ["M6", 31.788, 28.977], ["M6", 37.188, 28.977], ["M6", 42.588, 28.977], ["M6", 47.988, 28.977], ["M6", 53.388, 28.977], ["M6", 58.788, 28.977], ["M6", 64.188, 28.977], ["M6", 69.588, 28.977], ["M6", 74.988, 28.977], ["M6", 80.388, 28.977], ["M6", 85.788, 28.977], ["M6", 91.188, 28.977], ["M6", 96.588, 28.977], ["M6", 101.988, 28.977], ["M6", 107.388, 28.977], ["M6", 112.788, 28.977], ["M6", 118.188, 28.977], ["M6", 123.588, 28.977], ["M6", 128.988, 28.977], ["M6", 134.388, 28.977], ["M6", 139.788, 28.977], ["M6", 145.188, 28.977], ["M6", 150.588, 28.977], ["M6", 155.988, 28.977], ["M6", 161.388, 28.977], ["M6", 166.788, 28.977], ["M6", 172.188, 28.977],
-  ["M6", 4.788, 34.377], ["M6", 10.188, 34.377], ["M6", 15.588, 34.377], ["M6", 20.988, 34.377], ["M6", 26.388, 34.377], ["M6", 31.788, 34.377], ["M6", 37.188, 34.377], ["M6", 42.588, 34.377], ["M6", 47.988, 34.377], ["M6", 53.388, 34.377], ["M6", 58.788, 34.377], ["M6", 64.188, 34.377], ["M6", 69.588, 34.377], ["M6", 74.988, 34.377], ["M6", 80.388, 34.377], ["M6", 85.788, 34.377], ["M6", 91.188, 34.377], ["M6", 96.588, 34.377], ["M6", 101.988, 34.377], ["M6", 107.388, 34.377], ["M6", 112.788, 34.377], ["M6", 118.188, 34.377], ["M6", 123.588, 34.377], ["M6", 128.988, 34.377], ["M6", 134.388, 34.377], ["M6", 139.788, 34.377], ["M6", 145.188, 34.377], ["M6", 150.588, 34.377], ["M6", 155.988, 34.377], ["M6", 161.388, 34.377], ["M6", 166.788, 34.377], ["M6", 172.188, 34.377],
-  ["M6", 4.788, 39.777], ["M6", 10.188, 39.777], ["M6", 15.588, 39.777], ["M6", 20.988, 39.777], ["M6", 26.388, 39.777], ["M6", 31.788, 39.777], ["M6", 37.188, 39.777], ["M6", 42.588, 39.777], ["M6", 47.988, 39.777], ["M6", 53.388, 39.777], ["M6", 58.788, 39.777], ["M6", 64.188, 39.777], ["M6", 69.588, 39.777], ["M6", 74.988, 39.777], ["M6", 80.388, 39.777], ["M6", 85.788, 39.777], ["M6", 91.188, 39.777], ["M6", 96.588, 39.777], ["M6", 101.988, 39.777], ["M6", 107.388, 39.777], ["M6", 112.788, 39.777], ["M6", 118.188, 39.777], ["M6", 123.588, 39.777], ["M6", 128.988, 39.777], ["M6", 134.388, 39.777], ["M6", 139.788, 39.777], ["M6", 145.188, 39.777], ["M6", 150.588, 39.777], ["M6", 155.988, 39.777], ["M6", 161.388, 39.777], ["M6", 166.788, 39.777], ["M6", 172.188, 39.777],
-  ["M6", 4.788, 45.177], ["M6", 10.188, 45.177], ["M6", 15.588, 45.177], ["M6", 20.988, 45.177], ["M6", 26.388, 45.177], ["M6", 31.788, 45.177], ["M6", 37.188, 45.177], ["M6", 42.588, 45.177], ["M6", 47.988, 45.177], ["M6", 53.388, 45.177], ["M6", 58.788, 45.177], ["M6", 64.188, 45.177], ["M6", 69.588, 45.177], ["M6", 74.988, 45.177], ["M6", 80.388, 45.177], ["M6", 85.788, 45.177], ["M6", 91.188, 45.177], ["M6", 96.588, 45.177], ["M6", 101.988, 45.177], ["M6", 107.388, 45.177], ["M6", 112.788, 45.177], ["M6", 118.188, 45.177], ["M6", 123.588, 45.177], ["M6", 128.988, 45.177], ["M6", 134.388, 45.177], ["M6", 139.788, 45.177], ["M6", 145.188, 45.177], ["M6", 150.588, 45.177], ["M6", 155.988, 45.177], ["M6", 161.388, 45.177], ["M6", 166.788, 45.177], ["M6", 172.188, 45.177],
+  ["M6", 4.788, 1.977], ["M6", 10.188, 1.977], ["M6", 15.588, 1.977], ["M6", 20.988, 1.977], ["M6", 26.388, 1.977], ["M6", 31.788, 1.977], ["M6", 37.188, 1.977], ["M6", 42.588, 1.977], ["M6", 47.988, 1.977], ["M6", 53.388, 1.977], ["M6", 58.788, 1.977], ["M6", 64.188, 1.977], ["M6", 69.588, 1.977], ["M6", 74.988, 1.977], ["M6", 80.388, 1.977], ["M6", 85.788, 1.977], ["M6", 91.188, 1.977], ["M6", 96.588, 1.977], ["M6", 101.988, 1.977], ["M6", 107.388, 1.977], ["M6", 112.788, 1.977], ["M6", 118.188, 1.977], ["M6", 123.588, 1.977], ["M6", 128.988, 1.977], ["M6", 134.388, 1.977], ["M6", 139.788, 1.977], ["M6", 145.188, 1.977], ["M6", 150.588, 1.977], ["M6", 155.988, 1.977], ["M6", 161.388, 1.977], ["M6", 166.788, 1.977], ["M6", 172.188, 1.977], ["M6", 177.588, 1.977],
+  ["M6", 4.788, 7.377], ["M6", 10.188, 7.377], ["M6", 15.588, 7.377], ["M6", 20.988, 7.377], ["M6", 26.388, 7.377], ["M6", 31.788, 7.377], ["M6", 37.188, 7.377], ["M6", 42.588, 7.377], ["M6", 47.988, 7.377], ["M6", 53.388, 7.377], ["M6", 58.788, 7.377], ["M6", 64.188, 7.377], ["M6", 69.588, 7.377], ["M6", 74.988, 7.377], ["M6", 80.388, 7.377], ["M6", 85.788, 7.377], ["M6", 91.188, 7.377], ["M6", 96.588, 7.377], ["M6", 101.988, 7.377], ["M6", 107.388, 7.377], ["M6", 112.788, 7.377], ["M6", 118.188, 7.377], ["M6", 123.588, 7.377], ["M6", 128.988, 7.377], ["M6", 134.388, 7.377], ["M6", 139.788, 7.377], ["M6", 145.188, 7.377], ["M6", 150.588, 7.377], ["M6", 155.988, 7.377], ["M6", 161.388, 7.377], ["M6", 166.788, 7.377], ["M6", 172.188, 7.377], ["M6", 177.588, 7.377],
+  ["M6", 4.788, 12.777], ["M6", 10.188, 12.777], ["M6", 15.588, 12.777], ["M6", 20.988, 12.777], ["M6", 26.388, 12.777], ["M6", 31.788, 12.777], ["M6", 37.188, 12.777], ["M6", 42.588, 12.777], ["M6", 47.988, 12.777], ["M6", 53.388, 12.777], ["M6", 58.788, 12.777], ["M6", 64.188, 12.777], ["M6", 69.588, 12.777], ["M6", 74.988, 12.777], ["M6", 80.388, 12.777], ["M6", 85.788, 12.777], ["M6", 91.188, 12.777], ["M6", 96.588, 12.777], ["M6", 101.988, 12.777], ["M6", 107.388, 12.777], ["M6", 112.788, 12.777], ["M6", 118.188, 12.777], ["M6", 123.588, 12.777], ["M6", 128.988, 12.777], ["M6", 134.388, 12.777], ["M6", 139.788, 12.777], ["M6", 145.188, 12.777], ["M6", 150.588, 12.777], ["M6", 155.988, 12.777], ["M6", 161.388, 12.777], ["M6", 166.788, 12.777], ["M6", 172.188, 12.777], ["M6", 177.588, 12.777],
+  ["M6", 4.788, 18.177], ["M6", 10.188, 18.177], ["M6", 15.588, 18.177], ["M6", 20.988, 18.177], ["M6", 26.388, 18.177], ["M6", 31.788, 18.177], ["M6", 37.188, 18.177], ["M6", 42.588, 18.177], ["M6", 47.988, 18.177], ["M6", 53.388, 18.177], ["M6", 58.788, 18.177], ["M6", 64.188, 18.177], ["M6", 69.588, 18.177], ["M6", 74.988, 18.177], ["M6", 80.388, 18.177], ["M6", 85.788, 18.177], ["M6", 91.188, 18.177], ["M6", 96.588, 18.177], ["M6", 101.988, 18.177], ["M6", 107.388, 18.177], ["M6", 112.788, 18.177], ["M6", 118.188, 18.177], ["M6", 123.588, 18.177], ["M6", 128.988, 18.177], ["M6", 134.388, 18.177], ["M6", 139.788, 18.177], ["M6", 145.188, 18.177], ["M6", 150.588, 18.177], ["M6", 155.988, 18.177], ["M6", 161.388, 18.177], ["M6", 166.788, 18.177], ["M6", 172.188, 18.177], ["M6", 177.588, 18.177],
+  ["M6", 4.788, 23.577], ["M6", 10.188, 23.577], ["M6", 15.588, 23.577], ["M6", 20.988, 23.577], ["M6", 26.388, 23.577], ["M6", 31.788, 23.577], ["M6", 37.188, 23.577], ["M6", 42.588, 23.577], ["M6", 47.988, 23.577], ["M6", 53.388, 23.577], ["M6", 58.788, 23.577], ["M6", 64.188, 23.577], ["M6", 69.588, 23.577], ["M6", 74.988, 23.577], ["M6", 80.388, 23.577], ["M6", 85.788, 23.577], ["M6", 91.188, 23.577], ["M6", 96.588, 23.577], ["M6", 101.988, 23.577], ["M6", 107.388, 23.577], ["M6", 112.788, 23.577], ["M6", 118.188, 23.577], ["M6", 123.588, 23.577], ["M6", 128.988, 23.577], ["M6", 134.388, 23.577], ["M6", 139.788, 23.577], ["M6", 145.188, 23.577], ["M6", 150.588, 23.577], ["M6", 155.988, 23.577], ["M6", 161.388, 23.577], ["M6", 166.788, 23.577], ["M6", 172.188, 23.577], ["M6", 177.588, 23.577],
+  ["M6", 4.788, 28.977], ["M6", 10.188, 28.977], ["M6", 15.588, 28.977], ["M6", 20.988, 28.977], ["M6", 26.388, 28.977], ["M6", 31.788, 28.977], ["M6", 37.188, 28.977], ["M6", 42.588, 28.977], ["M6", 47.988, 28.977], ["M6", 53.388, 28.977], ["M6", 58.788, 28.977], ["M6", 64.188, 28.977], ["M6", 69.588, 28.977], ["M6", 74.988, 28.977], ["M6", 80.388, 28.977], ["M6", 85.788, 28.977], ["M6", 91.188, 28.977], ["M6", 96.588, 28.977], ["M6", 101.988, 28.977], ["M6", 107.388, 28.977], ["M6", 112.788, 28.977], ["M6", 118.188, 28.977], ["M6", 123.588, 28.977], ["M6", 128.988, 28.977], ["M6", 134.388, 28.977], ["M6", 139.788, 28.977], ["M6", 145.188, 28.977], ["M6", 150.588, 28.977], ["M6", 155.988, 28.977], ["M6", 161.388, 28.977], ["M6", 166.788, 28.977], ["M6", 172.188, 28.977], ["M6", 177.588, 28.977],
+  ["M6", 4.788, 34.377], ["M6", 10.188, 34.377], ["M6", 15.588, 34.377], ["M6", 20.988, 34.377], ["M6", 26.388, 34.377], ["M6", 31.788, 34.377], ["M6", 37.188, 34.377], ["M6", 42.588, 34.377], ["M6", 47.988, 34.377], ["M6", 53.388, 34.377], ["M6", 58.788, 34.377], ["M6", 64.188, 34.377], ["M6", 69.588, 34.377], ["M6", 74.988, 34.377], ["M6", 80.388, 34.377], ["M6", 85.788, 34.377], ["M6", 91.188, 34.377], ["M6", 96.588, 34.377], ["M6", 101.988, 34.377], ["M6", 107.388, 34.377], ["M6", 112.788, 34.377], ["M6", 118.188, 34.377], ["M6", 123.588, 34.377], ["M6", 128.988, 34.377], ["M6", 134.388, 34.377], ["M6", 139.788, 34.377], ["M6", 145.188, 34.377], ["M6", 150.588, 34.377], ["M6", 155.988, 34.377], ["M6", 161.388, 34.377], ["M6", 166.788, 34.377], ["M6", 172.188, 34.377], ["M6", 177.588, 34.377],
+  ["M6", 4.788, 39.777], ["M6", 10.188, 39.777], ["M6", 15.588, 39.777], ["M6", 20.988, 39.777], ["M6", 26.388, 39.777], ["M6", 31.788, 39.777], ["M6", 37.188, 39.777], ["M6", 42.588, 39.777], ["M6", 47.988, 39.777], ["M6", 53.388, 39.777], ["M6", 58.788, 39.777], ["M6", 64.188, 39.777], ["M6", 69.588, 39.777], ["M6", 74.988, 39.777], ["M6", 80.388, 39.777], ["M6", 85.788, 39.777], ["M6", 91.188, 39.777], ["M6", 96.588, 39.777], ["M6", 101.988, 39.777], ["M6", 107.388, 39.777], ["M6", 112.788, 39.777], ["M6", 118.188, 39.777], ["M6", 123.588, 39.777], ["M6", 128.988, 39.777], ["M6", 134.388, 39.777], ["M6", 139.788, 39.777], ["M6", 145.188, 39.777], ["M6", 150.588, 39.777], ["M6", 155.988, 39.777], ["M6", 161.388, 39.777], ["M6", 166.788, 39.777], ["M6", 172.188, 39.777], ["M6", 177.588, 39.777],
+  ["M6", 4.788, 45.177], ["M6", 10.188, 45.177], ["M6", 15.588, 45.177], ["M6", 20.988, 45.177], ["M6", 26.388, 45.177], ["M6", 31.788, 45.177], ["M6", 37.188, 45.177], ["M6", 42.588, 45.177], ["M6", 47.988, 45.177], ["M6", 53.388, 45.177], ["M6", 58.788, 45.177], ["M6", 64.188, 45.177], ["M6", 69.588, 45.177], ["M6", 74.988, 45.177], ["M6", 80.388, 45.177], ["M6", 85.788, 45.177], ["M6", 91.188, 45.177], ["M6", 96.588, 45.177], ["M6", 101.988, 45.177], ["M6", 107.388, 45.177], ["M6", 112.788, 45.177], ["M6", 118.188, 45.177], ["M6", 123.588, 45.177], ["M6", 128.988, 45.177], ["M6", 134.388, 45.177], ["M6", 139.788, 45.177], ["M6", 145.188, 45.177], ["M6", 150.588, 45.177], ["M6", 155.988, 45.177], ["M6", 161.388, 45.177], ["M6", 166.788, 45.177], ["M6", 172.188, 45.177], ["M6", 177.588, 45.177],
 ]
 sources.VSS = [
   ["M6", 3.700, 1.593], ["M6", 9.100, 1.593], ["M6", 14.500, 1.593], ["M6", 19.900, 1.593], ["M6", 25.300, 1.593], ["M6", 30.700, 1.593], ["M6", 36.100, 1.593], ["M6", 41.500, 1.593], ["M6", 46.900, 1.593], ["M6", 52.300, 1.593], ["M6", 57.700, 1.593], ["M6", 63.100, 1.593], ["M6", 68.500, 1.593], ["M6", 73.900, 1.593], ["M6", 79.300, 1.593], ["M6", 84.700, 1.593], ["M6", 90.100, 1.593], ["M6", 95.500, 1.593], ["M6", 100.900, 1.593], ["M6", 106.300, 1.593], ["M6", 111.700, 1.593], ["M6", 117.100, 1.593], ["M6", 122.500, 1.593], ["M6", 127.900, 1.593], ["M6", 133.300, 1.593], ["M6", 138.700, 1.593], ["M6", 144.100, 1.593], ["M6", 149.500, 1.593], ["M6", 154.900, 1.593], ["M6", 160.300, 1.593], ["M6", 165.700, 1.593], ["M6", 171.100, 1.593], ["M6", 176.500, 1.593],
