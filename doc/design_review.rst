@@ -46,8 +46,8 @@ spine and the block count's matched delay).
        pin-referred edge within 30 ps at both corners; the slot is kept across
        frame errors within one cycle; N and the residual aperture are stated.
      - bench runs ``workload`` and ``phase_sweep``; the decision offset of
-       ``make flat-timing`` (-9.6 to +20.5 ps over all lanes at SS and FF,
-       runs L12 and D12); ``make latency-phases`` at gate level
+       ``make flat-timing`` (-9.2 to +20.9 ps over all lanes at SS and FF,
+       runs L17 and D17); ``make latency-phases`` at gate level
    * - R4
      - An asynchronous link reset clears the Gray count in no fixed bit
        order, so the core can see false arrivals, start a block from a stale
@@ -83,23 +83,23 @@ spine and the block count's matched delay).
        scan-clock arrival, since launch and capture of a hop share their lane;
        flat timing covers ``shift`` with the real arrivals.
      - ``make scan-shift`` (all 18 chains pass) and the shift mode of
-       ``make flat-timing`` (+5.1 ps hold at FF, +305.6 ps setup at SS, runs
-       L12 and D12)
+       ``make flat-timing`` (+5.2 ps hold at FF, +304.9 ps setup at SS, runs
+       L17 and D17)
    * - R8
      - A stock RVT core clock tree reaches about 543 ps of the 600 ps
        insertion limit.
      - medium
      - 250 ps budget in the top and 300 ps in the lane, with LVT or SLVT
        clock buffers on the spine and the lane's upper levels.
-     - ``make flat-timing``: 503 ps insertion and 51 ps skew at SS (runs L12
-       and D12)
+     - ``make flat-timing``: 540 ps insertion and 58 ps skew at SS (runs L17
+       and D17)
    * - R9
      - A top port buffer, the clock mux and a lane port buffer take 106 ps of
        the 200 ps link insertion before any tree.
      - medium
      - The clock port meets only its mux; 50 ps for the mux and 150 ps in the
        lane; the lane's link tree is built by script.
-     - ``make flat-timing``: 147 ps in every lane at SS (runs L12 and D12)
+     - ``make flat-timing``: 142 ps in every lane at SS (runs L17 and D17)
    * - S1
      - Only a second commit was stalled. A staging write right after a
        commit changes one 32-bit piece of the word while the core copies it.
@@ -144,10 +144,10 @@ spine and the block count's matched delay).
        keeps one latency for every block until its next alignment
        (specification, Block alignment and latency). Flat timing also
        gives the window with the constraints' 5% derates taken apart, early
-       core clock against late data and the reverse: -77 to +69 ps at SS
-       and -27 to +61 ps at FF over all lanes (L12 and D12). It is reported
+       core clock against late data and the reverse: -79 to +76 ps at SS
+       and -31 to +63 ps at FF over all lanes (L17 and D17). It is reported
        and not judged, and stays open.
-     - ``make flat-timing`` (-9.6 to +20.5 ps, L12 and D12); ``make
+     - ``make flat-timing`` (-9.2 to +20.9 ps, L17 and D17); ``make
        latency-phases`` (every block of every lane at 25 phases, SS and FF)
    * - R11
      - The matched delay lives in the hardened lane while the spine lives in
@@ -163,7 +163,8 @@ spine and the block count's matched delay).
      - ``make flat-timing`` in ``make signoff``; a top built at a placement
        density 0.02 higher and a metal-only change each left every lane
        pin's core clock arrival and decision offset within 2 ps
-       (``runs/recovery.rst``)
+       (``runs/recovery.rst``; 0.8 ps for the density at W = 10,
+       ``runs/width10.rst``)
    * - R12
      - The lane's port budgets do not say which edge they count from; with
        the top's registers clocked with the lanes' leaves, a budget counted

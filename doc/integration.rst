@@ -17,8 +17,8 @@ Outline and pins
    ============  ===============  ==============================================
    level         size (um)        pins
    ============  ===============  ==============================================
-   ``cde_top``   244.08 x 454.14  signal pins on all four edges, supply on M9
-   ``cde_lane``  177.66 x 46.44   link pins west, all others east, supply on M6
+   ``cde_top``   247.86 x 462.78  signal pins on all four edges, supply on M9
+   ``cde_lane``  181.44 x 47.52   link pins west, all others east, supply on M6
    ============  ===============  ==============================================
 
 The top routes its signals on M2 to M7 and its power grid on M1, M2 and M5 to
@@ -74,7 +74,7 @@ Supply
 ------
 
 The chip connects to the top's M9 straps, which are the block's supply pins
-and run from y = 1.071 um to 453.069 um. Below them the grid steps down through
+and run from y = 1.071 um to 461.709 um. Below them the grid steps down through
 M8 and M7 to the M6 straps of each lane and to the top's own M5 and M6 straps
 and rails.
 
@@ -141,19 +141,19 @@ buffers on its way to the ten muxes.
    ``scan_clk``  10.0 ns   north          buffers to every mux, test modes only
    ============  ========  =============  ====================================================
 
-.. table:: Clock arrival from the pin, in ps (flat timing, SS and FF)
+.. table:: Clock arrival from the pin, in ps (flat timing of L17 and D17, SS and FF)
 
-   ===================================================  ==============  ============  =====
-   figure                                               SS              FF            limit
-   ===================================================  ==============  ============  =====
-   ``core_clk``, arrival at a lane's pin                300.6 to 301.7  190 to 190.8
-   ``core_clk``, earliest arrival at a sink             450.9           273.6
-   ``core_clk``, latest arrival at a sink               499.9           311.4         600
-   ``core_clk``, skew over 40,157 sinks                 49.0            37.8          100
-   ``lnkN_clk``, arrival at the 66 capture flops        146.5 to 147.1  83.8 to 84.2  200
-   ``lnkN_clk``, skew among the capture flops           17.1            9.5           30
-   ``lnkN_clk``, skew over the domain's 103 sinks       17.1            9.5           80
-   ===================================================  ==============  ============  =====
+   ===================================================  ==============  ==============  =====
+   figure                                               SS              FF              limit
+   ===================================================  ==============  ==============  =====
+   ``core_clk``, arrival at a lane's pin                329.5 to 330.9  209.3 to 210.3
+   ``core_clk``, earliest arrival at a sink             482.1           295.9
+   ``core_clk``, latest arrival at a sink               539.7           332.5           600
+   ``core_clk``, skew over 41,629 sinks                 57.7            36.7            100
+   ``lnkN_clk``, arrival at the 66 capture flops        141.3 to 141.6  79.5 to 79.7    200
+   ``lnkN_clk``, skew among the capture flops           17.3            10.0            30
+   ``lnkN_clk``, skew over the domain's 103 sinks       17.5            13.0            80
+   ===================================================  ==============  ==============  =====
 
 The ranges of ``lnkN_clk`` run over the eight lanes. Flat timing gives no
 figure for ``hclk`` and ``scan_clk``. Their insertion is in the top's timing
@@ -177,14 +177,17 @@ above.
    ==================  =========================================================
    output delay, max   450 ps before the next reference edge, for the
                        equalizer's wires, input logic and setup
-   output delay, min   10 ps, by which the equalizer's shortest path from the
+   output delay, min   0 ps, by which the equalizer's shortest path from the
                        pins must exceed its own hold time
    clock uncertainty   30 ps setup, 10 ps hold, counted against the block
    load                5 fF on every pin
    ==================  =========================================================
 
-At FF the mean arrival over both levels lies up to 10 ps after the mean over
-the top's own registers, and the 10 ps hold budget covers that difference.
+The layout keeps the hold of every output against the mean arrival over the
+registers of both levels, in every mode, as flat timing counts it. At FF in
+D16 that mean lies 3.7 ps before the mean over the top's own registers in
+``func`` and 24.4 ps after it in ``shift`` and ``capture``, where the AHB
+side's registers, early on their own tree, join the top's mean.
 
 Port budgets
 ------------
@@ -238,20 +241,18 @@ chains shift. They reach the first synchronizer stages through the
 synchronizers' bypass, bounded at 2,000 ps with clock latency ignored.
 ``capture`` has the same clocks and budgets with ``scan_en`` held at 0.
 
-.. table:: Worst slack across both levels with every lane expanded, in ps (flat timing, SS and FF)
+.. table:: Worst slack across both levels with every lane expanded, in ps (flat timing of L17 and D17, SS and FF)
 
-   =========  ========  =======  ========  =======
-   mode       SS setup  SS hold  FF setup  FF hold
-   =========  ========  =======  ========  =======
-   ``func``   50.6      31.0     119.9     11.2
-   ``shift``  404.7     31.0     715.3     11.2
-   =========  ========  =======  ========  =======
+   ===========  ========  =======  ========  =======
+   mode         SS setup  SS hold  FF setup  FF hold
+   ===========  ========  =======  ========  =======
+   ``func``     27.1      16.6     115.6     5.2
+   ``shift``    304.9     16.6     675.1     5.2
+   ``capture``  304.9     16.6     675.1     5.2
+   ===========  ========  =======  ========  =======
 
-On the layouts repaired in all three modes, with the reset flops behind their
-scan muxes, ``capture`` gave 406.7 ps of setup and 27.8 ps of hold at SS and
-714.3 ps and 10.6 ps at FF. Those layouts miss the block-count decision offset
-at SS (-67.4 to -48.8 ps against 30 ps), which the reset flops' scan muxes
-move, so they are no release.
+The least setup slack at SS is the 1,000 ps bound from ``core_rst_n`` to the
+first reset synchronizer stage of lane 7.
 
 Resets and bring-up
 -------------------
@@ -335,7 +336,7 @@ chains shift.
    ===============  =======================  =====  ============  =============  =========  ============
    chain            level and domain         flops  with a reset  falling-edge   inverting  shift cycles
    ===============  =======================  =====  ============  =============  =========  ============
-   2N, N = 0 to 7   lane N, ``core_clk``     4,769  150           0              yes        4,769
+   2N, N = 0 to 7   lane N, ``core_clk``     4,953  150           0              yes        4,953
    2N + 1           lane N, ``lnkN_clk``     103    39            68             yes        103
    16               top, ``core_clk``        1,939  61            0              yes        1,939
    17               top, ``hclk``            406    125           0              no         406
@@ -351,9 +352,9 @@ them, to pass a chain's pattern on while the chains shift.
    ========================  ======  ===============  ============  ==========
    part                      flops   on chains        on no chain   share
    ========================  ======  ===============  ============  ==========
-   each ``cde_lane``         4,872   4,872            0             100%
+   each ``cde_lane``         5,056   5,056            0             100%
    ``cde_top``, own flops    2,345   2,345            0             100%
-   whole block               41,321  41,321           0             100%
+   whole block               42,793  42,793           0             100%
    ========================  ======  ===============  ============  ==========
 
 No flop is left off a chain, so no synchronizer stage needs a reason to stay
@@ -536,16 +537,16 @@ Each spare is fixed in place and its outputs are open. The spares are on no
 scan chain and are left out of the scan and cell-count figures of this
 document.
 
-.. table:: Spare cells of each level (``make targets`` on the placed layouts and ``make vt-share`` on the routed netlists, runs L12 and D12)
+.. table:: Spare cells of each level (``make targets`` on the placed layouts and ``make vt-share`` on the routed netlists, runs L17 and D17)
 
    ===============  ========  ===========  ===========  =====================  ============================
    level            clusters  spare cells  logic cells  grid pitch             farthest logic cell from the
                                                                                middle of a cluster
    ===============  ========  ===========  ===========  =====================  ============================
-   ``cde_lane``     33        396          24,134       15.96 x 14.76 um       14.5 um (limit 30 um)
-   ``cde_top``      15        180          10,151       27.0 x 90.4 um in the  47.1 um (limit 50 um)
+   ``cde_lane``     33        396          25,678       15.96 x 15.12 um       15.0 um (limit 30 um)
+   ``cde_top``      15        180          10,067       27.0 x 92.1 um in the  48.0 um (limit 50 um)
                                                         east column
-   whole block      279       3,348        203,223
+   whole block      279       3,348        215,491
    ===============  ========  ===========  ===========  =====================  ============================
 
 The top's west column stands 4.1 um from the die edge, beside the port

@@ -491,11 +491,11 @@ with their pins facing west (placed R0), and the output, coefficient store and
 boundary registers at the east edge. The bank pins lie on one vertical edge,
 so the banks are placed R0 or MY only.
 
-The core is sized for 53% utilization. With W = 9 the synthesized lane holds
-21,141 cells of 3,304 um2 and eight banks of 102.1 um2, 4,121 um2 in all, so
-the core needs 7,776 um2. At an aspect ratio of about 4:1 on the 0.27 um row
-pitch this gives a core of 175.50 x 44.28 um (53.0%) and, with a 1.08 um
-margin, a lane of 177.66 x 46.44 um, 8,250 um2 (3.8:1). Placement repair,
+The core is sized for 53% utilization. With W = 10 the synthesized lane holds
+22,628 cells of 3,497 um2 and eight banks of 102.1 um2, 4,314 um2 in all, so
+the core needs 8,139 um2. At an aspect ratio of about 4:1 on the 0.27 um row
+pitch this gives a core of 179.28 x 45.36 um (53.0%) and, with a 1.08 um
+margin, a lane of 181.44 x 47.52 um, 8,622 um2 (3.8:1). Placement repair,
 scan and the clock trees raise the filled share to about 60%.
 
 Top
@@ -503,12 +503,12 @@ Top
 
 The lane column starts 8.1 um from the west edge, which leaves a strip for the
 top's port buffers and link clock muxes. With 10.26 um channels (at most 12)
-the column is 8 x 46.44 + 7 x 10.26 = 443.34 um tall. The east column is
+the column is 8 x 47.52 + 7 x 10.26 = 451.98 um tall. The east column is
 56.16 um wide: a 33.25 um coefficient bank and, beside its pins, room for the
 broadcast registers, the merge inputs and the core clock's spine. The two
 banks stand 21.6 um apart at mid-height, and cells keep 4 um from their pin
 side, where the 518 signal pins take every M4 track. With 4.32 um end margins and the
-1.08 um core margin the block is 244.08 x 454.14 um (1.86:1).
+1.08 um core margin the block is 247.86 x 462.78 um (1.87:1).
 
 Spare cells
 ~~~~~~~~~~~

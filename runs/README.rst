@@ -42,6 +42,15 @@ lane   L11r      final       +91       0        +6.6     0         0      26,287
 top    D11r      final       +5.2      0        +5.1     0         0      11,524 cells, 65 %
 lane   L12       sign-off    see csv   0        see csv  0         0      24,134 cells, 57 %
 top    D12       sign-off    see csv   0        see csv  0         0      10,151 cells, 65 %
+lane   L13       final       +40.5     0        +5.5     --        --     W = 10, 25,690 cells
+top    D13       final       --        --       --       --        --     lane pins' sinks, ideal port
+lane   L14       final       --        --       --       --        --     sinks with the spine's driver
+top    D14       final       --        --       --       --        --     flat: offsets to +33.5 at FF
+lane   L15       final       +36.9     0        +5.2     --        --     count chain 15 SLVT
+top    D15       final       +81.5     0        +7.0     --        --     flat: hold +5.2, passes
+top    D16       final       +81.6     0        +7.0     0         0      budgets after extraction
+lane   L17       sign-off    see csv   0        see csv  0         0      25,678 cells, 51.5 % (cells)
+top    D17       sign-off    see csv   0        see csv  0         0      10,067 cells
 =====  ========  ==========  ========  =======  =======  ========  =====  ==========================
 
 L1 is the first whole lane run and L2 the one after the fixes of ``lane_route.rst``; A to C2 are in
@@ -69,14 +78,22 @@ timing fails on them. L12 and D12 are the layouts of release 1.3: chains stitche
 hold repair without the padding that the sign-off does not ask for, and the top's core spine on fixed
 routes of its own (``recovery.rst``, where the trials between them are listed).
 
+L13 to L17 and D13 to D17 are at W = 10 (``sizing.rst``, ``width10.rst``). L13 is the lane of the
+width's measurement. D13 to D16 count the top's output hold from the mean register of both levels, L15
+and D15 carry the count chain set in one step, and L17 mends the lane's hold on the sign-off's
+extraction (``recovery.rst``). L16 is L15 built again, with the same figures. L17 and D17 are the
+layouts of release 2.0.
+
 Records:
 
 * ``lane_route.rst``: clock trees, repair, routing and the sign-off of the lane.
 * ``top_route.rst``: the congestion beside the coefficient banks and the last hold repair of the top.
 * ``ir.rst``: the static drop of both levels, their power grids and the bump map.
-* ``sizing.rst``: the cell counts that set W = 9, synthesized and placed.
-* ``release-1.0.rst`` to ``release-1.3.rst``: the release runs from a fresh clone (L9 and D9, L10
-  and D10, L11 and D11, then L12 and D12), their verdicts and hand-off views.
+* ``sizing.rst``: the cell counts that set W = 9 and then W = 10, synthesized and placed.
+* ``release-1.0.rst`` to ``release-2.0.rst``: the release runs from a fresh clone (L9 and D9, L10
+  and D10, L11 and D11, L12 and D12, then L17 and D17), their verdicts and hand-off views.
+* ``width10.rst``: the layouts at W = 10, the top's output hold against the mean register of both
+  levels, the count chain set in one step and the aims against L12 and D12.
 * ``buffers.rst``: the repair buffers of each level by kind and by the check they pad, with the worst
   hold path of each large class, L11 and D11, L12 and D12.
 * ``scan_restitch.rst``: the scan chains stitched again after the clock tree.

@@ -308,9 +308,10 @@ add under a minute. Each run of the timing group took 4 to 5 minutes.
 
 Not checked, or weak:
 
-* The top is unchanged. Its final stage still extracts with the layout
-  tool, and it was neither rebuilt nor timed flat on the lane's new
-  parasitics and views, which now come from the sign-off's extraction.
+* The top still extracts with the layout tool. It was built again on the
+  lane's views from the sign-off's extraction (D17) and timed flat, which
+  reads the lane's ``final.spef`` from the same extraction
+  (``width10.rst``).
 * The flow times no TT corner.
 * Ends that the sign-off reads over 20 ps of hold read up to 8 ps lower in
   the flow below 50 ps, and up to 30 ps lower beyond, in the multipliers.
@@ -323,6 +324,5 @@ Not checked, or weak:
 * The ``cfb`` inputs keep 18 to 28 ps of hold in the sign-off's reading, far
   above the margin, on 455 hold buffers of port chains. Why they are padded
   that far was not looked into.
-* Of the sign-off, only the timing group and the placement and routing
-  checks were run on the lane after the change, and they passed. The whole
-  sign-off was not run.
+* The whole sign-off of the lane after the change (L17) passed with
+  +5.2 ps of hold (``width10.rst``).

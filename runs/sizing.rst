@@ -56,3 +56,42 @@ buffers of the coefficient banks' inputs come on top of its logic.
 The lane's outline follows from its synthesized cells and banks at the
 specification's 53% utilization: 177.66 x 46.44 um, 8,250 um2, within the
 specification's goal of 8,100 to 8,650 um2.
+
+Placed counts without hold padding, W = 10
+------------------------------------------
+
+Release 1.3 took out the hold buffers that repair had added beyond what the
+sign-off asks (``recovery.rst``), and L12 and D12 came to 203,223 logic cells
+at W = 9, 10.1% under the planned size. By the specification's rule W was set
+again from placed counts. The lane was laid out at W = 10 with the same flow
+and eight threads (run L13 below) beside the routed L12, and both were counted
+as ``make vt-share`` counts them. Eight lanes and the top of D12 give:
+
+==================  ===============  ===============  ==================
+level               W = 9, L12/D12   W = 10, L13      plan
+==================  ===============  ===============  ==================
+``cde_lane``        24,134           25,690           about 27,000
+``cde_top``         10,151           10,151 (D12)     about 10,000
+whole design        203,223          215,671          about 226,000
+==================  ===============  ===============  ==================
+
+W = 10 brings the design 4.6% under the plan against 10.1% at W = 9, so W = 10
+was set in the RTL, the model and the vectors. The model's output is the same
+at both widths (``tb/README.rst``). Synthesis gives 22,628 lane cells at
+W = 10 against 21,103 at W = 9.
+
+The layouts that were signed off at W = 10 (L17 and D17, ``README.rst`` in this
+folder) hold:
+
+==================  ===============  ===============  ==================
+level               synthesized      placed, L17/D17  plan
+==================  ===============  ===============  ==================
+``cde_lane``        22,628           25,678           about 27,000
+``cde_top``         5,681            10,067           about 10,000
+whole design        186,705          215,491          about 226,000
+==================  ===============  ===============  ==================
+
+The whole design is 4.6% under the plan. W = 10 is the widest that the
+specification allows, so no width brings it nearer. The lane's outline
+follows from its synthesized cells and banks at 53% utilization: 181.44 x
+47.52 um, 8,622 um2, within the goal of 8,100 to 8,650 um2.
