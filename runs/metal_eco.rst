@@ -8,6 +8,41 @@ were run: a function-neutral change that must pass, and a trial that must
 fail the sign-off's ``frozen`` check. Both are trials of the stage and of its
 checks, not a release, and no changed layout replaces a level's own.
 
+On the layouts of release 2.0
+-----------------------------
+
+The change lists ran on L17 and D17 at W = 10. The lane's inverter pair and
+its trial now name the register's D pin and take its net from there with
+``insert`` lines, as the top's do, since synthesis names the net otherwise
+at the new width. Each change first went through ``make eco-equiv``, then
+the sign-off's checks of ``make eco-signoff``:
+
+====================================  ===========  ==========  ==========  ===================
+change list                           proof        frozen      drc, lvs,   placement
+                                                               routing,
+                                                               slack
+====================================  ===========  ==========  ==========  ===================
+``cde_lane_inverter_pair`` (L17)      equal        pass        pass        51,397 identical
+``cde_lane_trial_move`` (L17)         equal        fail        pass        2 records differ
+``cde_lane_single_inverter`` (L17)    different    not run     not run     not run
+``cde_top_inverter_pair`` (D17)       equal        pass        pass        100,606 identical
+``cde_top_trial_move`` (D17)          equal        fail        not run     2 records differ
+``cde_top_single_inverter`` (D17)     different    not run     not run     not run
+====================================  ===========  ==========  ==========  ===================
+
+The lane's pair rerouted four nets (``_11259_``, the pair's two nets and the
+tie net of cluster 13) with no router violation, and its sign-off checks kept
+the layout's slack (+64.3 ps setup, +5.2 ps hold). The top's pair rerouted
+the four nets of its own (``_06421_`` there), left the spine's 14 nets as
+they were and kept the top's slack. Each trial failed ``frozen`` on the two
+moved inverters, as it must; the lane's passed the other four checks, and the
+top's trial ran ``frozen`` alone (``signoff run ... --only frozen``), since
+its other checks take 20 minutes and judge nothing that the trial is for.
+Each single inverter stopped at the proof, on the changed register's D input
+(``Found difference for PO: u_merge_x.out_data[32]$_DFF_P_:data`` in the top),
+so the sign-off command did not start. Each proof took 1 to 2 s, and the
+top's ``drc`` check 19.5 minutes of the pair's run on a loaded machine.
+
 On the top of release 1.3
 -------------------------
 
