@@ -3,9 +3,9 @@
 Latency across forwarded-clock phases
 =====================================
 
-The routed top with its eight routed lanes (W = 9, 206,637 cells without fillers) was simulated at gate level with the delays that the timer gives from the extracted parasitics and the constraints without derates, written as SDF: the slow corner with its late delays (324 s to build and run, 800 blocks) and the fast corner with its early delays (317 s to build and run, 800 blocks). The bench ``tb/latency_tb.sv`` loads table 20 through the register port and then, for each phase, holds the links in reset, restarts every forwarded clock so that the last beat's edge (a falling edge) lies that far after a core edge at the block pins, and sends four blocks on each lane. Every beat is checked against the reference model's output.
+The routed top with its eight routed lanes (W = 10, 218,905 cells without fillers) was simulated at gate level with the delays that the timer gives from the extracted parasitics and the constraints without derates, written as SDF: the slow corner with its late delays (388 s to build and run, 800 blocks) and the fast corner with its early delays (410 s to build and run, 800 blocks). The bench ``tb/latency_tb.sv`` loads table 20 through the register port and then, for each phase, holds the links in reset, restarts every forwarded clock so that the last beat's edge (a falling edge) lies that far after a core edge at the block pins, and sends four blocks on each lane. Every beat is checked against the reference model's output.
 
-Latency is counted in core cycles from E0, the first core edge at the block pins after the last beat's forwarded edge at the block pins, to the core edge that launched the first beat from the east pins. The bench finds that edge from the timed output delay, and the valid output rose 0.666 to 0.672 ns at the slow corner and 0.355 to 0.360 ns at the fast corner after it. The specification asks for 73 for every block. Within 30 ps of a core edge the first stage may decide at either edge, so there 73 counted from the neighbouring edge is allowed too (result "either edge"). A phase at which two blocks of one lane differ, or a lane's latency is otherwise out, is a miss.
+Latency is counted in core cycles from E0, the first core edge at the block pins after the last beat's forwarded edge at the block pins, to the core edge that launched the first beat from the east pins. The bench finds that edge from the timed output delay, and the valid output rose 0.698 to 0.716 ns at the slow corner and 0.376 to 0.384 ns at the fast corner after it. The specification asks for 73 for every block. Within 30 ps of a core edge the first stage may decide at either edge, so there 73 counted from the neighbouring edge is allowed too (result "either edge"). A phase at which two blocks of one lane differ, or a lane's latency is otherwise out, is a miss.
 
 Latency of every block
 ----------------------
@@ -39,7 +39,7 @@ phase (ps)  corner  lane 0       lane 1       lane 2       lane 3       lane 4  
 980         slow    73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  either edge
 990         slow    73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  either edge
 10          fast    72 72 72 72  72 72 72 72  72 72 72 72  72 72 72 72  72 72 72 72  72 72 72 72  72 72 72 72  72 72 72 72  either edge
-20          fast    73 73 73 73  73 73 73 73  73 73 73 73  72 72 72 72  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  either edge
+20          fast    73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  either edge
 30          fast    73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  either edge
 50          fast    73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  met
 100         fast    73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  met
@@ -70,9 +70,9 @@ Phases by latency
 
 Each lane keeps the latency of the first block after its link reset, so the phases at which it changes show where the first stage of the block count decides, against the core edge at the pins.
 
-======  ====  ===============================
+======  ====  =========================
 corner  lane  latency at phases (ps)
-======  ====  ===============================
+======  ====  =========================
 slow    0     72 at 10; 73 at 20 to 990
 slow    1     72 at 10; 73 at 20 to 990
 slow    2     72 at 10; 73 at 20 to 990
@@ -84,12 +84,12 @@ slow    7     72 at 10; 73 at 20 to 990
 fast    0     72 at 10; 73 at 20 to 990
 fast    1     72 at 10; 73 at 20 to 990
 fast    2     72 at 10; 73 at 20 to 990
-fast    3     72 at 10 to 20; 73 at 30 to 990
+fast    3     72 at 10; 73 at 20 to 990
 fast    4     72 at 10; 73 at 20 to 990
 fast    5     72 at 10; 73 at 20 to 990
 fast    6     72 at 10; 73 at 20 to 990
 fast    7     72 at 10; 73 at 20 to 990
-======  ====  ===============================
+======  ====  =========================
 
 Timing checks
 -------------
@@ -99,18 +99,17 @@ Timing checks are reported and never make a register unknown. Those at the first
 ======  ==========  ============  ======  ===============
 corner  phase (ps)  first stages  others  other instances
 ======  ==========  ============  ======  ===============
-slow    10          32            0       none
-slow    20          8             0       none
-fast    10          14            0       none
-fast    20          6             0       none
-fast    30          8             0       none
-fast    100         8             0       none
-fast    500         16            0       none
+slow    10          24            0       none
+slow    20          12            0       none
+slow    950         8             0       none
+fast    10          16            0       none
+fast    20          8             0       none
+fast    800         8             0       none
 ======  ==========  ============  ======  ===============
 
 Result
 ------
 
-The first stage of the block count decides between 10 and 20 ps at the slow corner and between 10 and 30 ps at the fast corner after the core edge at the pins, where the specification asks for within 30 ps of it.
+The first stage of the block count decides between 10 and 20 ps at the slow corner and between 10 and 20 ps at the fast corner after the core edge at the pins, where the specification asks for within 30 ps of it.
 
 Every block of every lane met the specification's latency at every phase and corner.

@@ -10,22 +10,22 @@ The top column is the insertion up to the lane's clock pin, and skew is the spre
 ====  ======  ========  ==============  =========  ================  ===================  =============================  ==============================  ======
 lane  corner  top (ps)  insertion (ps)  skew (ps)  domain skew (ps)  fall less rise (ps)  rising edge setup / hold (ps)  falling edge setup / hold (ps)  result
 ====  ======  ========  ==============  =========  ================  ===================  =============================  ==============================  ======
-0     slow    38.4      147.0           17.0       17.0              +3.2 to +4.9         324.0 / 193.7                  326.2 / 171.5                   met
-1     slow    38.2      146.5           17.1       17.1              +3.3 to +4.9         324.0 / 194.4                  326.2 / 172.0                   met
-2     slow    38.4      146.7           17.0       17.0              +3.2 to +4.9         324.1 / 194.2                  326.3 / 171.8                   met
-3     slow    38.4      147.0           17.0       17.0              +3.2 to +4.9         321.0 / 202.0                  323.2 / 178.2                   met
-4     slow    38.5      147.1           17.0       17.0              +3.2 to +4.9         320.6 / 201.8                  322.8 / 177.8                   met
-5     slow    38.2      146.5           17.1       17.1              +3.3 to +4.9         320.6 / 202.2                  322.8 / 178.6                   met
-6     slow    38.4      146.7           17.0       17.0              +3.2 to +4.9         320.8 / 202.4                  323.0 / 178.5                   met
-7     slow    38.4      147.0           17.0       17.0              +3.2 to +4.9         321.0 / 202.0                  323.2 / 178.1                   met
-0     fast    19.9      84.2            9.5        9.5               -1.0 to +1.0         320.7 / 233.9                  321.0 / 228.2                   met
-1     fast    19.9      83.8            9.5        9.5               -1.0 to +1.0         320.6 / 234.2                  321.0 / 228.5                   met
-2     fast    20.0      83.9            9.5        9.5               -1.0 to +1.0         320.7 / 234.2                  321.0 / 228.4                   met
-3     fast    19.9      84.2            9.5        9.5               -1.0 to +1.0         319.8 / 236.5                  320.1 / 230.5                   met
-4     fast    19.9      84.2            9.5        9.5               -1.0 to +1.0         319.6 / 236.4                  319.9 / 230.4                   met
-5     fast    19.9      83.8            9.5        9.5               -1.0 to +1.0         319.5 / 236.9                  319.8 / 230.9                   met
-6     fast    19.9      83.9            9.5        9.5               -1.0 to +1.0         319.6 / 236.8                  319.9 / 230.8                   met
-7     fast    19.9      84.1            9.5        9.5               -1.0 to +1.0         319.8 / 236.6                  320.1 / 230.6                   met
+0     slow    35.8      141.4           17.2       17.5              +3.8 to +5.4         317.4 / 198.4                  320.5 / 176.6                   met
+1     slow    35.8      141.3           17.3       17.5              +3.8 to +5.4         317.3 / 198.3                  320.4 / 177.4                   met
+2     slow    36.1      141.6           17.2       17.5              +3.8 to +5.4         317.3 / 198.2                  320.3 / 176.3                   met
+3     slow    35.9      141.4           17.2       17.5              +3.8 to +5.4         315.2 / 203.0                  318.3 / 180.9                   met
+4     slow    35.8      141.4           17.3       17.5              +3.8 to +5.4         315.1 / 203.0                  318.2 / 181.2                   met
+5     slow    36.0      141.6           17.2       17.5              +3.8 to +5.4         315.2 / 202.7                  318.2 / 180.8                   met
+6     slow    35.9      141.4           17.2       17.5              +3.8 to +5.4         315.2 / 202.9                  318.3 / 180.9                   met
+7     slow    35.8      141.4           17.3       17.5              +3.8 to +5.4         315.1 / 203.1                  318.2 / 181.0                   met
+0     fast    18.9      79.6            10.0       13.0              -0.9 to +1.0         316.3 / 238.2                  316.8 / 232.3                   met
+1     fast    18.8      79.5            10.0       13.0              -0.9 to +1.0         316.3 / 238.5                  316.8 / 232.8                   met
+2     fast    19.0      79.7            10.0       13.0              -0.9 to +1.0         316.2 / 237.9                  316.7 / 232.1                   met
+3     fast    18.9      79.6            10.0       13.0              -0.9 to +1.0         315.7 / 239.8                  316.2 / 233.8                   met
+4     fast    18.9      79.5            10.0       13.0              -0.9 to +1.0         315.6 / 239.8                  316.1 / 233.8                   met
+5     fast    19.0      79.7            10.0       13.0              -0.9 to +1.0         315.6 / 239.6                  316.1 / 233.7                   met
+6     fast    18.9      79.6            10.0       13.0              -0.9 to +1.0         315.7 / 239.5                  316.2 / 233.8                   met
+7     fast    18.8      79.5            10.0       13.0              -0.9 to +1.0         315.6 / 239.6                  316.1 / 233.8                   met
 ====  ======  ========  ==============  =========  ================  ===================  =============================  ==============================  ======
 
 Result
