@@ -95,3 +95,17 @@ The whole design is 4.6% under the plan. W = 10 is the widest that the
 specification allows, so no width brings it nearer. The lane's outline
 follows from its synthesized cells and banks at 53% utilization: 181.44 x
 47.52 um, 8,622 um2, within the goal of 8,100 to 8,650 um2.
+
+Against release 1.3, from the whole sign-off runs of each layout:
+
+====================================  ===============  ===============
+figure                                L12 / D12        L17 / D17
+====================================  ===============  ===============
+lane cell area over its core          3,979 um2 of     4,187 um2 of
+                                      7,771 (51.2%)    8,132 (51.5%)
+lane power                            61.34 mW         62.22 mW
+top power, eight lanes included       515.65 mW        522.62 mW
+====================================  ===============  ===============
+
+The power is the sign-off's, at its own corner and activity. A lane at
+W = 10 draws 1.4% more than at W = 9, and the whole block 1.4% more.
