@@ -106,7 +106,6 @@ on, and the decision window with on-chip variation (-79 to +76 ps at SS). The
 latency simulation, the forwarded-clock report, ``make buffers``, the
 density trial and the metal-only ECO trials were run on the same layouts and
 sources in the main checkout, not in the release clone. The test command
-(``.ci/run``) was not run from a fresh clone for this release; CI runs it on
-landing. ``make test`` passed at W = 10 on a branch before the layout changes
-were merged (30 minutes), and the bench, coverage and mutants passed again in
-both whole sign-off runs here.
+(``.ci/run``) passed from a fresh clone of commit 9b20b1c, which adds only
+records to the release, with an empty ``HOME`` in 28 minutes (``test: every
+check passed``).
