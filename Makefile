@@ -103,6 +103,10 @@ SPINE_SCRIPT_cde_top := flow/spine_route.tcl
 # (flow/extract.tcl): the layout tool's own extraction passed its bank inputs up to 3.8 ps short of hold.
 SIGNOFF_RC_LEVELS := cde_lane
 
+# the layout tool's readings of timing with and without crosstalk, for the last repairs and make crosstalk
+CROSSTALK_READING := $(TOOLS_DIR)/crosstalk.tcl
+export CROSSTALK_READING
+
 # layout stages, each saved as .odb and .def: level, stage, stage before, its input, scripts
 define stage
 $(BUILD)/$(1)/$(2).key: $(BUILD)/$(1)/$(3).key $(5) $(call level_inputs,$(1))
@@ -123,7 +127,7 @@ $(foreach level,$(LEVELS),\
   $(eval $(call stage,$(level),6_tree,5_placed,5_placed.odb,flow/tree.tcl flow/restitch.tcl flow/stitch.tcl $(wildcard flow/clocks_$(level).tcl flow/balance_$(level).tcl))) \
   $(eval $(call stage,$(level),7_repair,6_tree,6_tree.odb,flow/repair.tcl flow/scan_hops.tcl flow/count_delay.tcl flow/report.tcl)) \
   $(eval $(call stage,$(level),8_route,7_repair,7_repair.odb,flow/route.tcl $(SPINE_SCRIPT_$(level)) flow/scan_hops.tcl flow/report.tcl)) \
-  $(eval $(call stage,$(level),9_final,8_route,8_route.odb,flow/final.tcl $(SPINE_SCRIPT_$(level)) flow/report.tcl $(wildcard flow/final_$(level).tcl))))
+  $(eval $(call stage,$(level),9_final,8_route,8_route.odb,flow/final.tcl $(SPINE_SCRIPT_$(level)) flow/report.tcl $(wildcard flow/final_$(level).tcl) $(CROSSTALK_READING))))
 
 $(BUILD)/%/placed.def: $(BUILD)/%/5_placed.odb
 	cp $(BUILD)/$*/5_placed.def $@
@@ -258,6 +262,7 @@ include exceptions.mk
 include buffers.mk
 include handoff.mk
 include eco.mk
+include crosstalk.mk
 include $(TOOLS_DIR)/eco_equiv.mk
 include latency.mk
 include tb/proofs/proofs.mk
