@@ -1,7 +1,8 @@
 # timing with crosstalk of each routed level in its own context and of the top with its lanes, on the
 # sign-off's extraction with its coupling capacitances; the sign-off itself times no crosstalk
 CROSSTALK_DIR    = $(CHECKS_DIR)/crosstalk
-CROSSTALK_LEVELS = cde_lane cde_top flat
+# CROSSTALK_LEVELS=cde_lane on the command line times the lane alone, and reads nothing of the top
+CROSSTALK_LEVELS ?= cde_lane cde_top flat
 
 # a level that the layout does not extract as the sign-off does is extracted so here
 crosstalk_spef = $(if $(filter $(1),$(SIGNOFF_RC_LEVELS)),$(BUILD)/$(1)/final.spef,$(CROSSTALK_DIR)/$(1).spef)
@@ -28,12 +29,16 @@ crosstalk_level = for corner in $(CHECK_CORNERS); do \
         echo "crosstalk: the $(1) $$corner session did not finish"; }; fi; \
   done;
 
-CROSSTALK_INPUTS = $(CROSSTALK_READING) $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v $(call crosstalk_spef,$(level))) \
+crosstalk_inputs_cde_lane = $(BUILD)/cde_lane/final.v $(call crosstalk_spef,cde_lane)
+crosstalk_inputs_cde_top  = $(BUILD)/cde_top/final.v $(call crosstalk_spef,cde_top) \
   $(foreach corner,$(CHECK_CORNERS),$(BUILD)/cde_lane/cde_lane_$(corner).lib)
+crosstalk_inputs_flat     = $(crosstalk_inputs_cde_lane) $(crosstalk_inputs_cde_top)
+CROSSTALK_INPUTS = $(CROSSTALK_READING) $(sort $(foreach level,$(CROSSTALK_LEVELS),$(crosstalk_inputs_$(level))))
+CROSSTALK_SPEFS  = $(filter %.spef,$(CROSSTALK_INPUTS))
 
 .PHONY: crosstalk
 crosstalk: $(CROSSTALK_INPUTS)
 	@mkdir -p $(CROSSTALK_DIR)
-	@$(PYTHON) flow/spef_couplings.py $(foreach level,$(LEVELS),$(call crosstalk_spef,$(level))) \
+	@$(PYTHON) flow/spef_couplings.py $(CROSSTALK_SPEFS) \
 	  || { echo "crosstalk: the parasitics lack coupling capacitances"; exit 1; }
 	@failed=0; $(foreach level,$(CROSSTALK_LEVELS),$(call crosstalk_level,$(level))) exit $$failed
