@@ -149,6 +149,12 @@ proc reading {} {
 }
 
 set without [reading]
+# the hierarchy's clock figures without crosstalk, beside those with it below
+if {$level eq "flat"} {
+  set report_tag "crosstalk: flat without"
+  set offset_tag "crosstalk: flat without offset"
+  source flow/flat_clocks.tcl
+}
 
 # the crosstalk reading is the layout tool's own; without it nothing here is timed with crosstalk
 set reading [expr {[info exists ::env(CROSSTALK_READING)] ? $::env(CROSSTALK_READING) : ""}]
@@ -191,8 +197,8 @@ foreach mode $modes {
 
 # clock figures of the hierarchy with crosstalk, judged by the same limits as flat timing
 if {$level eq "flat"} {
-  set report_tag "crosstalk: flat"
-  set offset_tag "crosstalk: flat offset"
+  set report_tag "crosstalk: flat with"
+  set offset_tag "crosstalk: flat with offset"
   source flow/flat_clocks.tcl
 }
 
