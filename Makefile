@@ -256,6 +256,7 @@ include $(TOOLS_DIR)/checks.mk
 include $(TOOLS_DIR)/xcheck.mk
 include exceptions.mk
 include buffers.mk
+include em.mk
 include handoff.mk
 include eco.mk
 include $(TOOLS_DIR)/eco_equiv.mk
