@@ -89,6 +89,8 @@ Records:
 * ``lane_route.rst``: clock trees, repair, routing and the sign-off of the lane.
 * ``top_route.rst``: the congestion beside the coefficient banks and the last hold repair of the top.
 * ``ir.rst``: the static drop of both levels, their power grids and the bump map.
+* ``em.rst``: the current density of both levels' supply grids and core clock trunks, and the kit's
+  missing limits (L17, D17).
 * ``sizing.rst``: the cell counts that set W = 9 and then W = 10, synthesized and placed.
 * ``release-1.0.rst`` to ``release-2.0.rst``: the release runs from a fresh clone (L9 and D9, L10
   and D10, L11 and D11, L12 and D12, then L17 and D17), their verdicts and hand-off views.
