@@ -12,7 +12,6 @@ from collections import defaultdict, deque
 FREQUENCY = 1.0e9
 GRID_COLUMNS = ["Node0 Layer", "Node0 X location", "Node0 Y location",
                 "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
-ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 
 
 class Unreadable(Exception):
@@ -359,7 +358,7 @@ def grid_shapes(design, net, tech_vias, cells, layers):
             for box in boxes:
                 index.add(layer, (x + box[0], y + box[1], x + box[2], y + box[3]), "via")
     # supply pins of placed macros, which the analysis joins to the grid
-    for name, (master, origin, orient) in design.components.items():
+    for master, origin, orient in design.components.values():
         cell = cells.get(master)
         if not cell or not cell["block"] or net not in cell["pins"]:
             continue
@@ -393,7 +392,7 @@ def read_currents(path):
     return rows
 
 
-def grid_density(rows, index, layers):
+def grid_density(rows, index):
     worst, unmatched, vias = {}, defaultdict(int), {}
     for layer0, x0, y0, layer1, x1, y1, current in rows:
         if layer0 != layer1:
@@ -422,9 +421,8 @@ def grid_density(rows, index, layers):
 # clock trunks
 def clock_network(design, liberty, cells, root_port):
     """Every net from the root port through buffers, inverters, gates and muxes, each with its driver."""
-    sinks_of = defaultdict(list)
     net_of = {}
-    for name, entries in design.nets.items():
+    for name in design.nets:
         for inst, pin in design.connections(name):
             net_of[(inst, pin)] = name
     start = net_of.get(("PIN", root_port))
@@ -630,7 +628,7 @@ def main():
         for net in args.nets:
             rows = read_currents(f"{args.ir}/{net}.current.csv")
             index = grid_shapes(design, net, tech_vias, cells, layers)
-            grid[net] = grid_density(rows, index, layers) + (len(rows),)
+            grid[net] = grid_density(rows, index) + (len(rows),)
 
         nets, drivers = clock_network(design, liberty, cells, args.clock)
 
