@@ -221,7 +221,7 @@ $(BUILD)/%/targets.log: $(BUILD)/%/placed.def $(BUILD)/%/synth.v flow/targets.tc
 # every level from RTL to GDS, the whole sign-off of each, one at a time, and the project's own checks.
 # The checks run in a make of their own, which reads the routed levels that this one has built (the
 # stage a check reads is chosen when make reads the makefile), and a failed check stops none after it.
-SIGNOFF_CHECKS := signoff-cde_lane signoff-cde_top targets vt-share scan-shift flat-timing exceptions
+SIGNOFF_CHECKS := signoff-cde_lane signoff-cde_top targets vt-share scan-shift flat-timing exceptions crosstalk
 .PHONY: signoff
 signoff: all
 	@failed=; for check in $(SIGNOFF_CHECKS); do \

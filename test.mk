@@ -49,7 +49,10 @@ SIGNOFF_PLAN = \
   "NETLISTS=\"@/cde_top/final.v @/cde_lane/final.v\" .*flow/scan_chains.tcl" \
   "TOP_NETLIST=@/cde_top/final.v TOP_SPEF=@/cde_top/final.spef LANE_NETLIST=@/cde_lane/final.v LANE_SPEF=@/cde_lane/final.spef .*flow/flat_timing.tcl" \
   "NETLIST=@/cde_lane/final.v SPEF=@/cde_lane/final.spef .*flow/exceptions.tcl" \
-  "NETLIST=@/cde_top/final.v SPEF=@/cde_top/final.spef .*flow/exceptions.tcl"
+  "NETLIST=@/cde_top/final.v SPEF=@/cde_top/final.spef .*flow/exceptions.tcl" \
+  "CROSSTALK_LEVEL=cde_lane CORNER=.*flow/crosstalk.tcl" \
+  "CROSSTALK_LEVEL=cde_top CORNER=.*flow/crosstalk.tcl" \
+  "CROSSTALK_LEVEL=flat CORNER=.*flow/crosstalk.tcl"
 signoff-plan:
 	@plan=$$(mktemp -d); \
 	$(MAKE) -n --no-print-directory BUILD=$$plan signoff 2>&1 | sed -e ':a' -e '/\\$$/N; s/\\\n *//; ta' > $$plan.txt; \
