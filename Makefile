@@ -36,7 +36,7 @@ LEVELS       := cde_lane cde_top
 all: lane top
 lane: $(BUILD)/cde_lane/final.def $(BUILD)/cde_lane/final.gds $(BUILD)/cde_lane/cde_lane.lef \
   $(foreach corner,slow typical fast,$(BUILD)/cde_lane/cde_lane_$(corner).lib) $(BUILD)/cde_lane/final_timing.log
-top: $(BUILD)/cde_top/final.def $(BUILD)/cde_top/final.gds
+top: $(BUILD)/cde_top/final.def $(BUILD)/cde_top/final.gds $(BUILD)/cde_top/final_timing.log
 
 # A stage runs again only when the text of its inputs changed: each key holds the sums of its
 # inputs and of the key before it, and is rewritten only when those differ.
@@ -99,9 +99,10 @@ TEST_MODE_STAGES := 7_repair 8_route 9_final
 # the top routes its core clock spine ahead of the signal nets
 SPINE_SCRIPT_cde_top := flow/spine_route.tcl
 
-# The lane's last hold repair and its final report read the routed layout as the sign-off extracts it
-# (flow/extract.tcl): the layout tool's own extraction passed its bank inputs up to 3.8 ps short of hold.
-SIGNOFF_RC_LEVELS := cde_lane
+# The last repair of each level and its final report read the routed layout as the sign-off extracts it
+# (flow/extract.tcl): the layout tool's own extraction passed the lane's bank inputs up to 3.8 ps short of
+# hold, and a scan hop of the top's merge 0.2 ps short.
+SIGNOFF_RC_LEVELS := cde_lane cde_top
 
 # layout stages, each saved as .odb and .def: level, stage, stage before, its input, scripts
 define stage

@@ -1,10 +1,14 @@
-# setup and hold mended once more on a fresh extraction, routed incrementally: the routed repair passed paths
-# into lane 4 that a fresh session finds 27 ps short of hold, and an AHB output 9 ps short of setup; the
-# extraction reaches timing only with -for_timing
+# Setup and hold are mended once more on a fresh extraction, routed incrementally: the routed repair passed
+# paths into lane 4 that a fresh session finds 27 ps short of hold, and an AHB output 9 ps short of setup.
+# The routed layout comes extracted as the sign-off extracts it (PARASITICS), and the output budgets were set
+# on it as it was read; the layout tool's own extraction, which reaches timing only with -for_timing, passed
+# a scan hop of the merge that the sign-off read 0.2 ps short of the margin.
 source flow/spine_route.tcl
 set spine_before [spine_routes]
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-flat_output_budgets
+if {![info exists ::env(PARASITICS)]} {
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  flat_output_budgets
+}
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options

@@ -172,7 +172,7 @@ if {[info exists ::env(LANE_SINKS)] && $::env(LANE_SINKS) ne ""} {
     }
     if {[llength $test_modes]} { set_mode func }
   }
-  if {$clock_tree_built} {
+  if {$clock_tree_built && ![info exists ::env(PARASITICS)]} {
     estimate_parasitics -placement
   }
   flat_output_budgets
