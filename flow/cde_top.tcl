@@ -81,7 +81,11 @@ set clock_slew 60
 # global routing ended two gcell edges over
 set spine_offset 8.0
 set spine_mux_depth 16.2
-set spine_trunk_step 65.0
+# The trunk takes three steps of 71 um in place of four of 53 um, and the mux takes the buffers' LVT threshold.
+# On the sign-off's extraction the spine had reached the lane pins 13 ps later at FF, which put the decision
+# offsets at up to +33.8 ps.
+set spine_trunk_step 75.0
+set spine_mux_flavour _L
 set spine_trunk_buffer BUFx16f_ASAP7_75t_L
 set spine_buffer BUFx16f_ASAP7_75t_L
 set spine_pair_buffer BUFx12f_ASAP7_75t_L
@@ -91,6 +95,8 @@ set spine_layers M6-M7
 set spine_width *1
 set spine_spacing *2
 set spine_keepout_tracks 2
+# core reset chain down the lane column
+set reset_chain_buffer BUFx12f_ASAP7_75t_L
 set balance_buffer BUFx4_ASAP7_75t_L
 set balance_step 25
 set east_outputs {outx_* outy_*}

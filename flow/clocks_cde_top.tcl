@@ -93,6 +93,8 @@ set root_y [mean $pin_y]
 
 # the mux heads the spine's column below the core clock pin, so that the trunk's route is fixed too
 set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+$mux setDoNotTouch 0
+$mux swapMaster [[ord::get_db] findMaster [regsub {_R$} [[$mux getMaster] getName] $spine_mux_flavour]]
 place_fixed $mux $spine_x [expr {[$port_box yMin] - [ord::microns_to_dbu $spine_mux_depth]}]
 $mux setDoNotTouch 1
 
