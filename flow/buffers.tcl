@@ -46,6 +46,7 @@ set name_kinds {
   port          {^(input|output)[0-9]+$|_input$}
   clock         {^(clkbuf_|core_|balance_|output_clock_|bank_clock|link_branch|link_capture)}
   count_delay   {^count_delay_}
+  reset_chain   {^reset_lane_[0-9]+$}
   scan_enable   {^scan_en_inverter$}
   spare         {^spare_}
   synthesis     {^_[0-9]+_$}
@@ -60,6 +61,7 @@ set kind_titles {
   port          "port buffers"
   clock         "clock tree cells"
   count_delay   "matched delay of the block count"
+  reset_chain   "core reset chain down the lane column"
   scan_enable   "scan enable inverter"
   spare         "spare cells"
   synthesis     "synthesis cells"
