@@ -51,6 +51,8 @@ top    D15       final       +81.5     0        +7.0     --        --     flat: 
 top    D16       final       +81.6     0        +7.0     0         0      budgets after extraction
 lane   L17       sign-off    see csv   0        see csv  0         0      25,678 cells, 51.5 % (cells)
 top    D17       sign-off    see csv   0        see csv  0         0      10,067 cells
+top    D18       final       +103.8    0        +7.4     0         0      flat: offsets to +33.8 FF
+top    D19       final       +99.8     0        +5.5     0         0      9,781 cells, reset chain
 =====  ========  ==========  ========  =======  =======  ========  =====  ==========================
 
 L1 is the first whole lane run and L2 the one after the fixes of ``lane_route.rst``; A to C2 are in
@@ -84,6 +86,10 @@ and D15 carry the count chain set in one step, and L17 mends the lane's hold on 
 extraction (``recovery.rst``). L16 is L15 built again, with the same figures. L17 and D17 are the
 layouts of release 2.0.
 
+D18 and D19 are tops on L17 (``top_reset.rst``). D18 mends its last hold on the sign-off's
+extraction, and D19 adds the fixed core reset chain down the lane column and a trunk of three
+steps.
+
 Records:
 
 * ``lane_route.rst``: clock trees, repair, routing and the sign-off of the lane.
@@ -106,6 +112,8 @@ Records:
 * ``final_signoff.rst``: the whole sign-off runs of L11 and D11, and those of L3, C4, L9, D9, L10 and
   D10 before them.
 * ``checks.rst``: the project's own checks across the hierarchy on the routed levels.
+* ``top_reset.rst``: the top's last repair on the sign-off's extraction, the fixed core reset chain
+  and the spine's trunk that keeps the decision offsets within their margin (D18, D19).
 * ``scan_muxes.rst``: the flops with a reset put on the scan chains behind a mux, and what that moved.
 * ``metal_eco.rst``: trials of the metal-only ECO stage on the lane and the top, a passing inverter
   pair and a moved-cell trial that the sign-off's ``frozen`` check fails, with the top's flat timing.
