@@ -49,7 +49,7 @@ SYNTH_INPUTS_cde_top    = $(TOP_RTL) constraints/cde_top.func.sdc $(BUILD)/cde_l
 SYNTH_SETTINGS_cde_top  = $(TOP_RTL)
 
 $(BUILD)/cde_top/synth.key: $(foreach corner,slow typical fast,$(BUILD)/cde_lane/cde_lane_$(corner).lib) $(BUILD)/cde_lane/cde_lane.lef \
-  $(LANE_SINKS_cde_top)
+  $(LANE_SINKS_cde_top) $(foreach corner,slow fast,$(BUILD)/cde_lane/cde_lane_$(corner)_crosstalk.lib)
 $(BUILD)/%/synth.key: FORCE
 	@mkdir -p $(@D)
 	@{ cat $(SYNTH_INPUTS_$*) constraints/cde_common.sdc $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk; \
@@ -73,9 +73,10 @@ MACRO_LIBS_SLOW_cde_lane    = $(LIB_DIR)/$(REGFILE).lib
 MACRO_LIBS_TYPICAL_cde_lane = $(LIB_DIR)/$(REGFILE).lib
 MACRO_LIBS_FAST_cde_lane    = $(LIB_DIR)/$(REGFILE).lib
 MACRO_LEFS_cde_top          = $(LEF_DIR)/$(COEF_RAM).lef $(BUILD)/cde_lane/cde_lane.lef
-MACRO_LIBS_SLOW_cde_top     = $(LIB_DIR)/$(COEF_RAM).lib $(BUILD)/cde_lane/cde_lane_slow.lib
+# the top is laid out on the lane's views with crosstalk (flow/views.tcl), and signed off on those without
+MACRO_LIBS_SLOW_cde_top     = $(LIB_DIR)/$(COEF_RAM).lib $(BUILD)/cde_lane/cde_lane_slow_crosstalk.lib
 MACRO_LIBS_TYPICAL_cde_top  = $(LIB_DIR)/$(COEF_RAM).lib $(BUILD)/cde_lane/cde_lane_typical.lib
-MACRO_LIBS_FAST_cde_top     = $(LIB_DIR)/$(COEF_RAM).lib $(BUILD)/cde_lane/cde_lane_fast.lib
+MACRO_LIBS_FAST_cde_top     = $(LIB_DIR)/$(COEF_RAM).lib $(BUILD)/cde_lane/cde_lane_fast_crosstalk.lib
 
 MACRO_GDS_cde_lane          =
 MACRO_GDS_cde_top           = $(BUILD)/cde_lane/final.gds
@@ -97,14 +98,17 @@ TEST_MODES       := shift capture
 TEST_MODE_STAGES := 7_repair 8_route 9_final
 
 # the top routes its core clock spine ahead of the signal nets
-SPINE_SCRIPT_cde_top := flow/spine_route.tcl
+# with the layout tool's own command that keeps a net to its layers
+NET_ROUTING          := $(TOOLS_DIR)/net_routing.tcl
+export NET_ROUTING
+SPINE_SCRIPT_cde_top := flow/spine_route.tcl $(NET_ROUTING)
 
 # The last repair of each level and its final report read the routed layout as the sign-off extracts it
 # (flow/extract.tcl): the layout tool's own extraction passed the lane's bank inputs up to 3.8 ps short of
 # hold, and a scan hop of the top's merge 0.2 ps short.
 SIGNOFF_RC_LEVELS := cde_lane cde_top
 
-# the layout tool's readings of timing with and without crosstalk, for the last repairs and make crosstalk
+# the layout tool's readings of timing with and without crosstalk, for the repairs, the views and make crosstalk
 CROSSTALK_READING := $(TOOLS_DIR)/crosstalk.tcl
 export CROSSTALK_READING
 
@@ -126,8 +130,8 @@ $(foreach level,$(LEVELS),\
   $(eval $(call stage,$(level),4_global,3_scan,3_scan.odb,flow/global.tcl flow/spares.tcl flow/stitch.tcl)) \
   $(eval $(call stage,$(level),5_placed,4_global,4_global.odb,flow/detail.tcl)) \
   $(eval $(call stage,$(level),6_tree,5_placed,5_placed.odb,flow/tree.tcl flow/restitch.tcl flow/stitch.tcl $(wildcard flow/clocks_$(level).tcl flow/balance_$(level).tcl))) \
-  $(eval $(call stage,$(level),7_repair,6_tree,6_tree.odb,flow/repair.tcl flow/scan_hops.tcl flow/count_delay.tcl flow/report.tcl)) \
-  $(eval $(call stage,$(level),8_route,7_repair,7_repair.odb,flow/route.tcl $(SPINE_SCRIPT_$(level)) flow/scan_hops.tcl flow/report.tcl)) \
+  $(eval $(call stage,$(level),7_repair,6_tree,6_tree.odb,flow/repair.tcl flow/scan_hops.tcl flow/count_delay.tcl flow/report.tcl $(CROSSTALK_READING))) \
+  $(eval $(call stage,$(level),8_route,7_repair,7_repair.odb,flow/route.tcl $(SPINE_SCRIPT_$(level)) flow/scan_hops.tcl flow/report.tcl $(CROSSTALK_READING))) \
   $(eval $(call stage,$(level),9_final,8_route,8_route.odb,flow/final.tcl $(SPINE_SCRIPT_$(level)) flow/report.tcl $(wildcard flow/final_$(level).tcl) $(CROSSTALK_READING))))
 
 $(BUILD)/%/placed.def: $(BUILD)/%/5_placed.odb
@@ -174,11 +178,13 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.def $(BUILD)/%/klayout.lyt
 	$(call stream,$*,$(BUILD)/$*/final.def,$(BUILD)/$*/klayout.lyt,$@,$(BUILD)/$*/gds.log)
 
 # views of the routed lane for the top, one corner a session, from the SDC without port drivers
-$(BUILD)/cde_lane/cde_lane_%.lib: $(BUILD)/cde_lane/9_final.odb $(BUILD)/cde_lane/final.spef flow/views.tcl
+$(BUILD)/cde_lane/cde_lane_%.lib: $(BUILD)/cde_lane/9_final.odb $(BUILD)/cde_lane/final.spef flow/views.tcl $(CROSSTALK_READING)
 	$(call pnr_env,cde_lane) CORNER=$* SDC_IDEAL_DRIVERS=1 INPUT=$< $(PNR) flow/views.tcl \
 	  > $(BUILD)/cde_lane/views_$*.log 2>&1 || { tail -40 $(BUILD)/cde_lane/views_$*.log; exit 1; }
 $(BUILD)/cde_lane/cde_lane.lef: $(BUILD)/cde_lane/cde_lane_slow.lib
 $(BUILD)/cde_lane/cde_lane_%.sinks: $(BUILD)/cde_lane/cde_lane_%.lib
+	@test -f $@
+$(BUILD)/cde_lane/cde_lane_%_crosstalk.lib: $(BUILD)/cde_lane/cde_lane_%.lib
 	@test -f $@
 
 # pictures of the placed and the routed levels

@@ -13,7 +13,7 @@ $(CROSSTALK_DIR)/$(level).spef: $(BUILD)/$(level)/final.def flow/extract.tcl ; \
 crosstalk_env_cde_lane = NETLIST=$(BUILD)/cde_lane/final.v SPEF=$(call crosstalk_spef,cde_lane) \
   MACRO_LIBS="$(LIB_DIR)/$(REGFILE).lib"
 crosstalk_env_cde_top  = NETLIST=$(BUILD)/cde_top/final.v SPEF=$(call crosstalk_spef,cde_top) \
-  MACRO_LIBS="$(LIB_DIR)/$(COEF_RAM).lib $(BUILD)/cde_lane/cde_lane_$$corner.lib"
+  MACRO_LIBS="$(LIB_DIR)/$(COEF_RAM).lib $(BUILD)/cde_lane/cde_lane_$${corner}_crosstalk.lib"
 crosstalk_env_flat     = MEMORY_LIBS="$(MEMORY_LIBS)" TOP_NETLIST=$(BUILD)/cde_top/final.v TOP_SPEF=$(call crosstalk_spef,cde_top) \
   LANE_NETLIST=$(BUILD)/cde_lane/final.v LANE_SPEF=$(call crosstalk_spef,cde_lane)
 
@@ -31,7 +31,7 @@ crosstalk_level = for corner in $(CHECK_CORNERS); do \
 
 crosstalk_inputs_cde_lane = $(BUILD)/cde_lane/final.v $(call crosstalk_spef,cde_lane)
 crosstalk_inputs_cde_top  = $(BUILD)/cde_top/final.v $(call crosstalk_spef,cde_top) \
-  $(foreach corner,$(CHECK_CORNERS),$(BUILD)/cde_lane/cde_lane_$(corner).lib)
+  $(foreach corner,$(CHECK_CORNERS),$(BUILD)/cde_lane/cde_lane_$(corner)_crosstalk.lib)
 crosstalk_inputs_flat     = $(crosstalk_inputs_cde_lane) $(crosstalk_inputs_cde_top)
 CROSSTALK_INPUTS = $(CROSSTALK_READING) $(sort $(foreach level,$(CROSSTALK_LEVELS),$(crosstalk_inputs_$(level))))
 CROSSTALK_SPEFS  = $(filter %.spef,$(CROSSTALK_INPUTS))

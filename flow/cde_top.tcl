@@ -59,6 +59,12 @@ set spare_grid_rows 5
 set place_density 0.55
 # no setup margin: at 20 ps the repairs took the top's SLVT share to 8.7% while its worst path stood 124 ps clear
 set setup_margin 0
+# the AHB outputs, the coefficient bus and the scan wires missed setup by up to 199 ps with crosstalk, on BUFx2
+# repeaters; their drivers and repeaters are chosen on the crosstalk reading
+set crosstalk_setup_repair 1
+# on the crosstalk reading of the global routes, threshold swaps took the top's SLVT share to 24%, so the
+# repair there sizes and buffers alone
+set crosstalk_setup_options {-skip_vt_swap}
 # test_mode runs to all eight lanes and the clock muxes, and its slew broke the lanes' pin limit
 set case_port_repair 1
 set hold_margin 5

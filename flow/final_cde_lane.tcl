@@ -7,9 +7,10 @@ repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
 # Crosstalk, which the sign-off does not time, is mended where it makes setup or hold miss, and hold once
 # more to the margin as the sign-off reads it. Without this, the bank inputs missed hold by up to 41 ps at
-# FF and the multipliers setup by 13 ps at SS. Hold takes no margin of its own on the crosstalk reading, and
-# setup 5 ps for the wires that the incremental route moves.
-set crosstalk_setup_margin 5
+# FF and the multipliers setup by 13 ps at SS. Hold takes no margin of its own on the crosstalk reading.
+# Setup takes 20 ps: with 5 ps the multipliers met it alone, and missed it by 13 ps in the hierarchy, where
+# the top's spine drives the clock pin.
+set crosstalk_setup_margin 20
 set crosstalk_hold_margin 0
 source $::env(CROSSTALK_READING)
 timing_reading crosstalk

@@ -12,6 +12,17 @@ if {![info exists ::env(PARASITICS)]} {
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+
+# Crosstalk, which the sign-off does not time, is mended where it makes setup or hold miss, and hold once
+# more to the margin as the sign-off reads it. Hold takes no margin of its own on the crosstalk reading,
+# and setup 5 ps for the wires that the incremental route moves.
+source $::env(CROSSTALK_READING)
+timing_reading crosstalk
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 0 {*}$hold_repair_options
+timing_reading repair
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+
 detailed_placement
 hold_spine 1
 global_route -end_incremental

@@ -26,10 +26,18 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair on the global routes, then route again where cells moved
+set crosstalk_setup [expr {[info exists crosstalk_setup_repair] && $crosstalk_setup_repair}]
+set setup_options {}
+if {$crosstalk_setup} {
+  source $::env(CROSSTALK_READING)
+  timing_reading crosstalk
+  set setup_options $crosstalk_setup_options
+}
 repair_design
 if {"setup" in $global_route_repair} {
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $setup_margin {*}$setup_options
 }
+if {$crosstalk_setup} { timing_reading repair }
 if {"hold" in $global_route_repair} {
   repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 }

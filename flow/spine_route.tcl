@@ -32,7 +32,8 @@ proc route_spine {} {
   foreach name $names {
     assign_ndr -ndr spine_rule -net $name
   }
-  set_net_routing -layers $::spine_layers $names
+  source $::env(NET_ROUTING)
+  keep_net_layers $::spine_layers $names
 
   # every other signal net stands aside while the spine is routed
   set aside {}

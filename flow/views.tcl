@@ -56,3 +56,9 @@ if {$corner eq "slow"} {
   }
   write_abstract_lef -bloat_occupied_layers $results/$level.lef
 }
+
+# The top is laid out on a second view of each corner that carries the block's crosstalk, so that its repairs
+# see how late the lane's outputs leave and how much hold its inputs need; the sign-off reads the first.
+source $::env(CROSSTALK_READING)
+timing_reading crosstalk
+write_timing_model -library_name ${level}_${corner}_crosstalk -cell_name $level $results/${level}_${corner}_crosstalk.lib
