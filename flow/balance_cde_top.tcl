@@ -82,6 +82,43 @@ for {set round 0} {$round < 12} {incr round} {
 }
 puts "balance: $added buffers added"
 
+# The AHB registers' tree carries hclk in func and the scan clock in the test modes, where the port's budgets
+# count from the mean register of both levels, about 240 ps behind its leaves at SS: the read data then took
+# hold buffers that crosstalk turned into a setup miss in func. The tree's root gets buffers until its
+# registers' mean arrival meets the top's core registers'. In func the port's budgets count from its own
+# registers and the crossings are bound without clock latency, so nothing else moves.
+proc clock_mean {clock} {
+  set arrivals {}
+  foreach pin [get_pins [all_registers -clock $clock -clock_pins]] {
+    set inst [[[ord::get_db_block] findITerm [get_full_name $pin]] getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    with_output_to_variable text { report_arrival -scene $::corner -digits 2 $pin }
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      error "balance: no $clock arrival at [get_full_name $pin]"
+    }
+    lappend arrivals [expr {($early + $late) / 2}]
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+set port_loads [get_pins -of_objects [get_nets -of_objects [get_ports hclk]] -filter "direction == input"]
+if {[llength $port_loads] != 1} { error "balance: hclk drives [llength $port_loads] pins, not its clock mux alone" }
+set port_mux [get_cells -of_objects $port_loads]
+set root_net [get_nets -of_objects [get_pins -of_objects $port_mux -filter "direction == output"]]
+set root_loads [get_pins -of_objects $root_net -filter "direction == input"]
+lassign [[[ord::get_db_block] findInst [get_full_name $port_mux]] getLocation] mux_x mux_y
+set ahb_added 0
+for {set round 0} {$round < 16} {incr round} {
+  set gap [expr {[clock_mean core_clk] - [clock_mean hclk]}]
+  puts [format "balance: top's core registers %.1f ps after the AHB registers" $gap]
+  if {$gap < $balance_step / 2} break
+  set name ahb_balance_[incr ahb_added]
+  insert_buffer -buffer_cell $balance_buffer -load_pins $root_loads -buffer_name $name -net_name ${name}_net \
+    -location [list [ord::dbu_to_microns $mux_x] [ord::dbu_to_microns $mux_y]]
+  set_dont_touch [get_cells ${name}*]
+  estimate_parasitics -placement
+}
+puts "balance: $ahb_added buffers at the AHB registers' root"
+
 # The registers of the east outputs share leaves that run ahead of the mean arrival over both levels, which
 # is where the outputs' hold budget counts from once the lanes are linked in; their clock pins get a leaf
 # buffer of their own, so that they launch later than the leaf's other registers

@@ -62,8 +62,8 @@ set setup_margin 0
 # the AHB outputs, the coefficient bus and the scan wires missed setup by up to 199 ps with crosstalk, on BUFx2
 # repeaters; their drivers and repeaters are chosen on the crosstalk reading
 set crosstalk_setup_repair 1
-# on the crosstalk reading of the global routes, threshold swaps took the top's SLVT share to 24%, so the
-# repair there sizes and buffers alone
+# on the crosstalk reading, threshold swaps took the top's SLVT share to 24%, so the repairs of the placement
+# and the global routes size and buffer alone
 set crosstalk_setup_options {-skip_vt_swap}
 # test_mode runs to all eight lanes and the clock muxes, and its slew broke the lanes' pin limit
 set case_port_repair 1

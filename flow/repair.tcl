@@ -17,12 +17,14 @@ estimate_parasitics -placement
 # A level whose long nets crosstalk slows gets its drivers and repeaters on the crosstalk reading; hold
 # is repaired without it, since hold repair on the crosstalk reading of a placement pads far too much.
 set crosstalk_setup [expr {[info exists crosstalk_setup_repair] && $crosstalk_setup_repair}]
+set setup_options {}
 if {$crosstalk_setup} {
   source $::env(CROSSTALK_READING)
   timing_reading crosstalk
+  set setup_options $crosstalk_setup_options
 }
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_options
 if {$crosstalk_setup} { timing_reading repair }
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 run_hook after_repair
