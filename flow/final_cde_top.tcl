@@ -14,15 +14,32 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
 # Crosstalk, which the sign-off does not time, is mended where it makes setup or hold miss, and hold once
-# more to the margin as the sign-off reads it. Hold takes no margin of its own on the crosstalk reading,
-# and setup 5 ps for the wires that the incremental route moves.
+# more to the margin as the sign-off reads it. Setup takes 5 ps for the wires that the incremental route
+# moves. Hold takes 10 ps: on the routed database the crosstalk reading gives the AHB registers' scan inputs
+# up to 9.6 ps less hold time than it gives on the netlist and its extraction, as make crosstalk reads them.
+set crosstalk_hold_margin 10
 source $::env(CROSSTALK_READING)
 timing_reading crosstalk
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 0 {*}$hold_repair_options
+repair_timing -hold -hold_margin $crosstalk_hold_margin {*}$hold_repair_options
 timing_reading repair
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
+detailed_placement
+hold_spine 1
+global_route -end_incremental
+detailed_route -output_drc $results/final_eco_drc.rpt
+hold_spine 0
+
+# The incremental route moves the wires of the region that this repair filled with hold buffers, and crosstalk
+# then read the AHB registers' scan hops and inputs up to 9 ps short of hold. Hold is mended once more on the
+# routed wires, as the layout tool extracts them, and routed again.
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+global_route -start_incremental
+timing_reading crosstalk
+repair_timing -hold -hold_margin $crosstalk_hold_margin {*}$hold_repair_options
+timing_reading repair
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 hold_spine 1
 global_route -end_incremental
