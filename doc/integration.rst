@@ -141,23 +141,26 @@ buffers on its way to the ten muxes.
    ``scan_clk``  10.0 ns   north          buffers to every mux, test modes only
    ============  ========  =============  ====================================================
 
-.. table:: Clock arrival from the pin, in ps (flat timing of L17 and D17, SS and FF)
+.. table:: Clock arrival from the pin, in ps (flat timing of L19 and D27, SS and FF)
 
    ===================================================  ==============  ==============  =====
    figure                                               SS              FF              limit
    ===================================================  ==============  ==============  =====
-   ``core_clk``, arrival at a lane's pin                329.5 to 330.9  209.3 to 210.3
-   ``core_clk``, earliest arrival at a sink             482.1           295.9
-   ``core_clk``, latest arrival at a sink               539.7           332.5           600
-   ``core_clk``, skew over 41,629 sinks                 57.7            36.7            100
-   ``lnkN_clk``, arrival at the 66 capture flops        141.3 to 141.6  79.5 to 79.7    200
-   ``lnkN_clk``, skew among the capture flops           17.3            10.0            30
+   ``core_clk``, arrival at a lane's pin                317.4 to 320.4  208.4 to 210.9
+   ``core_clk``, earliest arrival at a sink             455.6           281.4
+   ``core_clk``, latest arrival at a sink               510.8           333.3           600
+   ``core_clk``, skew over 41,629 sinks                 55.2            51.9            100
+   ``lnkN_clk``, arrival at the 66 capture flops        141.9 to 142.3  79.8 to 80.0    200
+   ``lnkN_clk``, skew among the capture flops           17.1            10.0            30
    ``lnkN_clk``, skew over the domain's 103 sinks       17.5            13.0            80
    ===================================================  ==============  ==============  =====
 
 The ranges of ``lnkN_clk`` run over the eight lanes. Flat timing gives no
 figure for ``hclk`` and ``scan_clk``. Their insertion is in the top's timing
-views as clock tree arcs.
+views as clock tree arcs. From D25 on, the tree of the AHB registers starts
+with ten balance buffers behind its mux, so that in the test modes those
+registers meet the mean of the top's core registers; the port's budgets count
+from its own registers and do not move.
 
 The abutting equalizer
 ~~~~~~~~~~~~~~~~~~~~~~

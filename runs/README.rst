@@ -53,6 +53,16 @@ lane   L17       sign-off    see csv   0        see csv  0         0      25,678
 top    D17       sign-off    see csv   0        see csv  0         0      10,067 cells
 top    D18       final       +103.8    0        +7.4     0         0      flat: offsets to +33.8 FF
 top    D19       final       +99.8     0        +5.5     0         0      9,781 cells, reset chain
+lane   L18       final       --        --       --       --        --     crosstalk: last repair, 5 ps
+top    D20       final       --        --       --       --        --     crosstalk: see crosstalk.rst
+top    D21       final       --        --       --       --        --     crosstalk: SLVT 21%
+top    D22       final       --        --       --       --        --     crosstalk: lane views
+top    D23       final       --        --       --       --        --     crosstalk: on D19
+lane   L19       sign-off    see csv   0        see csv  0         0      26,106 cells, 51.9 % (cells)
+top    D24       sign-off    +107.2    0        +7.3     0         0      sign-off run, not recorded
+top    D25       final       --        --       --       --        --     AHB tree balanced, SLVT 9.8%
+top    D26       final       --        --       --       --        --     crosstalk: hold -9.3 flat
+top    D27       sign-off    see csv   0        see csv  0         0      11,049 cells, 5.3 % SLVT
 =====  ========  ==========  ========  =======  =======  ========  =====  ==========================
 
 L1 is the first whole lane run and L2 the one after the fixes of ``lane_route.rst``; A to C2 are in
@@ -89,6 +99,10 @@ layouts of release 2.0.
 D18 and D19 are tops on L17 (``top_reset.rst``). D18 mends its last hold on the sign-off's
 extraction, and D19 adds the fixed core reset chain down the lane column and a trunk of three
 steps.
+
+L18, L19 and D20 to D27 are the runs of ``crosstalk.rst``, judged by ``make crosstalk``. L19 and D27
+are the layouts of release 2.1. D24 passed a whole sign-off run too, whose figures D27's run replaced
+in ``signoff.csv``.
 
 Records:
 
