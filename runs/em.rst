@@ -173,6 +173,18 @@ The comparison with a limit was tried on a copy of the technology LEF with made-
 (``DCCURRENTDENSITY AVERAGE 10.0``, ``ACCURRENTDENSITY RMS 5.0``). Each layer without a rule then
 failed, and so did the top's M6 clock figure (7.40 over 5.0). No such copy is part of the project.
 
+On L19 and D27
+--------------
+
+``make em EM_IR_DIR=build/signoff`` read the currents of the whole sign-off runs of L19 and D27,
+which recorded the layouts of release 2.1, and again ended with ``no limit in the kit`` at both
+levels. The lane's figures are those of L17 to the last digit on its grid (M4 register file pin
+7.45 mA/um, M6 strap 5.85 mA/um on VDD) and on its clock trunk (19.16 mA/um RMS on M2). In the top
+the worst grid figures are a lane's M6 pin at 7.00 mA/um on VDD and an M7 strap at 6.29 mA/um on
+VSS, with 4.87 mA at one M6-M7 via site, and the worst clock trunk is the core registers' root net
+at 14.94 mA/um RMS on M2. The top's analysis took 13 of its 14 spine nets, since the AHB
+registers' balance buffers now stand behind their mux and the spine's list names the core trunk.
+
 Not checked
 -----------
 
