@@ -8,6 +8,107 @@ were run: a function-neutral change that must pass, and a trial that must
 fail the sign-off's ``frozen`` check. Both are trials of the stage and of its
 checks, not a release, and no changed layout replaces a level's own.
 
+On the layouts of release 2.1
+-----------------------------
+
+The change lists ran on L19 and D27 at commit ce6be16, where ``make`` gave
+both levels' ``final.def`` unchanged. Both registers had moved away from
+spare cluster 13, the lane's product register to 25 um from it (0.4 um on
+L11) and the top's ``u_merge_x.out_data[32]$_DFF_P_`` to 26 um, and the top's
+cluster 13 now has no register within 22 um. Each list keeps its register
+and takes the two inverters of the cluster now nearest to it, cluster 14 in
+the lane (10 um) and cluster 8 in the top (4.3 um). These are ``INVx2`` side
+by side, 0.216 um apart as in cluster 13, so the moved trials needed no other
+change. The commands were those of release 2.0:
+
+====================================  ===========  ==========  ==========  ===================
+change list                           proof        frozen      drc, lvs,   placement
+                                                               routing,
+                                                               slack
+====================================  ===========  ==========  ==========  ===================
+``cde_lane_inverter_pair`` (L19)      equal        pass        pass        52,879 identical
+``cde_lane_trial_move`` (L19)         equal        fail        pass        2 records differ
+``cde_lane_single_inverter`` (L19)    different    not run     not run     not run
+``cde_top_inverter_pair`` (D27)       equal        pass        pass        102,687 identical
+``cde_top_trial_move`` (D27)          equal        fail        not run     2 records differ
+``cde_top_single_inverter`` (D27)     different    not run     not run     not run
+====================================  ===========  ==========  ==========  ===================
+
+The lane's pair rerouted four nets (``_11259_``, the pair's two nets and the
+tie net ``spare_14_low``) with no router violation, in 24 s. Its sign-off
+checks gave +68.4 ps of setup and +5.3 ps of hold slack, and every worst
+slack of every mode and corner came out as in L19's whole sign-off run.
+The pair added 21 um of wire and 19 vias to L19::
+
+    eco: 4 nets to reroute: _11259_ eco_pair_middle eco_pair_out spare_14_low
+    PASS  frozen       4 of 4 items passed, 126 s
+    PASS  lvs          7 of 7 items passed, 144 s
+    PASS  slack        72 of 72 items passed, 159 s
+    PASS  routing      5 of 5 items passed, 193 s
+    PASS  drc          3 of 3 items passed, 355 s
+
+The top's pair rerouted the four nets of its own (``net6209`` there, a hold
+buffer's output) and left the spine's 13 nets as they were, in 65 s. Its
+sign-off checks took 25 min 19 s on a machine shared with another sign-off
+run, nearly all in ``drc``, which ran on 235 of the die's 1,175 windows::
+
+    eco: 4 nets to reroute: eco_pair_middle eco_pair_out net6209 spare_8_low
+    spine: the change left the 13 spine nets' routes as they were
+    PASS  slack        72 of 72 items passed, 73 s
+    PASS  frozen       4 of 4 items passed, 91 s
+    PASS  routing      5 of 5 items passed, 204 s
+    PASS  lvs          7 of 7 items passed, 494 s
+    PASS  drc          3 of 3 items passed, 1513 s
+
+Every scene's worst setup and hold slack of the top's pair equals that in
+the slack reports of D27's whole sign-off run, which was in progress on the
+same layout (+116.4 ps and +15.5 ps, both at FF in ``func``). In ``shift``
+and ``capture`` the worst output and reset-pin slacks moved by up to 2.2 ps,
+all with 96 ps or more to spare (for example output hold of
+``outx_data[15]`` at SS, +149.7 ps on D27 and +147.6 ps with the pair).
+
+Each trial was proven equal to its start, failed the stage's own comparison
+on the two inverters and failed ``frozen`` on ``placement``, as it must. The
+lane's passed the other four checks (4 min 2 s), and the top's ran
+``frozen`` alone, as on D17::
+
+    FAIL  frozen       3 of 4 items passed, 86 s
+            fail placement: 2 changes: spare_14_inv0 (was 73.116 38.61 MX, is 73.332 38.61 MX), spare_14_inv1 (was 73.332 38.61 MX, is 73.116 38.61 MX)
+    FAIL  frozen       3 of 4 items passed, 46 s
+            fail placement: 2 changes: spare_8_inv0 (was 202.716 323.19 MX, is 202.932 323.19 MX), spare_8_inv1 (was 202.932 323.19 MX, is 202.716 323.19 MX)
+
+Each single inverter stopped at the proof, on the changed register's D input
+only, with the inverter among the suspects, so the sign-off command did not
+start (it was replaced by ``echo``, as on L12 and D12)::
+
+    eco-equiv: Found difference for PO: g_multiplier[3].u_cmul.imag_by_imag[17]$_DFF_P_:data (index 0)
+    eco-equiv: diagnosis: suspect: spare_14_inv0 (INVx2_ASAP7_75t_R) net eco_single_out; a change here can mend all
+    eco-equiv: diagnosis: suspect: spare_8_inv0 (INVx2_ASAP7_75t_R) net eco_single_out; a change here can mend all
+
+Each proof took 1 to 3 s.
+
+.. table:: The changes against L19 and D27
+
+   =============================  ==========  ==========  ==========  ===========
+   figure                         L19         lane pair   D27         top pair
+   =============================  ==========  ==========  ==========  ===========
+   nets rerouted                  --          4           --          4
+   router violations              --          0           --          0
+   setup slack, worst scene (ns)  +0.0684     +0.0684     +0.1164     +0.1164
+   hold slack, worst scene (ns)   +0.0053     +0.0053     +0.0155     +0.0155
+   wire length (um)               180,236.6   180,257.4   303,619     303,627.9
+   vias                           280,112     280,131     158,982     158,983
+   ECO stage, wall time           --          24 s        --          65 s
+   sign-off checks, wall time     --          6 min 1 s   --          25 min 19 s
+   =============================  ==========  ==========  ==========  ===========
+
+L19's figures are those of its whole sign-off run. D27's slack comes from
+the slack reports of its whole sign-off run, and its wire length and vias
+from the final stage's log.
+
+Flat timing with the changed top (``make eco-flat-timing``) was not run on
+D27, and no changed layout went through a whole sign-off run.
+
 On the layouts of release 2.0
 -----------------------------
 
