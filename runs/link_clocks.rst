@@ -10,22 +10,22 @@ The top column is the insertion up to the lane's clock pin, and skew is the spre
 ====  ======  ========  ==============  =========  ================  ===================  =============================  ==============================  ======
 lane  corner  top (ps)  insertion (ps)  skew (ps)  domain skew (ps)  fall less rise (ps)  rising edge setup / hold (ps)  falling edge setup / hold (ps)  result
 ====  ======  ========  ==============  =========  ================  ===================  =============================  ==============================  ======
-0     slow    35.8      141.4           17.2       17.5              +3.8 to +5.4         317.4 / 198.4                  320.5 / 176.6                   met
-1     slow    35.8      141.3           17.3       17.5              +3.8 to +5.4         317.3 / 198.3                  320.4 / 177.4                   met
-2     slow    36.1      141.6           17.2       17.5              +3.8 to +5.4         317.3 / 198.2                  320.3 / 176.3                   met
-3     slow    35.9      141.4           17.2       17.5              +3.8 to +5.4         315.2 / 203.0                  318.3 / 180.9                   met
-4     slow    35.8      141.4           17.3       17.5              +3.8 to +5.4         315.1 / 203.0                  318.2 / 181.2                   met
-5     slow    36.0      141.6           17.2       17.5              +3.8 to +5.4         315.2 / 202.7                  318.2 / 180.8                   met
-6     slow    35.9      141.4           17.2       17.5              +3.8 to +5.4         315.2 / 202.9                  318.3 / 180.9                   met
-7     slow    35.8      141.4           17.3       17.5              +3.8 to +5.4         315.1 / 203.1                  318.2 / 181.0                   met
-0     fast    18.9      79.6            10.0       13.0              -0.9 to +1.0         316.3 / 238.2                  316.8 / 232.3                   met
-1     fast    18.8      79.5            10.0       13.0              -0.9 to +1.0         316.3 / 238.5                  316.8 / 232.8                   met
-2     fast    19.0      79.7            10.0       13.0              -0.9 to +1.0         316.2 / 237.9                  316.7 / 232.1                   met
-3     fast    18.9      79.6            10.0       13.0              -0.9 to +1.0         315.7 / 239.8                  316.2 / 233.8                   met
-4     fast    18.9      79.5            10.0       13.0              -0.9 to +1.0         315.6 / 239.8                  316.1 / 233.8                   met
-5     fast    19.0      79.7            10.0       13.0              -0.9 to +1.0         315.6 / 239.6                  316.1 / 233.7                   met
-6     fast    18.9      79.6            10.0       13.0              -0.9 to +1.0         315.7 / 239.5                  316.2 / 233.8                   met
-7     fast    18.8      79.5            10.0       13.0              -0.9 to +1.0         315.6 / 239.6                  316.1 / 233.8                   met
+0     slow    36.1      142.0           17.1       17.5              +3.7 to +5.3         319.1 / 193.7                  322.1 / 171.3                   met
+1     slow    36.0      141.9           17.2       17.5              +3.7 to +5.3         319.0 / 193.8                  322.0 / 171.3                   met
+2     slow    36.4      142.3           17.1       17.5              +3.6 to +5.2         319.1 / 193.6                  322.1 / 171.1                   met
+3     slow    36.1      142.0           17.1       17.5              +3.7 to +5.3         316.9 / 197.5                  319.9 / 176.4                   met
+4     slow    36.0      141.9           17.2       17.5              +3.7 to +5.3         316.9 / 197.6                  319.9 / 176.8                   met
+5     slow    36.3      142.2           17.1       17.5              +3.7 to +5.3         316.8 / 197.3                  319.8 / 176.4                   met
+6     slow    36.1      142.0           17.1       17.5              +3.7 to +5.3         316.9 / 197.5                  319.9 / 176.5                   met
+7     slow    36.0      141.9           17.2       17.5              +3.7 to +5.3         316.8 / 197.6                  319.8 / 176.5                   met
+0     fast    19.0      79.9            10.0       13.0              -0.9 to +1.0         317.0 / 236.0                  317.5 / 230.6                   met
+1     fast    18.9      79.9            10.0       13.0              -0.9 to +1.0         317.0 / 236.0                  317.5 / 230.6                   met
+2     fast    19.1      80.0            10.0       13.0              -0.9 to +0.9         317.0 / 236.0                  317.5 / 230.5                   met
+3     fast    19.0      79.9            10.0       13.0              -0.9 to +1.0         316.2 / 238.0                  316.7 / 232.4                   met
+4     fast    18.9      79.8            10.0       13.0              -0.9 to +1.0         316.2 / 238.1                  316.7 / 232.5                   met
+5     fast    19.0      80.0            10.0       13.0              -0.9 to +1.0         316.2 / 237.9                  316.7 / 232.3                   met
+6     fast    19.0      79.9            10.0       13.0              -0.9 to +1.0         316.2 / 238.0                  316.7 / 232.4                   met
+7     fast    18.9      79.8            10.0       13.0              -0.9 to +1.0         316.2 / 238.1                  316.7 / 232.4                   met
 ====  ======  ========  ==============  =========  ================  ===================  =============================  ==============================  ======
 
 Result
