@@ -112,8 +112,11 @@ Records:
 * ``em.rst``: the current density of both levels' supply grids and core clock trunks, and the kit's
   missing limits (L17, D17).
 * ``sizing.rst``: the cell counts that set W = 9 and then W = 10, synthesized and placed.
-* ``release-1.0.rst`` to ``release-2.0.rst``: the release runs from a fresh clone (L9 and D9, L10
-  and D10, L11 and D11, L12 and D12, then L17 and D17), their verdicts and hand-off views.
+* ``release-1.0.rst`` to ``release-2.1.rst``: the release runs from a fresh clone (L9 and D9, L10
+  and D10, L11 and D11, L12 and D12, L17 and D17, then L19 and D27), their verdicts and hand-off
+  views.
+* ``crosstalk.rst``: timing with crosstalk (``make crosstalk``), L17 and D17 as measured, the runs
+  L18, L19 and D20 to D27 that closed the layouts to it, and what it still misses.
 * ``width10.rst``: the layouts at W = 10, the top's output hold against the mean register of both
   levels, the count chain set in one step and the aims against L12 and D12.
 * ``buffers.rst``: the repair buffers of each level by kind and by the check they pad, with the worst
