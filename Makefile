@@ -130,7 +130,7 @@ $(foreach level,$(LEVELS),\
   $(eval $(call stage,$(level),4_global,3_scan,3_scan.odb,flow/global.tcl flow/spares.tcl flow/stitch.tcl)) \
   $(eval $(call stage,$(level),5_placed,4_global,4_global.odb,flow/detail.tcl)) \
   $(eval $(call stage,$(level),6_tree,5_placed,5_placed.odb,flow/tree.tcl flow/restitch.tcl flow/stitch.tcl $(wildcard flow/clocks_$(level).tcl flow/balance_$(level).tcl))) \
-  $(eval $(call stage,$(level),7_repair,6_tree,6_tree.odb,flow/repair.tcl flow/scan_hops.tcl flow/count_delay.tcl flow/report.tcl $(CROSSTALK_READING))) \
+  $(eval $(call stage,$(level),7_repair,6_tree,6_tree.odb,flow/repair.tcl flow/scan_hops.tcl flow/count_delay.tcl flow/count_line.tcl flow/report.tcl $(CROSSTALK_READING))) \
   $(eval $(call stage,$(level),8_route,7_repair,7_repair.odb,flow/route.tcl $(SPINE_SCRIPT_$(level)) flow/scan_hops.tcl flow/report.tcl $(CROSSTALK_READING))) \
   $(eval $(call stage,$(level),9_final,8_route,8_route.odb,flow/final.tcl $(SPINE_SCRIPT_$(level)) flow/report.tcl $(wildcard flow/final_$(level).tcl) $(CROSSTALK_READING))))
 

@@ -74,14 +74,24 @@ set clock_port_driver BUFx12f_ASAP7_75t_L
 # FF. The spine's long wires scale by 1.6 between the corners, and of the kit's buffers only the strong SLVT ones
 # come as close (1.64 for a chain of BUFx12f against 1.94 for BUFx4 in LVT)
 set count_delay_cell BUFx12f_ASAP7_75t_SL
-# Set in one step from flat timing of the lanes and top built with 11 of these and two LVT ones: offsets
-# +11.0 to +17.8 ps at SS and +24.7 to +33.5 ps at FF, a chain buffer 15.4 ps at SS and 9.5 ps at FF, an LVT
-# one 1.6 ps slower at SS. Each added buffer moves the offsets down by its delay at each corner; two more,
-# and the two LVT ones in SLVT, put them at -16.6 to -9.8 ps and +6.1 to +14.9 ps, the least largest offset
-# that whole buffers give. The first stage's scan mux stands in the chain too.
-set count_delay_length 15
-# The count register is an SLVT flop: an LVT one put the decision offsets 18 ps lower at SS and 6 ps lower at
-# FF, a spread that one chain buffer could not centre within 8 ps of the limit.
+# The crosstalk reading moves the decision with every stage whose net is more wire than pin and with the clock
+# paths at both ends, whose share it charges to the data, and not the clocks' own arrivals. Strong SLVT cells
+# at both ends, one line of abutted cells for each bit (flow/count_line.tcl) and an SLVT scan mux and first
+# stage take most of the data's share away, and the spread between the corners with it (runs/crosstalk.rst).
+set count_inverter_cell INVx3_ASAP7_75t_SL
+set count_mux_cell AO22x2_ASAP7_75t_SL
+# The chain from the register's inverter to the scan mux. BUFx12f passes a rising edge 1.2 ps sooner than a
+# falling one at SS, which split each bit's offsets by 10 ps between the data edges; two inverters turn four of
+# them over, so that the two edges cross equal numbers. A slower BUFx4 next to the scan mux makes half a
+# chain buffer.
+set count_delay_cells [concat [lrepeat 5 BUFx12f_ASAP7_75t_SL] INVx3_ASAP7_75t_SL [lrepeat 4 BUFx12f_ASAP7_75t_SL] \
+  INVx3_ASAP7_75t_SL [lrepeat 8 BUFx12f_ASAP7_75t_SL] BUFx4_ASAP7_75t_SL]
+# Two RVT buffers on the first stages' core clock: they slow down by about 2 between the corners, against 1.6 for
+# the chain, so the longer chain that balances them takes the corner spread down (Block count). They add about
+# 44 ps at SS to three of the core clock's sinks, inside its 100 ps of skew.
+set count_clock_delay_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+# The count register and the first stage are SLVT flops: an LVT count register put the decision offsets
+# 18 ps lower at SS and 6 ps lower at FF.
 set count_register_vt SL
 
 # routing and fill

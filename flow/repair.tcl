@@ -9,7 +9,7 @@ source flow/read.tcl
 run_hook before_repair
 
 source flow/scan_hops.tcl
-if {[info exists count_delay_length]} {
+if {[info exists count_delay_cells]} {
   source flow/count_delay.tcl
 }
 
