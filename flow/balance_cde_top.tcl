@@ -106,6 +106,44 @@ set port_mux [get_cells -of_objects $port_loads]
 set root_net [get_nets -of_objects [get_pins -of_objects $port_mux -filter "direction == output"]]
 set root_loads [get_pins -of_objects $root_net -filter "direction == input"]
 lassign [[[ord::get_db_block] findInst [get_full_name $port_mux]] getLocation] mux_x mux_y
+
+# The crosstalk reading charges a clock net's crosstalk to the data pins of every register behind it. In D27
+# the net above the AHB registers' leaves also ran 145 um south to the leaf of two synchronizer flops, and
+# crosstalk on that net put 32 ps on the write address registers' setup at SS and 20 ps on the scan inputs'
+# hold time at FF. A buffer of the tree that lies more than branch_reach from its driver, on a net with
+# other loads, therefore gets a buffer of its own beside that driver.
+set branch_reach 100
+set branch_buffer BUFx12f_ASAP7_75t_L
+set block [ord::get_db_block]
+set nets [list [$block findNet [get_full_name $root_net]]]
+set branches {}
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set loads [expr {[llength [$net getITerms]] - 1}]
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[$term isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    lappend nets [[output_term $inst] getNet]
+    lassign [$inst getLocation] x y
+    set distance [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    if {$loads > 1 && $distance > $branch_reach} {
+      lappend branches [list [$inst getName]/[[$term getMTerm] getName] $driver_x $driver_y $distance [$net getName]]
+    }
+  }
+}
+foreach branch $branches {
+  lassign $branch pin x y distance net
+  insert_buffer -buffer_cell $branch_buffer -load_pins [get_pins $pin] -buffer_name clock_branch -net_name clock_branch \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  puts [format "balance: %s lies %.1f um from the driver of %s and takes a buffer beside it" $pin $distance $net]
+}
+set_dont_touch [get_cells -quiet clock_branch*]
+estimate_parasitics -placement
+
 set ahb_added 0
 for {set round 0} {$round < 16} {incr round} {
   set gap [expr {[clock_mean core_clk] - [clock_mean hclk]}]

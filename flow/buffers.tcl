@@ -44,7 +44,7 @@ set name_kinds {
   remap         {^remap[0-9]+$}
   clone         {^clone_[0-9_]+$}
   port          {^(input|output)[0-9]+$|_input$}
-  clock         {^(clkbuf_|core_|balance_|ahb_balance_|output_clock_|bank_clock|link_branch|link_capture)}
+  clock         {^(clkbuf_|core_|balance_|ahb_balance_|clock_branch|output_clock_|bank_clock|link_branch|link_capture)}
   count_delay   {^count_delay_}
   reset_chain   {^reset_lane_[0-9]+$}
   scan_enable   {^scan_en_inverter$}

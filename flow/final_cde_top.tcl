@@ -15,13 +15,14 @@ repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
 # Crosstalk, which the sign-off does not time, is mended where it makes setup or hold miss, and hold once
 # more to the margin as the sign-off reads it. Setup takes 5 ps for the wires that the incremental route
-# moves. Hold takes 10 ps: on the routed database the crosstalk reading gives the AHB registers' scan inputs
-# up to 9.6 ps less hold time than it gives on the netlist and its extraction, as make crosstalk reads them.
-set crosstalk_hold_margin 10
+# moves, and hold the level's own margin. With the layout loaded, the crosstalk reading takes what the clock
+# nets pass on to the data pins from their routed wires, where make crosstalk has the netlist and its
+# extraction alone, so this session reads the AHB registers' hold up to 3.6 ps above the check (D28; 9.2 ps
+# in D27, before their tree's far branch got its own buffer, when the repair aimed 10 ps past its reading).
 source $::env(CROSSTALK_READING)
 timing_reading crosstalk
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin $crosstalk_hold_margin {*}$hold_repair_options
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 timing_reading repair
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
@@ -37,7 +38,7 @@ hold_spine 0
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 global_route -start_incremental
 timing_reading crosstalk
-repair_timing -hold -hold_margin $crosstalk_hold_margin {*}$hold_repair_options
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 timing_reading repair
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
