@@ -105,7 +105,7 @@ Each run rebuilt the levels from the change at 8 threads and was judged by
 ``make crosstalk``. The lane L18 takes a last repair on the crosstalk reading
 (setup to 5 ps, hold to 0 ps at the ends that miss, then hold to 5 ps without
 crosstalk); D20 to D23 are tops on it, and D24 is the top on L19, whose last
-repair takes setup to 20 ps, as are D25 to D27. Worst slack with crosstalk,
+repair takes setup to 20 ps, as are D25 to D28. Worst slack with crosstalk,
 in ps, setup at SS and hold at FF over the three modes:
 
 ===  ==============================================  =============  =============  =============  ============  ========
@@ -126,6 +126,8 @@ D25  D24, the AHB registers' tree balanced to the    +12.8 / +0.1   -7.3 / -9.1 
 D26  D25 without threshold swaps on the placement    +12.8 / +0.1   +12.5 / -8.5   -5.6 / -9.3    -77.4..-56.3  5.6%
 D27  D26, the top's crosstalk hold repaired to       +12.8 / +0.1   -6.7 / +1.8    -5.1 / +0.1    -77.2..-56.2  5.3%
      10 ps and once more after its route
+D28  D27, the AHB tree's far branch on a buffer of   +12.8 / +0.1   +7.1 / +3.5    -11.7 / +0.1   -76.5..-56.4  5.4%
+     its own, crosstalk hold repaired to 5 ps
 ===  ==============================================  =============  =============  =============  ============  ========
 
 From D22 on, the top in its own context is timed on the lane's views with
@@ -159,26 +161,55 @@ to compare.
   -24.2 to +0.1 ps flat with crosstalk, and their setup from -39.9 ps to a
   pass.
 * The AHB registers' scan hops and inputs still read up to 9.3 ps short of
-  hold at FF (D26), which the last repair had met. On the routed database the
-  crosstalk reading gives those scan inputs a hold time of 21.1 ps, and on the
-  netlist and its extraction, as ``make crosstalk`` reads them, 30.7 ps for the
-  same pin, slews and clocks (6.2 ps without crosstalk in both). D27 aims the
-  top's crosstalk hold repair 10 ps past its own reading, and repairs hold once
-  more after the incremental route; a second repair with no margin (D26
-  rebuilt with it) changed two cells and left the misses as they were.
+  hold at FF (D26), which the last repair had met. D27 aimed the top's
+  crosstalk hold repair 10 ps past its own reading and repaired hold once more
+  after the incremental route; a second repair with no margin (D26 rebuilt
+  with it) had changed two cells and left the misses as they were.
+* The crosstalk reading puts what the clock nets pass on to the data at the
+  data pins, and the two sessions part there alone. At
+  ``u_ahb_regs.stage[141]`` in D27 the scan input's hold time at FF in
+  ``func`` was 9.7 ps without crosstalk in both, and with it 32.3 ps on the
+  netlist and its extraction, as ``make crosstalk`` reads them, against
+  23.9 ps in a session that reads the routed database as the last repair
+  does, on the same extraction, and 23.8 ps on the layout tool's own. Clock
+  and data arrivals, slews and loads were the same in the first two. With the
+  routed layout loaded, the reading takes this charge from the clock nets'
+  routed wires: the same netlist read from the routed DEF gives the session's
+  23.9 ps, and with the routed wires of the three trunk nets above the pin
+  taken out of that layout it gives 29.8 ps. No setting of the flow moves it
+  (wire values for estimates, extraction, parasitics read by corner or early
+  and late, test modes), so the repair cannot read as the check does.
+* The charge grows with the clock nets' wires, and the net above the AHB
+  registers' leaves, 233 um, carried most of it: scaled to nothing in the
+  extraction it took the scan input's hold time from 32.3 to 12.8 ps and the
+  write address registers' setup charge at SS from 92.4 to 60.5 ps. That net
+  also ran 145 um south to the leaf of two synchronizer flops. D28 gives that
+  leaf a buffer of its own beside the net's driver, and repairs crosstalk hold
+  to the level's own 5 ps. Over the AHB registers' 526 data and scan ends at
+  FF the repair's session reads hold up to 3.6 ps above ``make crosstalk``
+  (9.2 ps in D27). The worst, ``u_ahb_regs.stage[60]``, reads +6.8 ps there and
+  +3.5 ps in the check, with hold times of 13.7 and 17.0 ps. The write address
+  registers' worst end, ``write_address[0]``, went from -6.7 to +103.3 ps at
+  SS, +275.7 ps without crosstalk, with three hold buffers on its path in place
+  of six, and the top's hold buffers from 1,429 to 1,069.
 
 What is left
 ------------
 
-D27 on L19 passes every hold check of the crosstalk reading at both levels and
-across the hierarchy, and misses it in three places:
+D28 on L19 passes every check of the crosstalk reading in the top's own
+context and every hold check at both levels and across the hierarchy, and
+misses it in three places:
 
-* Setup at SS in ``func``: the AHB write address registers in the top read
-  -6.7 ps on their own and the lanes' scan outputs to the top's south edge
-  -5.1 ps in the hierarchy; inside the lanes the multipliers read -1.4 ps in
-  the hierarchy and +12.8 ps alone.
-* The decision offsets read -77.2 to -56.2 ps at SS with crosstalk against
-  -21.3 to -10.2 ps without (-20.6 to -4.8 ps and +9.8 to +21.4 ps at FF). The
+* Setup at SS in ``func`` across the hierarchy: the lanes' scan outputs to the
+  top's south edge read -11.7 ps (``scan_out[6]``, +0.2 ps in D27, where
+  ``scan_out[2]`` read -5.1 ps) and the lanes' multipliers -1.3 ps, +12.8 ps
+  alone. In the top's own context the lanes' scan pins read +28.1 ps: flat
+  timing gives the lane's part of the path 155 ps of crosstalk, more than the
+  lane's view with crosstalk does. In D28 the top's rerouted wires and
+  repeaters on that path arrive 10 ps later than in D27, 5 ps of it in the
+  lane's output buffer, which drives the heavier wire.
+* The decision offsets read -76.5 to -56.4 ps at SS with crosstalk against
+  -20.3 to -10.1 ps without (-19.8 to -4.7 ps and +10.7 to +21.5 ps at FF). The
   count path loses about 50 ps at SS: the count register's clock-to-output
   18 ps, its inverter 5 ps, the chain 8 ps and the scan mux with the first
   stage's input wire 9 ps, while no clock path changes in this reading. The
@@ -187,13 +218,14 @@ across the hierarchy, and misses it in three places:
   which recentred the offsets without crosstalk, moved them 29 ps further down
   at SS. The count register is the kit's only flop with a reset
   (DFFASRHQNx1), and the crosstalk reading adds most of its loss there.
-* The flow's reading of the AHB registers' hold with crosstalk differs from
-  the check's by up to 9.6 ps, as above; the 10 ps aim covers it in D27 but the
-  cause in the layout tool's reading is not known.
+* The last repair's session reads the AHB registers' hold with crosstalk up to
+  3.6 ps above the check (D28), since only the check reads the clock nets'
+  crosstalk from the extraction alone. The top's 5 ps hold margin covers it,
+  with +3.5 ps left in the check.
 
 Core clock insertion and skew and each link's capture insertion and skew
-read the same with and without crosstalk in D27 (510.8 ps and 55.2 ps at SS,
-142.0 ps and 17.1 ps), within their limits.
+read the same with and without crosstalk in D28 (515.0 ps and 55.7 ps at SS,
+142.1 ps and 17.1 ps), within their limits.
 
 The sign-off's reading of L19 and D27 is in ``signoff.csv``, and both levels
 pass it in whole runs.
