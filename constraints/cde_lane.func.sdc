@@ -42,16 +42,18 @@ set lane_outputs [get_ports {lo_valid lo_data[*] sts_aligned sts_frame_error sts
 set_output_delay {*}$core_outside -max 200 $lane_outputs
 set_output_delay {*}$core_outside -min 0 $lane_outputs
 
-# scan chains, idle in this mode, run to the south edge of the top
+# scan chains, idle in this mode, run to the south edge of the top. The outputs leave the top 350 ps of the
+# period: with crosstalk the top's repeaters to the south edge take up to 280 ps, and at 500 ps the lane's
+# weak drivers of these long nets lost 128 ps to crosstalk in the hierarchy (runs/crosstalk.rst).
 set_input_delay {*}$core_outside -max 500 [get_ports {scan_in[0]}]
 set_input_delay {*}$core_outside -min 20 [get_ports {scan_in[0]}]
-set_output_delay {*}$core_outside -max 500 [get_ports {scan_out[0]}]
+set_output_delay {*}$core_outside -max 650 [get_ports {scan_out[0]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0]}]
 # the link chain counts from the mean arrival of its own tree, as every other budget of the block
 set link_outside [at_mean_arrival lnk_clk]
 set_input_delay {*}$link_outside -max 500 [get_ports {scan_in[1]}]
 set_input_delay {*}$link_outside -min 20 [get_ports {scan_in[1]}]
-set_output_delay {*}$link_outside -max 500 [get_ports {scan_out[1]}]
+set_output_delay {*}$link_outside -max 650 [get_ports {scan_out[1]}]
 set_output_delay {*}$link_outside -min 0 [get_ports {scan_out[1]}]
 
 # crossings into the core

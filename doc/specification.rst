@@ -207,16 +207,29 @@ delay, within 30 ps at the slow and the fast corner.
 
 The core clock reaches a lane's pin through the top's mux and spine, about
 300 ps at SS and 190 ps at FF, while the link clock passes only its mux in
-the top, about 38 ps at SS and 20 ps at FF. The difference is made up by a
-chain of 13 SLVT ``BUFx12f`` buffers and the first stage's scan mux on each
-count bit, which the layout places beside the first stage and keeps from
-repair, and the count register is an SLVT flop. A chain of strong SLVT buffers
-scales between the corners nearly as the spine's buffers do (1.64 against
-1.57), which no chain of LVT or weak buffers does (1.8 to 1.95), so one chain
-serves both corners; an RVT count register alone would add 20 ps more at SS
-than at FF. The spine runs on fixed routes of its own (Clocks), so its delay
-stays the same when the rest of the top is laid out again. The path carries
-about 340 ps at SS and is bounded at 700 ps, well inside one core period.
+the top, about 38 ps at SS and 20 ps at FF. The difference is made up on each
+count bit by a chain of 17 SLVT ``BUFx12f`` buffers, two SLVT ``INVx3``
+inverters among them and an SLVT ``BUFx4`` next to the first stage's scan
+mux, while two RVT ``BUFx2`` buffers delay the first stages' core clock. The
+count register and the first stage are SLVT flops, the inverter behind the
+register an SLVT ``INVx3`` and the scan mux an SLVT ``AO22x2``. Strong SLVT
+buffers scale between the corners nearly as the spine's buffers do (1.64
+against 1.57); the RVT clock buffers scale by about 2, so that the longer
+chain that balances them takes out the rest of the spread between the
+corners that the register and the first stage bring. The two inverters turn
+four chain buffers over, so that a rising and a falling count edge take
+about the same time through the chain.
+
+The decision has to hold with crosstalk too. The layout tool's crosstalk
+reading charges each stage by its net's share of wire against pin load, and
+charges the wires of the clock paths at both ends to the data. Each bit's
+path is therefore one line of abutted cells, from the count register to the
+first stage, in rows of its own at the lane's west end, and
+the three first stages end the lines side by side at their delayed clock.
+The layout keeps these cells fixed and their nets from repair. The spine runs
+on fixed routes of its own (Clocks), so its delay stays the same when the
+rest of the top is laid out again. The path carries about 370 ps at SS and is
+bounded at 700 ps, well inside one core period.
 
 
 Lane datapath

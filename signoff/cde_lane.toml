@@ -45,7 +45,7 @@ input_ns = [0.02, 0.5]
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.65]
 
 # the capture mode runs on the scan clock of the shift mode, which the limits name for shift only
 [[timing.clock]]
