@@ -271,6 +271,7 @@ include em.mk
 include handoff.mk
 include eco.mk
 include crosstalk.mk
+include integration.mk
 include $(TOOLS_DIR)/eco_equiv.mk
 include latency.mk
 include tb/proofs/proofs.mk

@@ -6,7 +6,8 @@ CI_OUT   = $(BUILD)/signoff
 include $(TOOLS_DIR)/reset_random.mk
 include $(TOOLS_DIR)/mutant_equiv.mk
 
-test: signoff-plan model-test function ci equiv early-lane early-top lane-targets xcheck reset-random mutant-proofs
+test: signoff-plan model-test function ci equiv early-lane early-top lane-targets xcheck reset-random mutant-proofs \
+  integration-tables-test
 	@echo "test: every check passed"
 
 model-test:
