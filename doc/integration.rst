@@ -7,7 +7,10 @@ copies of the hardened lane ``cde_lane`` in a column along its west edge, lane
 overlap-save blocks (west) and the MIMO equalizer that takes its output
 (east). The ports, registers and transfers are described in the interface
 description. Measured figures come from the routed layouts of this release,
-and each table names the report or file that it was read from.
+and each table names the report or file that it was read from. The tables of
+flat timing, the floorplan and scan checks and the latency sweep are written
+from the logs of those checks by ``make integration-tables``, which names the
+runs in their captions.
 
 Outline and pins
 ----------------
@@ -141,19 +144,7 @@ buffers on its way to the ten muxes.
    ``scan_clk``  10.0 ns   north          buffers to every mux, test modes only
    ============  ========  =============  ====================================================
 
-.. table:: Clock arrival from the pin, in ps (flat timing of L19 and D27, SS and FF)
-
-   ===================================================  ==============  ==============  =====
-   figure                                               SS              FF              limit
-   ===================================================  ==============  ==============  =====
-   ``core_clk``, arrival at a lane's pin                317.4 to 320.4  208.4 to 210.9
-   ``core_clk``, earliest arrival at a sink             455.6           281.4
-   ``core_clk``, latest arrival at a sink               510.8           333.3           600
-   ``core_clk``, skew over 41,629 sinks                 55.2            51.9            100
-   ``lnkN_clk``, arrival at the 66 capture flops        141.9 to 142.3  79.8 to 80.0    200
-   ``lnkN_clk``, skew among the capture flops           17.1            10.0            30
-   ``lnkN_clk``, skew over the domain's 103 sinks       17.5            13.0            80
-   ===================================================  ==============  ==============  =====
+.. include:: integration/clock_arrival.rst
 
 The ranges of ``lnkN_clk`` run over the eight lanes. Flat timing gives no
 figure for ``hclk`` and ``scan_clk``. Their insertion is in the top's timing
@@ -244,18 +235,7 @@ chains shift. They reach the first synchronizer stages through the
 synchronizers' bypass, bounded at 2,000 ps with clock latency ignored.
 ``capture`` has the same clocks and budgets with ``scan_en`` held at 0.
 
-.. table:: Worst slack across both levels with every lane expanded, in ps (flat timing of L17 and D17, SS and FF)
-
-   ===========  ========  =======  ========  =======
-   mode         SS setup  SS hold  FF setup  FF hold
-   ===========  ========  =======  ========  =======
-   ``func``     27.1      16.6     115.6     5.2
-   ``shift``    304.9     16.6     675.1     5.2
-   ``capture``  304.9     16.6     675.1     5.2
-   ===========  ========  =======  ========  =======
-
-The least setup slack at SS is the 1,000 ps bound from ``core_rst_n`` to the
-first reset synchronizer stage of lane 7.
+.. include:: integration/flat_slack.rst
 
 Resets and bring-up
 -------------------
@@ -334,31 +314,14 @@ neither resize nor rebuild them. With ``test_mode`` at 1 the reset ports reach
 these flops directly, so the reset ports must be held inactive while the
 chains shift.
 
-.. table:: Scan chains (traced on the routed netlists of both levels)
-
-   ===============  =======================  =====  ============  =============  =========  ============
-   chain            level and domain         flops  with a reset  falling-edge   inverting  shift cycles
-   ===============  =======================  =====  ============  =============  =========  ============
-   2N, N = 0 to 7   lane N, ``core_clk``     4,953  150           0              yes        4,953
-   2N + 1           lane N, ``lnkN_clk``     103    39            68             yes        103
-   16               top, ``core_clk``        1,939  61            0              yes        1,939
-   17               top, ``hclk``            406    125           0              no         406
-   ===============  =======================  =====  ============  =============  =========  ============
+.. include:: integration/scan_chains.rst
 
 A simulation of the routed netlists of both levels shifts a pattern through
 every chain and gets it back whole after the cycles above. It also requires
 three named flops with a reset in each level, reset synchronizer stages among
 them, to pass a chain's pattern on while the chains shift.
 
-.. table:: Flops on chains (routed netlists of both levels)
-
-   ========================  ======  ===============  ============  ==========
-   part                      flops   on chains        on no chain   share
-   ========================  ======  ===============  ============  ==========
-   each ``cde_lane``         5,056   5,056            0             100%
-   ``cde_top``, own flops    2,345   2,345            0             100%
-   whole block               42,793  42,793           0             100%
-   ========================  ======  ===============  ============  ==========
+.. include:: integration/scan_flops.rst
 
 No flop is left off a chain, so no synchronizer stage needs a reason to stay
 off one. ``make targets`` fails a placed level with less than 99% of its flops
@@ -540,23 +503,14 @@ Each spare is fixed in place and its outputs are open. The spares are on no
 scan chain and are left out of the scan and cell-count figures of this
 document.
 
-.. table:: Spare cells of each level (``make targets`` on the placed layouts and ``make vt-share`` on the routed netlists, runs L17 and D17)
+.. include:: integration/spare_cells.rst
 
-   ===============  ========  ===========  ===========  =====================  ============================
-   level            clusters  spare cells  logic cells  grid pitch             farthest logic cell from the
-                                                                               middle of a cluster
-   ===============  ========  ===========  ===========  =====================  ============================
-   ``cde_lane``     33        396          25,678       15.96 x 15.12 um       15.0 um (limit 30 um)
-   ``cde_top``      15        180          10,067       27.0 x 92.1 um in the  48.0 um (limit 50 um)
-                                                        east column
-   whole block      279       3,348        215,491
-   ===============  ========  ===========  ===========  =====================  ============================
-
-The top's west column stands 4.1 um from the die edge, beside the port
-buffers and link clock muxes. In the lane the grid columns at 25.0 um and
-136.7 um fall on banks, so their clusters took the nearest free places: the
-rows along the core's south and north edges, beyond the banks, and the cells
-beside the banks at mid-height.
+The clusters stand on a grid of 15.96 x 15.12 um over the lane's core and of
+27.0 x 92.1 um in the top's east column. The top's west column stands 4.1 um
+from the die edge, beside the port buffers and link clock muxes. In the lane
+the grid columns at 25.0 um and 136.7 um fall on banks, so their clusters took
+the nearest free places: the rows along the core's south and north edges,
+beyond the banks, and the cells beside the banks at mid-height.
 
 The spare gates and tie cells are marked dont_touch, so repair and resizing
 leave them alone. The spare flop has no such mark, because the tree builder
@@ -709,25 +663,17 @@ Block-count decision
   keeps it for every block until its next alignment. RTL simulation has no
   insertion delay and always gives N, and the testbench keeps every link edge
   at least 40 ps from a core edge. The gate-level bench of the routed top
-  (``make latency-phases``) steps that edge through the core period in 25
-  phases at SS and FF: every block of every lane had latency 73, except
-  lane 6 at 10 ps after a core edge at SS, inside the aperture, with 72
-  (``runs/latency_phases.rst``).
+  (``make latency-phases``) steps that edge through the core period at SS
+  and FF. The first table below gives the latency that each lane kept at
+  each phase and the result of the sweep, from the run record Latency across
+  forwarded-clock phases (section Phases by latency). The second gives the
+  decision offsets that flat timing and its crosstalk reading find, and the
+  third the window that opens when the constraints' 5% derates are taken
+  apart on both paths, where a lane may see N - 1 or N + 1.
 
-.. table:: Decision offset from the pin-referred core edge, in ps (flat timing, SS and FF)
+.. include:: integration/latency_phases_summary.rst
 
-   ====  ================  ===============
-   lane  SS                FF
-   ====  ================  ===============
-   0     -20.0 to -10.4    -4.1 to 8.1
-   1     -17.4 to -7.8     -2.0 to 10.3
-   2     -13.3 to -3.7     0.6 to 12.9
-   3     -11.6 to -2.1     2.1 to 14.3
-   4     -14.6 to -5.0     0.7 to 13.0
-   5     -14.0 to -4.4     1.1 to 13.4
-   6     -9.0 to 0.6       5.7 to 18.0
-   7     -13.0 to -3.5     2.0 to 14.3
-   ====  ================  ===============
+.. include:: integration/decision_offsets.rst
 
-Each range runs over the three count bits and both data edges of a lane. The
-specification's limit is 30 ps either way.
+Each offset range runs over the three count bits and both data edges of a
+lane. Flat timing does not judge the window.
