@@ -10,7 +10,7 @@ MEMORY_LIBS    = $(LIB_DIR)/$(COEF_RAM).lib $(LIB_DIR)/$(REGFILE).lib
 # is no older than the stages before it, whose netlist is written out and timed with wires estimated
 # from the placement. The layout's files are read as they are and never made from here, so that a
 # check starts no layout run. STAGE_cde_top=6_tree and the like on the command line pick a stage.
-LAYOUT_STAGES = 5_placed 6_tree 7_repair 8_route 9_final
+LAYOUT_STAGES = 5_placed 6_tree 7_repair 8_route 9_repaired 9_final
 newest_stage = $(shell cd $(BUILD)/$(1) 2>/dev/null || exit 0; last=; \
   for stage in $(LAYOUT_STAGES); do [ -f $$stage.odb ] || break; \
     [ -n "$$last" ] && [ $$last.odb -nt $$stage.odb ] && break; last=$$stage; done; \
