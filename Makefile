@@ -49,6 +49,7 @@ SYNTH_INPUTS_cde_top    = $(TOP_RTL) constraints/cde_top.func.sdc $(BUILD)/cde_l
 SYNTH_SETTINGS_cde_top  = $(TOP_RTL)
 
 $(BUILD)/cde_top/synth.key: $(foreach corner,slow typical fast,$(BUILD)/cde_lane/cde_lane_$(corner).lib) $(BUILD)/cde_lane/cde_lane.lef \
+  $(BUILD)/cde_lane/cde_lane_slow.tree \
   $(LANE_SINKS_cde_top) $(foreach corner,slow fast,$(BUILD)/cde_lane/cde_lane_$(corner)_crosstalk.lib)
 $(BUILD)/%/synth.key: FORCE
 	@mkdir -p $(@D)
@@ -92,10 +93,10 @@ level_inputs = flow/read.tcl flow/$(1).tcl $(wildcard $(PNR_HOOKS)/*.tcl) constr
 
 # placement is timed at the slow corner; from the clock tree on, repair takes the slow and the fast one together
 REPAIR_CORNERS := slow fast
-TREE_STAGES    := 6_tree 7_repair 8_route 9_final
+TREE_STAGES    := 6_tree 7_repair 8_route 9_repaired 9_final
 # and repair after the tree times the test modes beside the func mode
 TEST_MODES       := shift capture
-TEST_MODE_STAGES := 7_repair 8_route 9_final
+TEST_MODE_STAGES := 7_repair 8_route 9_repaired 9_final
 
 # the top routes its core clock spine ahead of the signal nets
 # with the layout tool's own command that keeps a net to its layers
@@ -112,6 +113,12 @@ SIGNOFF_RC_LEVELS := cde_lane cde_top
 CROSSTALK_READING := $(TOOLS_DIR)/crosstalk.tcl
 export CROSSTALK_READING
 
+# The last stage mends hold with crosstalk where make crosstalk reads the repaired layout under 1 ps of slack: a
+# session of the check on the repaired netlist and its sign-off extraction lists those ends, one list a corner,
+# and flow/crosstalk_hold.tcl delays each to the level's hold margin.
+CROSSTALK_HOLD_MARGIN  := 1
+CROSSTALK_HOLD_CORNERS := slow fast
+
 # layout stages, each saved as .odb and .def: level, stage, stage before, its input, scripts
 define stage
 $(BUILD)/$(1)/$(2).key: $(BUILD)/$(1)/$(3).key $(5) $(call level_inputs,$(1))
@@ -119,7 +126,9 @@ $(BUILD)/$(1)/$(2).key: $(BUILD)/$(1)/$(3).key $(5) $(call level_inputs,$(1))
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key $(BUILD)/$(1)/$(4)
 	$(call pnr_env,$(1)) $(if $(filter $(2),$(TREE_STAGES)),CORNERS="$(REPAIR_CORNERS)") \
 	  $(if $(filter $(2),$(TEST_MODE_STAGES)),TEST_SDCS="$(foreach mode,$(TEST_MODES),constraints/$(1).$(mode).sdc)") INPUT=$(BUILD)/$(1)/$(4) \
-	  $(if $(and $(filter $(2),9_final),$(filter $(1),$(SIGNOFF_RC_LEVELS))),PARASITICS=$(BUILD)/$(1)/8_route.spef) \
+	  $(if $(and $(filter $(2),9_repaired),$(filter $(1),$(SIGNOFF_RC_LEVELS))),PARASITICS=$(BUILD)/$(1)/8_route.spef) \
+	  $(if $(filter $(2),9_final),CROSSTALK_HOLD_MARGIN=$(CROSSTALK_HOLD_MARGIN) \
+	    CROSSTALK_HOLD_LISTS="$(foreach corner,$(CROSSTALK_HOLD_CORNERS),$(BUILD)/$(1)/crosstalk_hold_$(corner)_under$(CROSSTALK_HOLD_MARGIN).list)") \
 	  $(PNR) $(firstword $(5)) > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -40 $(BUILD)/$(1)/$(2).log; exit 1; }
 endef
 
@@ -132,13 +141,14 @@ $(foreach level,$(LEVELS),\
   $(eval $(call stage,$(level),6_tree,5_placed,5_placed.odb,flow/tree.tcl flow/restitch.tcl flow/stitch.tcl $(wildcard flow/clocks_$(level).tcl flow/balance_$(level).tcl))) \
   $(eval $(call stage,$(level),7_repair,6_tree,6_tree.odb,flow/repair.tcl flow/scan_hops.tcl flow/count_delay.tcl flow/count_line.tcl flow/report.tcl $(CROSSTALK_READING))) \
   $(eval $(call stage,$(level),8_route,7_repair,7_repair.odb,flow/route.tcl $(SPINE_SCRIPT_$(level)) flow/scan_hops.tcl flow/report.tcl $(CROSSTALK_READING))) \
-  $(eval $(call stage,$(level),9_final,8_route,8_route.odb,flow/final.tcl $(SPINE_SCRIPT_$(level)) flow/report.tcl $(wildcard flow/final_$(level).tcl) $(CROSSTALK_READING))))
+  $(eval $(call stage,$(level),9_repaired,8_route,8_route.odb,flow/final.tcl $(SPINE_SCRIPT_$(level)) flow/report.tcl $(wildcard flow/final_$(level).tcl) $(CROSSTALK_READING))) \
+  $(eval $(call stage,$(level),9_final,9_repaired,9_repaired.odb,flow/crosstalk_hold.tcl $(SPINE_SCRIPT_$(level)))))
 
 $(BUILD)/%/placed.def: $(BUILD)/%/5_placed.odb
 	cp $(BUILD)/$*/5_placed.def $@
 
 # the routed and filled layout, copied only when it changed, since the GDS written from it carries the date;
-# 9_final also leaves final.v, final.sdc and, where the layout tool extracts it, final.spef
+# 9_final also leaves final.v and final.sdc
 $(BUILD)/%/final.def: $(BUILD)/%/9_final.odb
 	cmp -s $(BUILD)/$*/9_final.def $@ || cp $(BUILD)/$*/9_final.def $@
 $(BUILD)/%/final.v $(BUILD)/%/final.sdc $(BUILD)/%/final.spef: $(BUILD)/%/9_final.odb
@@ -151,7 +161,9 @@ extract = $(call pnr_env,$(1)) INPUT=$(2) SPEF=$(3) $(EXTRACT) flow/extract.tcl 
 define signoff_rc
 $(BUILD)/$(1)/8_route.spef: $(BUILD)/$(1)/8_route.odb flow/extract.tcl
 	$$(call extract,$(1),$(BUILD)/$(1)/8_route.def,$$@,$(BUILD)/$(1)/8_route_extract.log)
-$(BUILD)/$(1)/9_final.odb: $(BUILD)/$(1)/8_route.spef
+$(BUILD)/$(1)/9_repaired.odb: $(BUILD)/$(1)/8_route.spef
+$(BUILD)/$(1)/9_repaired.spef: $(BUILD)/$(1)/9_repaired.odb flow/extract.tcl
+	$$(call extract,$(1),$(BUILD)/$(1)/9_repaired.def,$$@,$(BUILD)/$(1)/9_repaired_extract.log)
 $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/9_final.odb flow/extract.tcl
 	$$(call extract,$(1),$(BUILD)/$(1)/9_final.def,$$@,$(BUILD)/$(1)/final_extract.log)
 $(BUILD)/$(1)/final_timing.log: $(BUILD)/$(1)/final.spef flow/final_timing.tcl flow/read.tcl flow/report.tcl
@@ -161,6 +173,20 @@ $(BUILD)/$(1)/final_timing.log: $(BUILD)/$(1)/final.spef flow/final_timing.tcl f
 	mv $$@.new $$@
 endef
 $(foreach level,$(SIGNOFF_RC_LEVELS),$(eval $(call signoff_rc,$(level))))
+
+crosstalk_hold_libs_cde_lane = $(LIB_DIR)/$(REGFILE).lib
+crosstalk_hold_libs_cde_top  = $(LIB_DIR)/$(COEF_RAM).lib $(BUILD)/cde_lane/cde_lane_$(1)_crosstalk.lib
+# (level, corner)
+define crosstalk_hold_list
+$(BUILD)/$(1)/crosstalk_hold_$(2)_under$(CROSSTALK_HOLD_MARGIN).list: $(BUILD)/$(1)/9_repaired.spef $(BUILD)/$(1)/9_repaired.odb flow/crosstalk.tcl \
+  $(CROSSTALK_READING) $(filter %.lib,$(call crosstalk_hold_libs_$(1),$(2)))
+	CROSSTALK_READING=$(CROSSTALK_READING) CROSSTALK_LEVEL=$(1) CORNER=$(2) NETLIST=$(BUILD)/$(1)/9_repaired.v \
+	  SPEF=$(BUILD)/$(1)/9_repaired.spef MACRO_LIBS="$(call crosstalk_hold_libs_$(1),$(2))" CROSSTALK_HOLD_LIST=$$@ \
+	  CROSSTALK_HOLD_MARGIN=$(CROSSTALK_HOLD_MARGIN) $(PNR) flow/crosstalk.tcl > $(BUILD)/$(1)/crosstalk_hold_$(2).log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/crosstalk_hold_$(2).log; exit 1; }
+$(BUILD)/$(1)/9_final.key: $(BUILD)/$(1)/crosstalk_hold_$(2)_under$(CROSSTALK_HOLD_MARGIN).list
+endef
+$(foreach level,$(LEVELS),$(foreach corner,$(CROSSTALK_HOLD_CORNERS),$(eval $(call crosstalk_hold_list,$(level),$(corner)))))
 
 # GDS by the platform's stream-out, whose layer file finds its LEFs from the DEF's folder;
 # the fake memories have no layout
@@ -182,6 +208,8 @@ $(BUILD)/cde_lane/cde_lane_%.lib: $(BUILD)/cde_lane/9_final.odb $(BUILD)/cde_lan
 	$(call pnr_env,cde_lane) CORNER=$* SDC_IDEAL_DRIVERS=1 INPUT=$< $(PNR) flow/views.tcl \
 	  > $(BUILD)/cde_lane/views_$*.log 2>&1 || { tail -40 $(BUILD)/cde_lane/views_$*.log; exit 1; }
 $(BUILD)/cde_lane/cde_lane.lef: $(BUILD)/cde_lane/cde_lane_slow.lib
+$(BUILD)/cde_lane/cde_lane_%.tree: $(BUILD)/cde_lane/cde_lane_%.lib
+	@test -f $@
 $(BUILD)/cde_lane/cde_lane_%.sinks: $(BUILD)/cde_lane/cde_lane_%.lib
 	@test -f $@
 $(BUILD)/cde_lane/cde_lane_%_crosstalk.lib: $(BUILD)/cde_lane/cde_lane_%.lib

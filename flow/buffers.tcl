@@ -35,9 +35,10 @@ set_mode func
 set misses {}
 
 # names that the flow gives its cells, first match wins; the four repair kinds are counted in full
-set repair_kinds {hold rebuffer load_slew max_length}
+set repair_kinds {hold crosstalk_hold rebuffer load_slew max_length}
 set name_kinds {
   hold          {^hold[0-9]+$}
+  crosstalk_hold {^crosstalk_hold_[0-9]+$}
   rebuffer      {^rebuffer[0-9]+$}
   load_slew     {^load_slew[0-9]+$}
   max_length    {^(max_length|wire)[0-9]+$}
@@ -53,6 +54,7 @@ set name_kinds {
 }
 set kind_titles {
   hold          "hold buffers"
+  crosstalk_hold "hold buffers of the check's crosstalk reading"
   rebuffer      "setup rebuffers"
   load_slew     "slew and load buffers"
   max_length    "wire length buffers"

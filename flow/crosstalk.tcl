@@ -166,6 +166,28 @@ source $reading
 timing_reading crosstalk
 set with [reading]
 
+# CROSSTALK_HOLD_LIST=FILE: the layout's last stage asks for the ends whose hold slack with crosstalk lies under
+# CROSSTALK_HOLD_MARGIN (ps), as this session reads them, and gets them one a line: mode, pin, slack
+if {[info exists ::env(CROSSTALK_HOLD_LIST)]} {
+  set list [open $::env(CROSSTALK_HOLD_LIST).new w]
+  set listed 0
+  foreach mode $modes {
+    foreach path [sta::find_timing_paths -path_delay min -scenes $mode -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $::env(CROSSTALK_HOLD_MARGIN)] {
+      set slack [sta::time_sta_ui [$path slack]]
+      if {$slack < $::env(CROSSTALK_HOLD_MARGIN)} {
+        puts $list [format "%s %s %.2f" $mode [get_full_name [$path pin]] $slack]
+        incr listed
+      }
+    }
+  }
+  puts $list "end"
+  close $list
+  file rename -force $::env(CROSSTALK_HOLD_LIST).new $::env(CROSSTALK_HOLD_LIST)
+  puts "crosstalk: $level $corner $listed hold ends under $::env(CROSSTALK_HOLD_MARGIN) ps with crosstalk"
+  exit 0
+}
+
 foreach mode $modes {
   foreach check {setup hold} {
     if {![dict exists $with $mode $check all] || ![dict exists $without $mode $check all]} {

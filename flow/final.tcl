@@ -16,9 +16,9 @@ foreach net {VDD VSS} {
 run_hook after_fill
 
 # the database and the DEF before extraction, which drops the router's patches
-save_stage 9_final
-write_verilog $results/final.v
-write_sdc $results/final.sdc
+# the layout as repaired, which the crosstalk hold stage (flow/crosstalk_hold.tcl) mends where the check reads it short
+save_stage 9_repaired
+write_verilog $results/9_repaired.v
 
 # the report reads the extracted wires: without -for_timing, timing sees none of them. A level that
 # repairs on the sign-off's extraction (PARASITICS, flow/extract.tcl) is reported in a session of its own
