@@ -41,7 +41,15 @@ foreach kind {min max} {
   }
   lappend insertion $found
 }
-set lane_insertion [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2}]
+# the longest path without the block count's first stages, whose clock carries part of the count's delay
+set tree_file [file join [file dirname $lane_view] cde_lane_slow.tree]
+if {![file exists $tree_file]} { error "balance: no $tree_file" }
+set file [open $tree_file]
+if {[scan [gets $file] "core_clk %f" count_lead] != 1} { error "balance: $tree_file gives no core_clk line" }
+close $file
+set lane_insertion [expr {([lindex $insertion 0] + [lindex $insertion 1] - $count_lead) / 2}]
+puts [format "balance: the lane's tree %.1f to %.1f ps, its count stages %.1f ps past its other leaves" \
+  [lindex $insertion 0] [lindex $insertion 1] $count_lead]
 
 proc lane_mean {} {
   set arrivals [lmap lane {0 1 2 3 4 5 6 7} { mean_arrival [get_pins u_lane$lane/core_clk] }]
@@ -63,7 +71,10 @@ for {set round 0} {$round < 12} {incr round} {
   set registers [register_mean]
   set gap [expr {$lanes - $registers}]
   puts [format "balance: lanes' leaves %.1f ps, top's registers %.1f ps, gap %.1f ps" $lanes $registers $gap]
-  if {abs($gap) < $balance_step / 2} break
+  # no buffer takes the registers past the lanes' leaves: the coefficient banks hang ahead of the tap, and
+  # the one buffer more that took the registers 11.4 ps past the leaves cost the banks' read paths 900 hold
+  # buffers more (D33)
+  if {$gap < $balance_step} break
   # the lanes' branch keeps its fixed routes and delay: only the registers' tap is balanced
   if {$gap < 0} {
     error [format "balance: the top's registers arrive %.1f ps after the lanes' leaves, and the lane branch takes no buffer" [expr {-$gap}]]

@@ -62,3 +62,22 @@ if {$corner eq "slow"} {
 source $::env(CROSSTALK_READING)
 timing_reading crosstalk
 write_timing_model -library_name ${level}_${corner}_crosstalk -cell_name $level $results/${level}_${corner}_crosstalk.lib
+
+# The top balances its registers to the lanes' leaves by the mean of this view's shortest and longest clock tree
+# path (flow/balance_cde_top.tcl). The block count's first stages carry part of the count's matched delay on
+# their clock and set the longest path alone, so the balance takes off how much later they are than the
+# latest other leaf.
+set found [dict values [::clock_arrival::sinks core_clk]]
+set count_latest ""
+set other_latest ""
+dict for {pin latency} [lindex $found 0] {
+  if {[string match *count_sync.stage?0?* [get_full_name $pin]]} {
+    if {$count_latest eq "" || $latency > $count_latest} { set count_latest $latency }
+  } elseif {$other_latest eq "" || $latency > $other_latest} {
+    set other_latest $latency
+  }
+}
+if {$other_latest eq ""} { error "views: core_clk has no leaves" }
+set tree_file [open $results/${level}_$corner.tree w]
+puts $tree_file [format "core_clk %.3f" [expr {$count_latest eq "" ? 0.0 : max(0.0, $count_latest - $other_latest)}]]
+close $tree_file
