@@ -53,6 +53,12 @@ set place_density 0.62
 # margin for setup beyond the sign-off's reading, which the repairs now share
 set setup_margin 20
 set hold_margin 5
+# The multipliers' adder chains lose their setup to crosstalk in the hierarchy, and on the routed layout the last
+# repair only resizes: with their crosstalk repaired there alone they ended at +12.2 ps of the 46 ps aimed at in
+# L28 (+40.4 ps in L25), -2.3 ps flat. The placement's and the global routes' setup repairs read crosstalk too,
+# where they can still buffer; threshold swaps stay allowed, the lane's SLVT share being 15.8% (L28).
+set crosstalk_setup_repair 1
+set crosstalk_setup_options {}
 
 # clock trees: LVT buffers, the link's capture flops on one buffer of their own
 set bank_masters {fakeregfile_32x46}
@@ -82,14 +88,18 @@ set count_inverter_cell INVx3_ASAP7_75t_SL
 set count_mux_cell AO22x2_ASAP7_75t_SL
 # The chain from the register's inverter to the scan mux. BUFx12f passes a rising edge 1.2 ps sooner than a
 # falling one at SS, which split each bit's offsets by 10 ps between the data edges; two inverters turn four of
-# them over, so that the two edges cross equal numbers. A slower BUFx4 next to the scan mux makes half a
-# chain buffer.
+# them over, so that the two edges take about the same time. Next to the scan mux a BUFx6f drives it 8 ps
+# faster at SS than a BUFx4 and 5 ps at FF, and one LVT buffer adds a tenth of a chain buffer; with them the
+# four readings of the decision lie between the limits.
 set count_delay_cells [concat [lrepeat 5 BUFx12f_ASAP7_75t_SL] INVx3_ASAP7_75t_SL [lrepeat 4 BUFx12f_ASAP7_75t_SL] \
-  INVx3_ASAP7_75t_SL [lrepeat 8 BUFx12f_ASAP7_75t_SL] BUFx4_ASAP7_75t_SL]
-# Two RVT buffers on the first stages' core clock: they slow down by about 2 between the corners, against 1.6 for
-# the chain, so the longer chain that balances them takes the corner spread down (Block count). They add about
-# 44 ps at SS to three of the core clock's sinks, inside its 100 ps of skew.
-set count_clock_delay_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+  INVx3_ASAP7_75t_SL [lrepeat 7 BUFx12f_ASAP7_75t_SL] BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL]
+# The first stages' core clock leaves the tree two levels above their leaf, at the root's net, and passes five
+# RVT BUFx3 in place of the tree's two LVT levels below it: they slow down by about 2 between the corners,
+# against 1.6 for the chain, so that the chain that balances them takes the corner spread down (Block count).
+# Two RVT BUFx2 behind the leaf (L25) put the stages 51 ps past the latest other leaf and the core clock's skew
+# across both levels to 102.9 ps at SS (D34); five RVT BUFx2 from the root, 53 ps (L27).
+set count_clock_delay_cells [lrepeat 5 BUFx3_ASAP7_75t_R]
+set count_clock_tap_levels 2
 # The count register and the first stage are SLVT flops: an LVT count register put the decision offsets
 # 18 ps lower at SS and 6 ps lower at FF.
 set count_register_vt SL

@@ -91,16 +91,34 @@ for {set bit 0} {$bit < 3} {incr bit} {
 source flow/count_line.tcl
 count_line_place $count_lines
 
-# delay on the first stages' core clock, in cells that slow down at SS more than the chain does, so that the
-# chain's shorter length leaves less of the data path's corner spread (Block count)
-set clock_delays {}
-set box [[$block findITerm [lindex $clock_pins 1]] getBBox]
+# The first stages take their core clock from the lane's tree count_clock_tap_levels buffers above their leaf,
+# through a chain of cells that slow down at SS more than the chain of the count does, in place of the tree's
+# lower levels: the longer count chain that balances them takes the corner spread down (Block count), and
+# their clock stays near the other leaves' arrival, inside the core clock's skew.
 set n 0
 foreach cell $count_clock_delay_cells {
   set name count_delay_clock_[incr n]
+  set box [[$block findITerm [lindex $clock_pins 1]] getBBox]
   insert_buffer -buffer_cell $cell -load_pins $clock_pins -buffer_name $name -net_name ${name}_net \
     -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [expr {[$box yMin] + [ord::microns_to_dbu 0.27]}]]]
   incr chained
+}
+if {$n} {
+  set first [[data_driver [lindex $clock_pins 0]] getName]
+  for {set i 1} {$i < $n} {incr i} {
+    set first [[data_driver [get_full_name [get_pins -of_objects [get_cells $first] -filter "direction == input"]]] getName]
+  }
+  set input [[$block findInst $first] findITerm A]
+  set tap [$input getNet]
+  for {set level 0} {$level < $count_clock_tap_levels} {incr level} {
+    set driver [$tap getFirstOutput]
+    if {$driver eq "NULL"} { error "count delay: the clock net [$tap getName] has no driver" }
+    set tap [[[$driver getInst] findITerm A] getNet]
+    if {$tap eq "NULL"} { error "count delay: the clock tree above [[$driver getInst] getName] has no buffer input A" }
+  }
+  $input disconnect
+  $input connect $tap
+  puts "count delay: the first stages' clock chain starts on [$tap getName], $count_clock_tap_levels levels above their leaf"
 }
 set_dont_touch $stages
 # the nets between the count register's inverter and the first stage stay as laid out: hold repair of the
