@@ -208,17 +208,19 @@ delay, within 30 ps at the slow and the fast corner.
 The core clock reaches a lane's pin through the top's mux and spine, about
 300 ps at SS and 190 ps at FF, while the link clock passes only its mux in
 the top, about 38 ps at SS and 20 ps at FF. The difference is made up on each
-count bit by a chain of 17 SLVT ``BUFx12f`` buffers, two SLVT ``INVx3``
-inverters among them and an SLVT ``BUFx4`` next to the first stage's scan
-mux, while two RVT ``BUFx2`` buffers delay the first stages' core clock. The
-count register and the first stage are SLVT flops, the inverter behind the
-register an SLVT ``INVx3`` and the scan mux an SLVT ``AO22x2``. Strong SLVT
-buffers scale between the corners nearly as the spine's buffers do (1.64
-against 1.57); the RVT clock buffers scale by about 2, so that the longer
-chain that balances them takes out the rest of the spread between the
-corners that the register and the first stage bring. The two inverters turn
-four chain buffers over, so that a rising and a falling count edge take
-about the same time through the chain.
+count bit by a chain of 16 SLVT and one LVT ``BUFx12f`` buffers, two SLVT
+``INVx3`` inverters among them and an SLVT ``BUFx6f`` next to the first
+stage's scan mux. The count register and the first stage are SLVT flops, the
+inverter behind the register an SLVT ``INVx3`` and the scan mux an SLVT
+``AO22x2``. Strong SLVT buffers scale between the corners nearly as the
+spine's buffers do (1.64 against 1.57), but the two flops scale by 1.75 to 2.
+The first stages therefore take their core clock from the net of the lane
+tree's root, through five RVT ``BUFx3`` buffers in place of the tree's two
+LVT levels below it: these scale by about 2, and the longer chain that
+balances them takes out most of the spread between the corners. The stages'
+clock arrives about 43 ps after the lane's other leaves at SS, inside the
+core clock's skew. The two inverters turn four chain buffers over, so that a
+rising and a falling count edge take about the same time through the chain.
 
 The decision has to hold with crosstalk too. The layout tool's crosstalk
 reading charges each stage by its net's share of wire against pin load, and

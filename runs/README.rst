@@ -63,6 +63,27 @@ top    D24       sign-off    +107.2    0        +7.3     0         0      sign-o
 top    D25       final       --        --       --       --        --     AHB tree balanced, SLVT 9.8%
 top    D26       final       --        --       --       --        --     crosstalk: hold -9.3 flat
 top    D27       sign-off    see csv   0        see csv  0         0      11,049 cells, 5.3 % SLVT
+top    D28       final       +54.3     0        +15.3    0         0      AHB far branch, 1,069 hold
+lane   L20       final       --        --       --       --        --     count path in lines
+top    D29       final       --        --       --       --        --     crosstalk: offsets -39.0 SS
+lane   L21       repair      --        --       --       --        --     count chain inverters
+lane   L22       repair      --        --       --       --        --     count nets held
+lane   L23       final       --        --       --       --        --     count lines a row each
+top    D30       final       --        --       --       --        --     crosstalk: offsets pass
+lane   L24       final       --        --       --       --        --     crosstalk setup 46 ps
+top    D31       final       --        --       --       --        --     crosstalk: flat +10.0 SS
+lane   L25       final       --        --       --       --        --     crosstalk hold 5 ps
+top    D32       final       --        --       --       --        --     2,980 hold buffers
+lane   L26       final       --        --       --       --        --     crosstalk hold stage
+top    D33       final       --        --       --       --        --     1,945 hold buffers
+top    D34       final       --        --       --       --        --     flat skew 102.9 ps
+lane   L27       final       --        --       --       --        --     stages' clock from root
+lane   L28       final       --        --       --       --        --     five RVT BUFx3
+top    D35       final       --        --       --       --        --     crosstalk: offsets -30.3
+lane   L29       final       --        --       --       --        --     crosstalk from placement
+top    D36       final       --        --       --       --        --     crosstalk: top -8.3 SS
+lane   L30       sign-off    see csv   0        see csv  0         0      26,727 cells, 20.2 % SLVT
+top    D37       sign-off    see csv   0        see csv  0         0      14,037 cells, 2.8 % SLVT
 =====  ========  ==========  ========  =======  =======  ========  =====  ==========================
 
 L1 is the first whole lane run and L2 the one after the fixes of ``lane_route.rst``; A to C2 are in
@@ -104,6 +125,11 @@ L18, L19 and D20 to D27 are the runs of ``crosstalk.rst``, judged by ``make cros
 are the layouts of release 2.1. D24 passed a whole sign-off run too, whose figures D27's run replaced
 in ``signoff.csv``.
 
+D28 is D27 with the AHB tree's far branch on a buffer of its own. L20 to L30 and D29 to D37 are the
+runs of ``crosstalk.rst``, section The block count's decision path: L21, L22, L27 and L28 were timed
+alone, and the others with a top on them. L30 and D37 are the layouts of release 2.2, both rebuilt
+from an empty build folder before their whole sign-off runs.
+
 Records:
 
 * ``lane_route.rst``: clock trees, repair, routing and the sign-off of the lane.
@@ -112,11 +138,12 @@ Records:
 * ``em.rst``: the current density of both levels' supply grids and core clock trunks, and the kit's
   missing limits (L17, D17).
 * ``sizing.rst``: the cell counts that set W = 9 and then W = 10, synthesized and placed.
-* ``release-1.0.rst`` to ``release-2.1.rst``: the release runs from a fresh clone (L9 and D9, L10
-  and D10, L11 and D11, L12 and D12, L17 and D17, then L19 and D27), their verdicts and hand-off
-  views.
+* ``release-1.0.rst`` to ``release-2.2.rst``: the release runs from a fresh clone (L9 and D9, L10
+  and D10, L11 and D11, L12 and D12, L17 and D17, L19 and D27, then L30 and D37), their verdicts
+  and hand-off views.
 * ``crosstalk.rst``: timing with crosstalk (``make crosstalk``), L17 and D17 as measured, the runs
-  L18, L19 and D20 to D27 that closed the layouts to it, and what it still misses.
+  L18 to L30 and D20 to D37 that closed the layouts to it, the block count's decision path, and what
+  is left.
 * ``width10.rst``: the layouts at W = 10, the top's output hold against the mean register of both
   levels, the count chain set in one step and the aims against L12 and D12.
 * ``buffers.rst``: the repair buffers of each level by kind and by the check they pad, with the worst

@@ -105,8 +105,9 @@ Each run rebuilt the levels from the change at 8 threads and was judged by
 ``make crosstalk``. The lane L18 takes a last repair on the crosstalk reading
 (setup to 5 ps, hold to 0 ps at the ends that miss, then hold to 5 ps without
 crosstalk); D20 to D23 are tops on it, and D24 is the top on L19, whose last
-repair takes setup to 20 ps, as are D25 to D28. Worst slack with crosstalk,
-in ps, setup at SS and hold at FF over the three modes:
+repair takes setup to 20 ps, as are D25 to D28. D29 to D37 are tops on the
+lanes L20 to L30 of the section The block count's decision path. Worst slack
+with crosstalk, in ps, setup at SS and hold at FF over the three modes:
 
 ===  ==============================================  =============  =============  =============  ============  ========
 run  change                                          lane           top            flat           offsets (SS)  top SLVT
@@ -128,6 +129,15 @@ D27  D26, the top's crosstalk hold repaired to       +12.8 / +0.1   -6.7 / +1.8 
      10 ps and once more after its route
 D28  D27, the AHB tree's far branch on a buffer of   +12.8 / +0.1   +7.1 / +3.5    -11.7 / +0.1   -76.5..-56.4  5.4%
      its own, crosstalk hold repaired to 5 ps
+D31  L24: the count path of the next section, the    +39.6 / +0.1   -0.7 / +6.1    +10.0 / +0.1   -28.7..-21.9  not read
+     lane's crosstalk setup 46 ps past, its scan
+     outputs' budget 650 ps
+D34  L26: the crosstalk hold stage, the balance      +40.4 / +4.3   +22.6 / +2.8   +23.0 / +2.5   -29.8..-22.0  not read
+     without the count stages
+D36  L29: the count stages' clock from the root,     +45.9 / +5.0   -8.3 / +3.7    +4.6 / -2.5    -21.8..-11.4  not read
+     setup on the crosstalk reading from the
+     lane's placement on
+D37  L30: the chain set to the new clock             +40.3 / +5.1   +16.1 / +3.2   +15.8 / +2.9   -24.5..-19.5  2.8%
 ===  ==============================================  =============  =============  =============  ============  ========
 
 From D22 on, the top in its own context is timed on the lane's views with
@@ -193,39 +203,108 @@ to compare.
   SS, +275.7 ps without crosstalk, with three hold buffers on its path in place
   of six, and the top's hold buffers from 1,429 to 1,069.
 
+The block count's decision path
+-------------------------------
+
+The count path's loss was read stage by stage on L19 with the lane in its own
+context (netlist and sign-off extraction, SS), once as it stands and once with
+parts of the extraction scaled to nothing:
+
+* The crosstalk reading grows with the coupling factor alone (-coupling 1.5 gave
+  half of what 2 gave), not with the coupling capacitances: with the count nets'
+  couplings read as ground the loss stayed as it was. It charges each stage by
+  its net's share of wire against pin load, so spacing or shields would not
+  change it, and shorter nets and larger pin loads do.
+* It charges the wires of the clock paths at both ends to the data. With the
+  link clock path's wires taken out, the count register's clock-to-output grew
+  by 7.5 ps instead of 18.2 ps; with the first stage's core clock path taken
+  out, the 6.2 ps that appears at its D pin went to nothing. No clock arrival
+  moves in this reading, so the clock figures read the same with and without
+  it. In the hierarchy the top's part of both clock paths adds to it: of the
+  52 ps lost at SS in the hierarchy, 22 ps were at the register and 14 ps at the
+  first stage's D pin.
+* The remaining data stages lost 16 ps, most at the RVT ``INVx1`` behind the
+  register, the RVT scan mux and the wire ends, while the chain's abutted
+  ``BUFx12f`` lost under 0.5 ps each.
+* The same charge on the shared part of the core clock paths takes 26 ps from
+  every core path inside a lane in the hierarchy: with the spine's wires taken
+  out of the top's extraction, the lanes' multipliers went from -10.2 to
+  +16.1 ps flat (L23 with D30).
+
+Attempts on the count path, each judged flat with ``make crosstalk`` (offsets
+over all lanes, bits and data edges, in ps; skew of the core clock over both
+levels at SS):
+
+====  ================================================  ==============  =============  ============  ============  ======
+run   change                                            SS without      SS with        FF without    FF with       skew
+====  ================================================  ==============  =============  ============  ============  ======
+D27   release 2.1                                       -21.3..-10.2    -77.2..-56.2   +9.8..+21.4   -20.6..-4.8   55.2
+D29   lines of abutted strong SLVT cells, SLVT scan     +4.5..+19.0     -39.0..-22.0   +21.6..+28.2  not read      not
+      mux and first stage (L20)                                                                                    read
+D30   two inverters in the chain, two RVT buffers       +25.6..+27.8    -22.9..-19.4   +23.8..+28.4  -2.2..+3.1    not
+      behind the stages' leaf, one line a row (L23)                                                                read
+D31   L23 with the lane's crosstalk margin (L24)        +15.0..+19.4    -28.7..-21.9   +19.5..+25.7  -3.2..+3.9    83.1
+D34   the crosstalk hold stage, the top's balance       +14.0..+19.6    -29.8..-22.0   +18.8..+25.8  -4.9..+3.0    102.9
+      without the count stages (L26)
+D35   five RVT BUFx3 from the tree's root in place of   +13.2..+19.4    -30.3..-19.1   +22.6..+29.0  -1.3..+6.4    94.9
+      the two levels below it (L28)
+D36   setup on the crosstalk reading from the lane's    +17.2..+22.9    -21.8..-11.4   +23.4..+30.6  -0.5..+7.8    84.9
+      placement on (L29)
+D37   one chain buffer more, a BUFx6f at the scan mux   +9.8..+14.6     -24.5..-19.5   +18.4..+25.3  -2.4..+3.7    78.1
+      (L30)
+====  ================================================  ==============  =============  ============  ============  ======
+
+* Strong SLVT cells at both ends, with the cells of each bit abutted in one line,
+  took the loss at SS from 52 to 43 ps in the hierarchy (D29); what is left is
+  the clock paths' charge at both ends and 9 ps of the data path.
+* BUFx12f passes a rising edge 1.2 ps sooner than a falling one at SS, which split
+  each bit's offsets by 10 ps between the data edges. Two inverters that turn four
+  chain buffers over took the split to under 2 ps.
+* The count register and the first stage scale by 1.75 to 2 between the corners,
+  against 1.57 for the spine, so the offsets at FF lay 13 ps above those at SS.
+  RVT buffers on the first stages' clock scale by about 2 and take that spread
+  down, with the chain lengthened to match. Behind the leaf (D30, D34) they put
+  the stages 51 ps past the latest other leaf and the core clock's skew to
+  102.9 ps (D34), over its 100 ps limit. From the tree's root, in place of its
+  two lower LVT levels, five RVT ``BUFx3`` put the stages 45 ps past the other
+  leaves (D35); five ``BUFx2`` gave 53 ps and five LVT ``BUFx2`` 13 ps with the
+  spread back (both measured on L27 alone). The decision window and the skew
+  limit then leave each other little room.
+* The lane's view carried the stages' lead in its longest clock tree path, by
+  which the top balanced its registers to the lanes' leaves: the registers came
+  24 ps later and the banks' read paths took 1,900 hold buffers more (D32). The
+  lane now writes the lead beside its views (``cde_lane_CORNER.tree``) and the
+  balance takes it off; it adds no buffer that would take the top's registers
+  past the lanes' leaves (one that did cost 900 hold buffers more in D33).
+
 What is left
 ------------
 
-D28 on L19 passes every check of the crosstalk reading in the top's own
-context and every hold check at both levels and across the hierarchy, and
-misses it in three places:
+D37 on L30 passes every check of ``make crosstalk``: both levels in their own
+context and the hierarchy, setup at SS and hold at FF in every mode, the
+clock figures and the decision offsets of every lane, bit and data edge in
+the four readings (-24.5 to +25.3 ps, 4.7 ps inside the 30 ps limit). What it
+leaves:
 
-* Setup at SS in ``func`` across the hierarchy: the lanes' scan outputs to the
-  top's south edge read -11.7 ps (``scan_out[6]``, +0.2 ps in D27, where
-  ``scan_out[2]`` read -5.1 ps) and the lanes' multipliers -1.3 ps, +12.8 ps
-  alone. In the top's own context the lanes' scan pins read +28.1 ps: flat
-  timing gives the lane's part of the path 155 ps of crosstalk, more than the
-  lane's view with crosstalk does. In D28 the top's rerouted wires and
-  repeaters on that path arrive 10 ps later than in D27, 5 ps of it in the
-  lane's output buffer, which drives the heavier wire.
-* The decision offsets read -76.5 to -56.4 ps at SS with crosstalk against
-  -20.3 to -10.1 ps without (-19.8 to -4.7 ps and +10.7 to +21.5 ps at FF). The
-  count path loses about 50 ps at SS: the count register's clock-to-output
-  18 ps, its inverter 5 ps, the chain 8 ps and the scan mux with the first
-  stage's input wire 9 ps, while no clock path changes in this reading. The
-  readings with and without crosstalk then span about 100 ps over SS and FF,
-  wider than the 60 ps window, so no chain length meets both; D19's spine,
-  which recentred the offsets without crosstalk, moved them 29 ps further down
-  at SS. The count register is the kit's only flop with a reset
-  (DFFASRHQNx1), and the crosstalk reading adds most of its loss there.
-* The last repair's session reads the AHB registers' hold with crosstalk up to
-  3.6 ps above the check (D28), since only the check reads the clock nets'
-  crosstalk from the extraction alone. The top's 5 ps hold margin covers it,
-  with +3.5 ps left in the check.
+* The top's hold buffers went from 1,069 (D28) and 1,219 (D34) to 4,428 in
+  D37, 2,876 of them on the lanes' merge outputs into the top's merge
+  registers, whose chains keep 33 ps or more of hold at FF in the sign-off's
+  reading. The top's repairs read the lanes' views with crosstalk, whose
+  earliest outputs come sooner, and the top's registers came 1.3 ps before the
+  lanes' leaves in D37 against 12.7 ps in D34. The cause was not settled;
+  the 1,760 aim is missed.
+* The layout tool's crosstalk reading with the layout loaded differs from the
+  check's (tools/README.rst). The last stage now mends the ends that the check
+  itself reads short, so no repair aims past its own reading, but the ends
+  are found by a session of the check, not by the repair.
+* The core clock's skew across both levels is 78.1 ps at SS, 23 ps over
+  D27's, since the count stages' clock arrives 43 ps after the lane's other
+  leaves.
+* The decision window with the constraints' derates taken apart is given by
+  flat timing and not judged (``checks.rst``).
 
 Core clock insertion and skew and each link's capture insertion and skew
-read the same with and without crosstalk in D28 (515.0 ps and 55.7 ps at SS,
-142.1 ps and 17.1 ps), within their limits.
+read the same with and without crosstalk in D37 (543.6 ps and 78.1 ps at SS,
+139.0 ps and 18.5 ps).
 
-The sign-off's reading of L19 and D27 is in ``signoff.csv``, and both levels
-pass it in whole runs.
+The sign-off's reading of L30 and D37 is in ``signoff.csv``.

@@ -3,9 +3,9 @@
 Latency across forwarded-clock phases
 =====================================
 
-The routed top with its eight routed lanes (W = 10, 223,311 cells without fillers) was simulated at gate level with the delays that the timer gives from the extracted parasitics and the constraints without derates, written as SDF: the slow corner with its late delays (797 s to build and run, 800 blocks) and the fast corner with its early delays (360 s to build and run, 800 blocks). The bench ``tb/latency_tb.sv`` loads table 20 through the register port and then, for each phase, holds the links in reset, restarts every forwarded clock so that the last beat's edge (a falling edge) lies that far after a core edge at the block pins, and sends four blocks on each lane. Every beat is checked against the reference model's output.
+The routed top with its eight routed lanes (W = 10, 231,267 cells without fillers) was simulated at gate level with the delays that the timer gives from the extracted parasitics and the constraints without derates, written as SDF: the slow corner with its late delays (387 s to build and run, 800 blocks) and the fast corner with its early delays (532 s to build and run, 800 blocks). The bench ``tb/latency_tb.sv`` loads table 20 through the register port and then, for each phase, holds the links in reset, restarts every forwarded clock so that the last beat's edge (a falling edge) lies that far after a core edge at the block pins, and sends four blocks on each lane. Every beat is checked against the reference model's output.
 
-Latency is counted in core cycles from E0, the first core edge at the block pins after the last beat's forwarded edge at the block pins, to the core edge that launched the first beat from the east pins. The bench finds that edge from the timed output delay, and the valid output rose 0.652 to 0.665 ns at the slow corner and 0.357 to 0.367 ns at the fast corner after it. The specification asks for 73 for every block. Within 30 ps of a core edge the first stage may decide at either edge, so there 73 counted from the neighbouring edge is allowed too (result "either edge"). A phase at which two blocks of one lane differ, or a lane's latency is otherwise out, is a miss.
+Latency is counted in core cycles from E0, the first core edge at the block pins after the last beat's forwarded edge at the block pins, to the core edge that launched the first beat from the east pins. The bench finds that edge from the timed output delay, and the valid output rose 0.659 to 0.663 ns at the slow corner and 0.360 to 0.361 ns at the fast corner after it. The specification asks for 73 for every block. Within 30 ps of a core edge the first stage may decide at either edge, so there 73 counted from the neighbouring edge is allowed too (result "either edge"). A phase at which two blocks of one lane differ, or a lane's latency is otherwise out, is a miss.
 
 Latency of every block
 ----------------------
@@ -13,9 +13,9 @@ Latency of every block
 ==========  ======  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========
 phase (ps)  corner  lane 0       lane 1       lane 2       lane 3       lane 4       lane 5       lane 6       lane 7       result
 ==========  ======  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========
-10          slow    73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  either edge
-20          slow    73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  either edge
-30          slow    73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  either edge
+10          slow    72 72 72 72  72 72 72 72  72 72 72 72  72 72 72 72  72 72 72 72  72 72 72 72  72 72 72 72  72 72 72 72  either edge
+20          slow    72 72 72 72  72 72 72 72  72 72 72 72  72 72 72 72  72 72 72 72  72 72 72 72  72 72 72 72  72 72 72 72  either edge
+30          slow    72 72 72 72  72 72 72 72  72 72 72 72  72 72 72 72  72 72 72 72  72 72 72 72  72 72 72 72  72 72 72 72  either edge
 50          slow    73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  met
 100         slow    73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  met
 150         slow    73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  met
@@ -39,7 +39,7 @@ phase (ps)  corner  lane 0       lane 1       lane 2       lane 3       lane 4  
 980         slow    73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  either edge
 990         slow    73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  either edge
 10          fast    72 72 72 72  72 72 72 72  72 72 72 72  72 72 72 72  72 72 72 72  72 72 72 72  72 72 72 72  72 72 72 72  either edge
-20          fast    73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  either edge
+20          fast    72 72 72 72  72 72 72 72  72 72 72 72  72 72 72 72  72 72 72 72  72 72 72 72  72 72 72 72  72 72 72 72  either edge
 30          fast    73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  either edge
 50          fast    73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  met
 100         fast    73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  73 73 73 73  met
@@ -70,26 +70,26 @@ Phases by latency
 
 Each lane keeps the latency of the first block after its link reset, so the phases at which it changes show where the first stage of the block count decides, against the core edge at the pins.
 
-======  ====  =========================
+======  ====  ===============================
 corner  lane  latency at phases (ps)
-======  ====  =========================
-slow    0     73 at 10 to 990
-slow    1     73 at 10 to 990
-slow    2     73 at 10 to 990
-slow    3     73 at 10 to 990
-slow    4     73 at 10 to 990
-slow    5     73 at 10 to 990
-slow    6     73 at 10 to 990
-slow    7     73 at 10 to 990
-fast    0     72 at 10; 73 at 20 to 990
-fast    1     72 at 10; 73 at 20 to 990
-fast    2     72 at 10; 73 at 20 to 990
-fast    3     72 at 10; 73 at 20 to 990
-fast    4     72 at 10; 73 at 20 to 990
-fast    5     72 at 10; 73 at 20 to 990
-fast    6     72 at 10; 73 at 20 to 990
-fast    7     72 at 10; 73 at 20 to 990
-======  ====  =========================
+======  ====  ===============================
+slow    0     72 at 10 to 30; 73 at 50 to 990
+slow    1     72 at 10 to 30; 73 at 50 to 990
+slow    2     72 at 10 to 30; 73 at 50 to 990
+slow    3     72 at 10 to 30; 73 at 50 to 990
+slow    4     72 at 10 to 30; 73 at 50 to 990
+slow    5     72 at 10 to 30; 73 at 50 to 990
+slow    6     72 at 10 to 30; 73 at 50 to 990
+slow    7     72 at 10 to 30; 73 at 50 to 990
+fast    0     72 at 10 to 20; 73 at 30 to 990
+fast    1     72 at 10 to 20; 73 at 30 to 990
+fast    2     72 at 10 to 20; 73 at 30 to 990
+fast    3     72 at 10 to 20; 73 at 30 to 990
+fast    4     72 at 10 to 20; 73 at 30 to 990
+fast    5     72 at 10 to 20; 73 at 30 to 990
+fast    6     72 at 10 to 20; 73 at 30 to 990
+fast    7     72 at 10 to 20; 73 at 30 to 990
+======  ====  ===============================
 
 Timing checks
 -------------
@@ -99,18 +99,30 @@ Timing checks are reported and never make a register unknown. Those at the first
 ======  ==========  ============  ======  ===============
 corner  phase (ps)  first stages  others  other instances
 ======  ==========  ============  ======  ===============
-slow    10          12            0       none
-slow    250         8             0       none
-slow    950         8             0       none
-slow    990         24            0       none
-fast    10          8             0       none
-fast    20          12            0       none
-fast    30          8             0       none
+slow    20          37            0       none
+slow    30          17            0       none
+slow    50          3             0       none
+slow    100         2             0       none
+slow    150         3             0       none
+slow    200         2             0       none
+slow    250         11            0       none
+slow    300         2             0       none
+slow    350         7             0       none
+slow    400         2             0       none
+slow    450         3             0       none
+slow    500         2             0       none
+slow    550         3             0       none
+slow    950         11            0       none
+slow    970         3             0       none
+slow    980         3             0       none
+slow    990         3             0       none
+fast    20          24            0       none
+fast    30          7             0       none
 ======  ==========  ============  ======  ===============
 
 Result
 ------
 
-The first stage of the block count decides between 10 and 20 ps at the fast corner after the core edge at the pins, where the specification asks for within 30 ps of it.
+The first stage of the block count decides between 30 and 50 ps at the slow corner and between 20 and 30 ps at the fast corner after the core edge at the pins, where the specification asks for within 30 ps of it.
 
 Every block of every lane met the specification's latency at every phase and corner.

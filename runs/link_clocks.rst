@@ -10,22 +10,22 @@ The top column is the insertion up to the lane's clock pin, and skew is the spre
 ====  ======  ========  ==============  =========  ================  ===================  =============================  ==============================  ======
 lane  corner  top (ps)  insertion (ps)  skew (ps)  domain skew (ps)  fall less rise (ps)  rising edge setup / hold (ps)  falling edge setup / hold (ps)  result
 ====  ======  ========  ==============  =========  ================  ===================  =============================  ==============================  ======
-0     slow    36.1      142.0           17.1       17.5              +3.7 to +5.3         319.1 / 193.7                  322.1 / 171.3                   met
-1     slow    36.0      141.9           17.2       17.5              +3.7 to +5.3         319.0 / 193.8                  322.0 / 171.3                   met
-2     slow    36.4      142.3           17.1       17.5              +3.6 to +5.2         319.1 / 193.6                  322.1 / 171.1                   met
-3     slow    36.1      142.0           17.1       17.5              +3.7 to +5.3         316.9 / 197.5                  319.9 / 176.4                   met
-4     slow    36.0      141.9           17.2       17.5              +3.7 to +5.3         316.9 / 197.6                  319.9 / 176.8                   met
-5     slow    36.3      142.2           17.1       17.5              +3.7 to +5.3         316.8 / 197.3                  319.8 / 176.4                   met
-6     slow    36.1      142.0           17.1       17.5              +3.7 to +5.3         316.9 / 197.5                  319.9 / 176.5                   met
-7     slow    36.0      141.9           17.2       17.5              +3.7 to +5.3         316.8 / 197.6                  319.8 / 176.5                   met
-0     fast    19.0      79.9            10.0       13.0              -0.9 to +1.0         317.0 / 236.0                  317.5 / 230.6                   met
-1     fast    18.9      79.9            10.0       13.0              -0.9 to +1.0         317.0 / 236.0                  317.5 / 230.6                   met
-2     fast    19.1      80.0            10.0       13.0              -0.9 to +0.9         317.0 / 236.0                  317.5 / 230.5                   met
-3     fast    19.0      79.9            10.0       13.0              -0.9 to +1.0         316.2 / 238.0                  316.7 / 232.4                   met
-4     fast    18.9      79.8            10.0       13.0              -0.9 to +1.0         316.2 / 238.1                  316.7 / 232.5                   met
-5     fast    19.0      80.0            10.0       13.0              -0.9 to +1.0         316.2 / 237.9                  316.7 / 232.3                   met
-6     fast    19.0      79.9            10.0       13.0              -0.9 to +1.0         316.2 / 238.0                  316.7 / 232.4                   met
-7     fast    18.9      79.8            10.0       13.0              -0.9 to +1.0         316.2 / 238.1                  316.7 / 232.4                   met
+0     slow    34.6      139.0           18.5       19.1              +4.3 to +5.9         315.9 / 200.8                  319.4 / 177.1                   met
+1     slow    34.4      138.8           18.5       19.1              +4.3 to +5.9         315.7 / 201.1                  319.3 / 177.5                   met
+2     slow    34.5      139.0           18.5       19.1              +4.3 to +5.9         315.7 / 201.0                  319.3 / 177.5                   met
+3     slow    34.5      138.9           18.5       19.1              +4.3 to +5.9         313.1 / 203.3                  316.7 / 179.4                   met
+4     slow    34.4      138.8           18.5       19.1              +4.3 to +5.9         313.0 / 203.4                  316.6 / 179.6                   met
+5     slow    34.5      139.0           18.5       19.1              +4.3 to +5.9         312.9 / 203.2                  316.5 / 179.5                   met
+6     slow    34.5      138.9           18.5       19.1              +4.3 to +5.9         313.1 / 203.3                  316.7 / 179.4                   met
+7     slow    34.4      138.8           18.5       19.1              +4.3 to +5.9         313.1 / 203.4                  316.7 / 179.6                   met
+0     fast    18.4      78.2            9.2        12.5              -0.9 to +1.0         315.5 / 238.8                  316.0 / 233.2                   met
+1     fast    18.3      78.1            9.2        12.5              -0.9 to +1.0         315.4 / 239.0                  316.0 / 233.4                   met
+2     fast    18.3      78.2            9.2        12.5              -0.9 to +1.0         315.4 / 238.9                  316.0 / 233.1                   met
+3     fast    18.3      78.2            9.2        12.5              -0.9 to +1.0         314.3 / 240.0                  314.9 / 234.3                   met
+4     fast    18.3      78.1            9.2        12.5              -0.9 to +1.0         314.3 / 239.9                  314.9 / 234.2                   met
+5     fast    18.3      78.2            9.2        12.5              -0.9 to +1.0         314.2 / 239.9                  314.8 / 234.1                   met
+6     fast    18.3      78.2            9.2        12.5              -0.9 to +1.0         314.3 / 240.0                  314.9 / 234.2                   met
+7     fast    18.3      78.1            9.2        12.5              -0.9 to +1.0         314.3 / 240.0                  314.9 / 234.2                   met
 ====  ======  ========  ==============  =========  ================  ===================  =============================  ==============================  ======
 
 Result

@@ -1,6 +1,6 @@
-.. written by flow/integration_tables.py from make targets on L23 and D29; do not edit
+.. written by flow/integration_tables.py from make targets on L30 and D37; do not edit
 
-.. table:: Flops on chains (make targets on the placed layouts of L23 and D29)
+.. table:: Flops on chains (make targets on the placed layouts of L30 and D37)
 
    ======================  ======  =========  ===========  =====
    part                    flops   on chains  on no chain  share
