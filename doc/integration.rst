@@ -149,7 +149,7 @@ buffers on its way to the ten muxes.
 The ranges of ``lnkN_clk`` run over the eight lanes. Flat timing gives no
 figure for ``hclk`` and ``scan_clk``. Their insertion is in the top's timing
 views as clock tree arcs. From D25 on, the tree of the AHB registers starts
-with ten balance buffers behind its mux, so that in the test modes those
+with balance buffers behind its mux (eleven in D37), so that in the test modes those
 registers meet the mean of the top's core registers; the port's budgets count
 from its own registers and do not move.
 
@@ -179,9 +179,10 @@ above.
 
 The layout keeps the hold of every output against the mean arrival over the
 registers of both levels, in every mode, as flat timing counts it. At FF in
-D16 that mean lies 3.7 ps before the mean over the top's own registers in
-``func`` and 24.4 ps after it in ``shift`` and ``capture``, where the AHB
-side's registers, early on their own tree, join the top's mean.
+D37 that mean lies 3.6 ps after the mean over the top's own registers in
+``func`` (287.7 against 284.1 ps) and 3.9 ps after it in ``shift`` and
+``capture`` (303.8 against 299.9 ps), as the top's final timing report reads
+them.
 
 Port budgets
 ------------
@@ -399,10 +400,11 @@ The timing views come at the kit's three library corners (slow, typical and
 fast), each written in a timing session of its own. The kit has one set of
 extraction rules, so the wires have the same resistance and capacitance at
 every corner. Each level therefore has a single parasitics file, which serves
-all three corners. The lane's file is extracted as the sign-off extracts it,
-with the platform's via resistances. The top's comes from the layout tool's
-own extraction, which on the lane gave signal nets about 16% more capacitance
-and the clock trunks less than the sign-off's.
+all three corners. Both levels' files are extracted as the sign-off extracts
+them, with the platform's via resistances, and carry the coupling
+capacitances. The layout tool's own extraction, which the layout stages use
+in between, gave the lane's signal nets about 16% more capacitance and its
+clock trunks less than the sign-off's (L17, ``runs/recovery.rst``).
 
 Layout and abstracts
 ~~~~~~~~~~~~~~~~~~~~
