@@ -8,6 +8,73 @@ were run: a function-neutral change that must pass, and a trial that must
 fail the sign-off's ``frozen`` check. Both are trials of the stage and of its
 checks, not a release, and no changed layout replaces a level's own.
 
+On the layouts of release 2.2
+-----------------------------
+
+The change lists of release 2.1 ran unchanged on L30 and D37 at commit
+54aa934, with the final stage's layout (``9_final``, after the crosstalk
+hold stage) as the start. The ECO stage ran on 4 threads here, against 8 for
+every layout run. Each list was first proven with ``make eco-equiv``, then
+judged by the sign-off's checks of ``make eco-signoff``:
+
+====================================  ===========  ==========  ==========  ===================
+change list                           proof        frozen      drc, lvs,   placement
+                                                               routing,
+                                                               slack
+====================================  ===========  ==========  ==========  ===================
+``cde_lane_inverter_pair`` (L30)      equal        pass        pass        53,316 identical
+``cde_lane_trial_move`` (L30)         equal        fail        pass        2 records differ
+``cde_lane_single_inverter`` (L30)    different    not run     not run     not run
+``cde_top_inverter_pair`` (D37)       equal        pass        pass        104,345 identical
+``cde_top_trial_move`` (D37)          equal        fail        not run     2 records differ
+``cde_top_single_inverter`` (D37)     different    not run     not run     not run
+====================================  ===========  ==========  ==========  ===================
+
+The lane's pair rerouted the four nets of L19's (``_11259_``, the pair's two
+nets and the tie net ``spare_14_low``) and its sign-off checks passed in
+4 min 36 s::
+
+    eco: 4 nets to reroute: _11259_ eco_pair_middle eco_pair_out spare_14_low
+    PASS  frozen       4 of 4 items passed, 105 s
+    PASS  slack        72 of 72 items passed, 112 s
+    PASS  lvs          7 of 7 items passed, 126 s
+    PASS  routing      5 of 5 items passed, 145 s
+    PASS  drc          3 of 3 items passed, 276 s
+
+The lane's trial failed ``frozen`` on the two swapped inverters and passed
+the other four checks::
+
+    FAIL  frozen       3 of 4 items passed, 109 s
+            fail placement: 2 changes: spare_14_inv0 (was 73.116 38.61 MX, is 73.332 38.61 MX), spare_14_inv1 (was 73.332 38.61 MX, is 73.116 38.61 MX)
+
+The top's pair rerouted four nets and left the spine as it was::
+
+    eco: 4 nets to reroute: eco_pair_middle eco_pair_out net9476 spare_8_low
+    spine: the change left the 13 spine nets' routes as they were
+
+Each single inverter stopped at the proof, as it must::
+
+    eco-equiv: diagnosis: suspect: _30676_ (INVx1_ASAP7_75t_R) net _11259_
+    eco-equiv: diagnosis: suspect: _09740_ (INVx1_ASAP7_75t_R) net _06420_
+
+The top's pair passed its sign-off checks in 22 min 7 s, on a machine shared
+with the release build and the test command, nearly all in ``drc``::
+
+    PASS  slack        72 of 72 items passed, 69 s
+    PASS  frozen       4 of 4 items passed, 86 s
+    PASS  routing      5 of 5 items passed, 270 s
+    PASS  lvs          7 of 7 items passed, 395 s
+    PASS  drc          3 of 3 items passed, 1327 s
+
+The top's trial ran ``frozen`` alone, as on D27, and failed it on the two
+swapped inverters::
+
+    FAIL  frozen       3 of 4 items passed, 43 s
+            fail placement: 2 changes: spare_8_inv0 (was 202.716 323.19 MX, is 202.932 323.19 MX), spare_8_inv1 (was 202.932 323.19 MX, is 202.716 323.19 MX)
+
+Flat timing with the changed top (``make eco-flat-timing``) was not run on
+D37, and no changed layout went through a whole sign-off run.
+
 On the layouts of release 2.1
 -----------------------------
 
