@@ -64,7 +64,12 @@ set setup_margin 0
 set crosstalk_setup_repair 1
 # on the crosstalk reading, threshold swaps took the top's SLVT share to 24%, so the repairs of the placement
 # and the global routes size and buffer alone
-set crosstalk_setup_options {-skip_vt_swap}
+# Setup repair also mends the hold that its moves break, on the reading that it repairs on: on the crosstalk
+# reading of D37's global routes it padded 2,086 ends with 3,606 hold buffers, up to its cap, which took
+# 28 ps of that reading's setup, where the sign-off's reading of the same routes read no end under -25.9 ps
+# and the merge outputs so padded kept 33 ps or more of hold at FF in the sign-off. Its hold buffers are
+# capped at the least count, and hold is left to the repairs on the routed wires (D38: 2,135 hold buffers).
+set crosstalk_setup_options {-skip_vt_swap -max_buffer_percent 0}
 # test_mode runs to all eight lanes and the clock muxes, and its slew broke the lanes' pin limit
 set case_port_repair 1
 set hold_margin 5
