@@ -84,6 +84,10 @@ lane   L29       final       --        --       --       --        --     crosst
 top    D36       final       --        --       --       --        --     crosstalk: top -8.3 SS
 lane   L30       sign-off    see csv   0        see csv  0         0      26,727 cells, 20.2 % SLVT
 top    D37       sign-off    see csv   0        see csv  0         0      14,037 cells, 2.8 % SLVT
+top    D38       final       --        --       --       --        --     2,135 hold buffers
+top    D39       final       +109.8    0        +9.2     0         0      crosstalk: top -10.6 SS
+top    D40       final       +109.8    0        +9.2     0         0      1,768 hold buffers
+top    D41       sign-off    see csv   0        see csv  0         0      11,319 cells, 3.5 % SLVT
 =====  ========  ==========  ========  =======  =======  ========  =====  ==========================
 
 L1 is the first whole lane run and L2 the one after the fixes of ``lane_route.rst``; A to C2 are in
@@ -130,6 +134,13 @@ runs of ``crosstalk.rst``, section The block count's decision path: L21, L22, L2
 alone, and the others with a top on them. L30 and D37 are the layouts of release 2.2, both rebuilt
 from an empty build folder before their whole sign-off runs.
 
+D38 to D41 are tops on L30 that take the top's hold buffers down at their cause, the repairs' crosstalk
+reading (``buffers.rst``, section Release 2.3): D38 caps the hold buffers that the setup repairs of the
+placement and the global routes add, D39 and D40 aim the last repair's crosstalk hold rounds at 1 and
+2 ps, and D41 has the 1 ps rounds keep 30 ps of the setup that they find. D38 to D40 ran on 7 threads
+in build folders of their own; D41 was built on 8 threads in the working build folder, with the same
+DEF as its 7-thread trial. L30 and D41 are the layouts of release 2.3.
+
 Records:
 
 * ``lane_route.rst``: clock trees, repair, routing and the sign-off of the lane.
@@ -138,16 +149,17 @@ Records:
 * ``em.rst``: the current density of both levels' supply grids and core clock trunks, and the kit's
   missing limits (L17, D17).
 * ``sizing.rst``: the cell counts that set W = 9 and then W = 10, synthesized and placed.
-* ``release-1.0.rst`` to ``release-2.2.rst``: the release runs from a fresh clone (L9 and D9, L10
-  and D10, L11 and D11, L12 and D12, L17 and D17, L19 and D27, then L30 and D37), their verdicts
-  and hand-off views.
+* ``release-1.0.rst`` to ``release-2.3.rst``: the release runs from a fresh clone (L9 and D9, L10
+  and D10, L11 and D11, L12 and D12, L17 and D17, L19 and D27, L30 and D37, then L30 and D41), their
+  verdicts and hand-off views.
 * ``crosstalk.rst``: timing with crosstalk (``make crosstalk``), L17 and D17 as measured, the runs
-  L18 to L30 and D20 to D37 that closed the layouts to it, the block count's decision path, and what
-  is left.
+  L18 to L30 and D20 to D41 that closed the layouts to it, the block count's decision path, the top's
+  hold buffers, and what is left.
 * ``width10.rst``: the layouts at W = 10, the top's output hold against the mean register of both
   levels, the count chain set in one step and the aims against L12 and D12.
 * ``buffers.rst``: the repair buffers of each level by kind and by the check they pad, with the worst
-  hold path of each large class, L11 and D11, L12 and D12.
+  hold path of each large class, L11 and D11, L12 and D12, L17 and D17, and the top's hold buffers of
+  D37 to D41 against D27.
 * ``scan_restitch.rst``: the scan chains stitched again after the clock tree.
 * ``recovery.rst``: the causes of the hold padding, and the core spine on fixed routes (L12, D12).
 * ``closure.rst``: flat timing across the hierarchy at W = 9: forwarded clocks, the core spine, the

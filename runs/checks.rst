@@ -1,8 +1,8 @@
 Own checks on the routed levels
 ===============================
 
-The project's own checks ran on the routed lane L30 and top D37, the layouts
-of the whole sign-off runs recorded for release 2.2 (``crosstalk.rst``), with
+The project's own checks ran on the routed lane L30 and top D41, the layouts
+of the whole sign-off runs recorded for release 2.3 (``crosstalk.rst``), with
 extracted parasitics at both levels: ``make flat-timing vt-share scan-shift
 exceptions targets buffers``. Both levels' parasitics come from the
 sign-off's own extraction (``recovery.rst``, ``top_reset.rst``). ``make
@@ -17,32 +17,33 @@ modes, one corner a session.
 
 ::
 
-  flat: slow func core_clk mean register arrival 452.2 ps (not judged)
-  flat: slow shift scan_clk mean register arrival 484.0 ps (not judged)
+  flat: slow func core_clk mean register arrival 452.8 ps (not judged)
+  flat: slow shift scan_clk mean register arrival 485.6 ps (not judged)
   flat: slow func setup wns 108.2 ps tns 0.0 ps, hold wns 27.3 ps tns 0.0 ps
-  flat: slow func east outputs hold 97.6 ps (not judged apart)
-  flat: slow func AHB outputs hold 244.8 ps (not judged apart)
-  flat: slow shift setup wns 585.3 ps tns 0.0 ps, hold wns 27.3 ps tns 0.0 ps
-  flat: slow core_clk insertion 543.6 ps (limit 600) ..., skew 78.1 ps (limit 100) over 41629 sinks, earliest 465.4 ps at u_merge_y.beat_data[490]$_DFF_P_/CLK
+  flat: slow func east outputs hold 96.0 ps (not judged apart)
+  flat: slow func AHB outputs hold 237.7 ps (not judged apart)
+  flat: slow shift setup wns 584.0 ps tns 0.0 ps, hold wns 27.3 ps tns 0.0 ps
+  flat: slow core_clk insertion 543.5 ps (limit 600) ..., skew 79.4 ps (limit 100) over 41629 sinks, earliest 464.1 ps at u_coef_bcast.u_coef_bank0.u_bank/clk
   flat: slow count chain BUFx12f_ASAP7_75t_SL 14.8 ps, mean of 16
   flat: slow count chain INVx3_ASAP7_75t_SL 7.1 ps, mean of 2
   flat: slow count chain BUFx12f_ASAP7_75t_L 16.9 ps, mean of 1
   flat: slow count chain BUFx6f_ASAP7_75t_SL 13.7 ps, mean of 1
   flat: slow passed
-  flat: fast func core_clk mean register arrival 290.2 ps (not judged)
-  flat: fast func setup wns 114.2 ps tns 0.0 ps, hold wns 9.5 ps tns 0.0 ps
-  flat: fast func east outputs hold 28.9 ps (not judged apart)
-  flat: fast func AHB outputs hold 122.4 ps (not judged apart)
-  flat: fast shift setup wns 787.9 ps tns 0.0 ps, hold wns 9.5 ps tns 0.0 ps
-  flat: fast shift east outputs hold 42.7 ps (not judged apart)
-  flat: fast shift AHB outputs hold 79.7 ps (not judged apart)
-  flat: fast core_clk insertion 342.2 ps (limit 600) ..., skew 55.3 ps (limit 100) over 41629 sinks, earliest 287.0 ps at u_coef_bcast.u_coef_bank0.u_bank/clk
+  flat: fast func core_clk mean register arrival 290.5 ps (not judged)
+  flat: fast func setup wns 114.2 ps tns 0.0 ps, hold wns 9.2 ps tns 0.0 ps
+  flat: fast func east outputs hold 27.7 ps (not judged apart)
+  flat: fast func AHB outputs hold 113.2 ps (not judged apart)
+  flat: fast shift setup wns 784.1 ps tns 0.0 ps, hold wns 9.2 ps tns 0.0 ps
+  flat: fast shift east outputs hold 28.7 ps (not judged apart)
+  flat: fast shift AHB outputs hold 65.4 ps (not judged apart)
+  flat: fast core_clk insertion 342.2 ps (limit 600) ..., skew 56.6 ps (limit 100) over 41629 sinks, earliest 285.7 ps at u_coef_bcast.u_coef_bank0.u_bank/clk
   flat: fast passed
 
 The latest core clock sink at both corners is a first stage of the block
 count, whose clock runs from the lane tree's root through five RVT buffers
 (specification, section Block count). The least setup slack at SS, +108.2 ps,
-and the least hold at FF, +9.5 ps, lie inside the lanes. Flat timing also
+lies inside the lanes, and the least hold at FF, +9.2 ps, at a scan hop of
+the top's merge (``u_merge_x.beat_data[92]`` to ``beat_data[10]``). Flat timing also
 prints the worst hold of the east and AHB outputs, the mean register arrival
 from which the output budgets count, and the delay of each count chain
 master; ``capture`` gives the same figures as ``shift``.
@@ -57,23 +58,23 @@ offset over its three bits and both data edges.
 ====  =================  =================  =================  ================  ================
 lane  insertion SS / FF  capture skew       domain skew        offset SS (ps)    offset FF (ps)
 ====  =================  =================  =================  ================  ================
-0     139.0 / 78.2 ps    18.5 / 9.2 ps      19.1 / 12.5 ps     +9.8 to +10.7     +18.4 to +22.4
-1     138.8 / 78.1 ps    18.5 / 9.2 ps      19.1 / 12.5 ps     +10.2 to +11.1    +18.6 to +22.6
-2     139.0 / 78.2 ps    18.5 / 9.2 ps      19.1 / 12.5 ps     +11.0 to +12.0    +19.3 to +23.3
-3     138.9 / 78.2 ps    18.5 / 9.2 ps      19.1 / 12.5 ps     +11.1 to +12.0    +19.4 to +23.4
-4     138.8 / 78.1 ps    18.5 / 9.2 ps      19.1 / 12.5 ps     +13.7 to +14.6    +21.3 to +25.3
+0     139.0 / 78.2 ps    18.5 / 9.2 ps      19.1 / 12.5 ps     +11.5 to +12.4    +19.4 to +23.4
+1     138.8 / 78.1 ps    18.5 / 9.2 ps      19.1 / 12.5 ps     +11.8 to +12.7    +19.6 to +23.6
+2     139.0 / 78.2 ps    18.5 / 9.2 ps      19.1 / 12.5 ps     +11.8 to +12.8    +19.7 to +23.7
+3     138.9 / 78.2 ps    18.5 / 9.2 ps      19.1 / 12.5 ps     +12.0 to +12.9    +19.8 to +23.8
+4     138.8 / 78.1 ps    18.5 / 9.2 ps      19.1 / 12.5 ps     +13.6 to +14.5    +21.3 to +25.3
 5     139.0 / 78.2 ps    18.5 / 9.2 ps      19.1 / 12.5 ps     +13.6 to +14.5    +21.3 to +25.3
-6     138.9 / 78.2 ps    18.5 / 9.2 ps      19.1 / 12.5 ps     +13.2 to +14.1    +20.9 to +24.9
-7     138.8 / 78.1 ps    18.5 / 9.2 ps      19.1 / 12.5 ps     +13.3 to +14.2    +21.0 to +25.0
+6     138.9 / 78.2 ps    18.5 / 9.2 ps      19.1 / 12.5 ps     +13.2 to +14.1    +21.0 to +25.0
+7     138.8 / 78.1 ps    18.5 / 9.2 ps      19.1 / 12.5 ps     +13.3 to +14.2    +21.1 to +25.0
 ====  =================  =================  =================  ================  ================
 
 The limits are 200 ps of insertion, 30 ps of capture skew, 80 ps of domain
 skew and 30 ps either way of offset; without crosstalk the offsets keep
-4.7 ps of the limit at FF, and with it (``crosstalk.rst``) -24.5 to -19.5 ps
-at SS and -2.4 to +3.7 ps at FF. Flat timing also prints each lane's decision
+4.7 ps of the limit at FF, and with it (``crosstalk.rst``) -22.8 to -19.6 ps
+at SS and -1.5 to +3.7 ps at FF. Flat timing also prints each lane's decision
 window with the constraints' 5% derates taken apart, the early core clock
 against the late data and the late core clock against the early data, which
-no limit judges. Over all lanes it spans -60.7 to +90.4 ps at SS and -25.1 to
+no limit judges. Over all lanes it spans -59.0 to +90.3 ps at SS and -24.2 to
 +68.7 ps at FF (-88.1 to +65.3 ps and -31.1 to +63.8 ps in D27). Its width is
 set by the 5% derates on the two paths of about 500 ps each, the core clock's
 through the spine and the data's through the link clock tree and the count
@@ -86,9 +87,9 @@ SLVT share, scan shift, exceptions and targets
 ::
 
   vt: cde_lane      SLVT   5394 of  26727 cells,  20.2% (limit 25%)
-  vt: cde_top       SLVT    399 of  14037 cells,   2.8% (limit 25%)
-  vt: whole design  SLVT  43551 of 227853 cells,  19.1% (limit 25%)
-  vt: cells: cde_lane 26727 logic, 396 spare; cde_top 14037 logic, 180 spare; whole design 227853 logic, 3348 spare
+  vt: cde_top       SLVT    399 of  11319 cells,   3.5% (limit 25%)
+  vt: whole design  SLVT  43551 of 225135 cells,  19.3% (limit 25%)
+  vt: cells: cde_lane 26727 logic, 396 spare; cde_top 11319 logic, 180 spare; whole design 225135 logic, 3348 spare
   scan: cde_lane passed, 2 chains and 3 flops with a reset
   scan: cde_top passed, 18 chains and 3 flops with a reset
   exceptions: cde_lane func passed
@@ -103,13 +104,13 @@ SLVT share, scan shift, exceptions and targets
   targets: cde_top meets its floorplan and scan targets
   buffers: cde_lane 27123 standard cells, 1274 hold buffers on 660 chains
   buffers: cde_lane passed
-  buffers: cde_top 14217 standard cells, 4428 hold buffers on 1650 chains
+  buffers: cde_top 11499 standard cells, 1679 hold buffers on 1216 chains
   buffers: cde_top passed
 
-``make buffers`` judges no limit. The top's 4,428 hold buffers are over the
-1,760 of the aim (1,429 in D27): 2,876 of them pad the lanes' merge outputs
-into the top's merge registers (README, Open items). The lane's 1,274 are 47
-more than L19's 1,227.
+``make buffers`` judges no limit. The top's 1,679 hold buffers are under the
+1,760 of the aim, 250 more than D27's 1,429, on the merge registers' data
+inputs (``buffers.rst``, section Release 2.3; 4,428 in D37). The lane's 1,274
+are 47 more than L19's 1,227.
 
 Every chain of the lane alone and all 18 chains of the top, lanes inside, gave
 back a 127-bit pattern after their length: 4,953 flops in a lane's core chain

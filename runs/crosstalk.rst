@@ -277,34 +277,61 @@ D37   one chain buffer more, a BUFx6f at the scan mux   +9.8..+14.6     -24.5..-
   balance takes it off; it adds no buffer that would take the top's registers
   past the lanes' leaves (one that did cost 900 hold buffers more in D33).
 
+The top's hold buffers
+----------------------
+
+The top's 4,428 hold buffers of D37 were found to be almost all the crosstalk
+reading's (``buffers.rst``, section Release 2.3): the global routes' setup
+repair on that reading padded 3,606 ends' worth of hold on it, up to its cap,
+and the last repair's crosstalk hold rounds aimed the level's 5 ps on top of
+the reading's own charge. D38 caps the first at the least count (2,135 hold
+buffers), D39 aims the rounds at 1 ps, the slack under which the last stage
+takes the ends that the check's own session reads (1,679, but the rounds then
+took the AHB address input to ``hrdata[3]`` to -10.6 ps of setup at SS), D40
+aims them at 2 ps (1,768), and D41 has the 1 ps rounds keep 30 ps of the setup
+that they find (1,679). D41 on L30 passes ``make crosstalk``:
+
+==============================  =================  ==================
+figure with crosstalk           D37                D41
+==============================  =================  ==================
+top setup at SS / hold at FF    +16.1 / +3.2 ps    +16.0 / +1.3 ps
+flat setup at SS / hold at FF   +15.8 / +2.9 ps    +11.4 / +0.9 ps
+decision offsets, SS            -24.5..-19.5 ps    -22.8..-19.6 ps
+decision offsets, FF            -2.4..+3.7 ps      -1.5..+3.7 ps
+core clock skew at SS           78.1 ps            79.4 ps
+==============================  =================  ==================
+
+Without crosstalk the decision offsets of D41 lie within +11.5 to +14.5 ps at
+SS and +19.4 to +25.3 ps at FF, so over the four readings within -22.8 to
++25.3 ps, 4.7 ps inside the limit as in D37.
+
 What is left
 ------------
 
-D37 on L30 passes every check of ``make crosstalk``: both levels in their own
+D41 on L30 passes every check of ``make crosstalk``: both levels in their own
 context and the hierarchy, setup at SS and hold at FF in every mode, the
 clock figures and the decision offsets of every lane, bit and data edge in
-the four readings (-24.5 to +25.3 ps, 4.7 ps inside the 30 ps limit). What it
+the four readings (-22.8 to +25.3 ps, 4.7 ps inside the 30 ps limit). What it
 leaves:
 
-* The top's hold buffers went from 1,069 (D28) and 1,219 (D34) to 4,428 in
-  D37, 2,876 of them on the lanes' merge outputs into the top's merge
-  registers, whose chains keep 33 ps or more of hold at FF in the sign-off's
-  reading. The top's repairs read the lanes' views with crosstalk, whose
-  earliest outputs come sooner, and the top's registers came 1.3 ps before the
-  lanes' leaves in D37 against 12.7 ps in D34. The cause was not settled;
-  the 1,760 aim is missed.
+* Hold with crosstalk is held to the check's least: the top's last repair aims
+  1 ps on the crosstalk reading, so the top reads +1.3 ps and the hierarchy
+  +0.9 ps at FF (D37: +3.2 and +2.9 ps). A change of either level moves these
+  and must be judged by ``make crosstalk``.
 * The layout tool's crosstalk reading with the layout loaded differs from the
-  check's (tools/README.rst). The last stage now mends the ends that the check
-  itself reads short, so no repair aims past its own reading, but the ends
-  are found by a session of the check, not by the repair.
-* The core clock's skew across both levels is 78.1 ps at SS, 23 ps over
+  check's (tools/README.rst), for hold and, on the AHB address input of D39,
+  by 28 ps for setup. The last stage mends the hold ends that the check
+  itself reads short, and the last repair's hold rounds keep 30 ps of the
+  setup that they find, so no repair aims past its own reading; the ends are
+  found by a session of the check, not by the repair.
+* The core clock's skew across both levels is 79.4 ps at SS, 24 ps over
   D27's, since the count stages' clock arrives 43 ps after the lane's other
   leaves.
 * The decision window with the constraints' derates taken apart is given by
   flat timing and not judged (``checks.rst``).
 
 Core clock insertion and skew and each link's capture insertion and skew
-read the same with and without crosstalk in D37 (543.6 ps and 78.1 ps at SS,
+read the same with and without crosstalk in D41 (543.5 ps and 79.4 ps at SS,
 139.0 ps and 18.5 ps).
 
-The sign-off's reading of L30 and D37 is in ``signoff.csv``.
+The sign-off's reading of L30 and D41 is in ``signoff.csv``.
