@@ -3,9 +3,9 @@
 Latency across forwarded-clock phases
 =====================================
 
-The routed top with its eight routed lanes (W = 10, 231,267 cells without fillers) was simulated at gate level with the delays that the timer gives from the extracted parasitics and the constraints without derates, written as SDF: the slow corner with its late delays (387 s to build and run, 800 blocks) and the fast corner with its early delays (532 s to build and run, 800 blocks). The bench ``tb/latency_tb.sv`` loads table 20 through the register port and then, for each phase, holds the links in reset, restarts every forwarded clock so that the last beat's edge (a falling edge) lies that far after a core edge at the block pins, and sends four blocks on each lane. Every beat is checked against the reference model's output.
+The routed top with its eight routed lanes (W = 10, 228,549 cells without fillers) was simulated at gate level with the delays that the timer gives from the extracted parasitics and the constraints without derates, written as SDF: the slow corner with its late delays (404 s to build and run, 800 blocks) and the fast corner with its early delays (426 s to build and run, 800 blocks). The bench ``tb/latency_tb.sv`` loads table 20 through the register port and then, for each phase, holds the links in reset, restarts every forwarded clock so that the last beat's edge (a falling edge) lies that far after a core edge at the block pins, and sends four blocks on each lane. Every beat is checked against the reference model's output.
 
-Latency is counted in core cycles from E0, the first core edge at the block pins after the last beat's forwarded edge at the block pins, to the core edge that launched the first beat from the east pins. The bench finds that edge from the timed output delay, and the valid output rose 0.659 to 0.663 ns at the slow corner and 0.360 to 0.361 ns at the fast corner after it. The specification asks for 73 for every block. Within 30 ps of a core edge the first stage may decide at either edge, so there 73 counted from the neighbouring edge is allowed too (result "either edge"). A phase at which two blocks of one lane differ, or a lane's latency is otherwise out, is a miss.
+Latency is counted in core cycles from E0, the first core edge at the block pins after the last beat's forwarded edge at the block pins, to the core edge that launched the first beat from the east pins. The bench finds that edge from the timed output delay, and the valid output rose 0.660 to 0.662 ns at the slow corner and 0.361 to 0.364 ns at the fast corner after it. The specification asks for 73 for every block. Within 30 ps of a core edge the first stage may decide at either edge, so there 73 counted from the neighbouring edge is allowed too (result "either edge"). A phase at which two blocks of one lane differ, or a lane's latency is otherwise out, is a miss.
 
 Latency of every block
 ----------------------
@@ -99,25 +99,33 @@ Timing checks are reported and never make a register unknown. Those at the first
 ======  ==========  ============  ======  ===============
 corner  phase (ps)  first stages  others  other instances
 ======  ==========  ============  ======  ===============
-slow    20          37            0       none
-slow    30          17            0       none
-slow    50          3             0       none
-slow    100         2             0       none
-slow    150         3             0       none
-slow    200         2             0       none
-slow    250         11            0       none
-slow    300         2             0       none
-slow    350         7             0       none
-slow    400         2             0       none
-slow    450         3             0       none
-slow    500         2             0       none
-slow    550         3             0       none
-slow    950         11            0       none
-slow    970         3             0       none
-slow    980         3             0       none
-slow    990         3             0       none
+slow    10          1             0       none
+slow    20          36            0       none
+slow    30          21            0       none
+slow    50          4             0       none
+slow    100         1             0       none
+slow    150         4             0       none
+slow    200         1             0       none
+slow    250         12            0       none
+slow    300         1             0       none
+slow    350         10            0       none
+slow    400         1             0       none
+slow    450         4             0       none
+slow    500         1             0       none
+slow    550         4             0       none
+slow    600         1             0       none
+slow    650         1             0       none
+slow    700         1             0       none
+slow    750         1             0       none
+slow    800         1             0       none
+slow    850         1             0       none
+slow    900         1             0       none
+slow    950         12            0       none
+slow    970         4             0       none
+slow    980         4             0       none
+slow    990         4             0       none
 fast    20          24            0       none
-fast    30          7             0       none
+fast    30          8             0       none
 ======  ==========  ============  ======  ===============
 
 Result

@@ -1,6 +1,6 @@
-.. written by flow/integration_tables.py from make latency-phases on L30 and D37; do not edit
+.. written by flow/integration_tables.py from make latency-phases on L30 and D41; do not edit
 
-.. table:: Latency that each lane kept across the forwarded-clock phases, in core cycles (make latency-phases, gate-level simulation of L30 and D37)
+.. table:: Latency that each lane kept across the forwarded-clock phases, in core cycles (make latency-phases, gate-level simulation of L30 and D41)
 
    ======  ======  ======  ===============================
    corner  phases  lanes   latency at phases (ps)

@@ -1,6 +1,6 @@
-.. written by flow/integration_tables.py from make scan-shift and make targets on L30 and D37; do not edit
+.. written by flow/integration_tables.py from make scan-shift and make targets on L30 and D41; do not edit
 
-.. table:: Scan chains (make scan-shift, traced on the routed netlists of L30 and D37)
+.. table:: Scan chains (make scan-shift, traced on the routed netlists of L30 and D41)
 
    ==============  ====================  =====  ============  ============  =========  ============
    chain           level and domain      flops  with a reset  falling-edge  inverting  shift cycles

@@ -1,6 +1,6 @@
-.. written by flow/integration_tables.py from make targets on L30 and D37; do not edit
+.. written by flow/integration_tables.py from make targets on L30 and D41; do not edit
 
-.. table:: Flops on chains (make targets on the placed layouts of L30 and D37)
+.. table:: Flops on chains (make targets on the placed layouts of L30 and D41)
 
    ======================  ======  =========  ===========  =====
    part                    flops   on chains  on no chain  share
