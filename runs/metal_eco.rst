@@ -8,6 +8,53 @@ were run: a function-neutral change that must pass, and a trial that must
 fail the sign-off's ``frozen`` check. Both are trials of the stage and of its
 checks, not a release, and no changed layout replaces a level's own.
 
+On the top of release 2.3
+-------------------------
+
+The top's change lists ran unchanged on D41 at commit c5f9161, with the final
+stage's layout (``9_final``) as the start, in a checkout and build folder of
+their own holding copies of L30 and D41 (their DEFs equal to the working
+build's). The lane is L30 as in release 2.2, so its trials below stand. The
+ECO stage ran on 4 threads:
+
+====================================  ===========  ==========  ==========  ===================
+change list                           proof        frozen      drc, lvs,   placement
+                                                               routing,
+                                                               slack
+====================================  ===========  ==========  ==========  ===================
+``cde_top_inverter_pair`` (D41)       equal        pass        pass        102,523 identical
+``cde_top_trial_move`` (D41)          equal        fail        not run     2 records differ
+``cde_top_single_inverter`` (D41)     different    not run     not run     not run
+====================================  ===========  ==========  ==========  ===================
+
+The pair rerouted four nets, left the spine as it was, and passed its sign-off
+checks; with the ECO stage and the proof, ``make eco-signoff`` took 17 min
+43 s on a machine shared with the release build::
+
+    eco: 4 nets to reroute: eco_pair_middle eco_pair_out net6597 spare_8_low
+    spine: the change left the 13 spine nets' routes as they were
+    PASS  slack        72 of 72 items passed, 62 s
+    PASS  frozen       4 of 4 items passed, 76 s
+    PASS  routing      5 of 5 items passed, 251 s
+    PASS  lvs          7 of 7 items passed, 427 s
+    PASS  drc          3 of 3 items passed, 1020 s
+
+``make eco-signoff`` leaves out the placement comparison of ``make eco``,
+which ran after it on the same change and found every one of the start's
+102,523 instances in place. The trial ran ``frozen`` alone and failed it on the two swapped inverters, and
+``make eco`` failed its placement comparison on the same two records::
+
+    FAIL  frozen       3 of 4 items passed, 50 s
+            fail placement: 2 changes: spare_8_inv0 (was 202.716 323.19 MX, is 202.932 323.19 MX), spare_8_inv1 (was 202.932 323.19 MX, is 202.716 323.19 MX)
+    placement: FAIL, 2 records of the start differ from 2 of the change
+
+The single inverter stopped at the proof, as it must::
+
+    eco-equiv: diagnosis: suspect: spare_8_inv0 (INVx2_ASAP7_75t_R) net eco_single_out; a change here can mend all
+
+Flat timing with the changed top (``make eco-flat-timing``) was not run on
+D41, and no changed layout went through a whole sign-off run.
+
 On the layouts of release 2.2
 -----------------------------
 
